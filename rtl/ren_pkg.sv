@@ -3,7 +3,7 @@
 package ren_pkg;
 
   // sizing parameter, accepted 16 to 44
-  localparam int REGS_PER_SLICE = 40;
+  localparam int REGS_PER_SLICE = 44;
 
   // widths and counts
   localparam int SLICES = 8;

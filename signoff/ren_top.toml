@@ -1,0 +1,67 @@
+include = "signoff/ren_top.limits.toml"
+design = "design.json"
+
+# Timing views of the hardened slice. Early runs on the synthesized top take the views written
+# from the synthesized slice instead (-D slice_views=build/ren_slice/early_views).
+[vars]
+slice_views = "build/ren_slice/abstract"
+
+[files]
+synth = "build/ren_top/synth/ren_top.v"
+def = "build/ren_top/final/ren_top.def"
+gds = "build/ren_top/final/ren_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ren_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ren_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "ren_slice"
+lef = "build/ren_slice/abstract/ren_slice.lef"
+gds = "build/ren_slice/abstract/ren_slice.gds"
+lib = { slow = "$slice_views/ren_slice_slow.lib", typical = "$slice_views/ren_slice_typical.lib", fast = "$slice_views/ren_slice_fast.lib" }
+
+# Resets, functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each raw reset drives only its own two-flop reset synchronizer, which samples it as data"
+
+# Resets, scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizer flops are chain members, so the raw reset also meets the scan path"
+
+# Register port handshake, both directions
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.reg_up", "u_regport.reg_state[0]", "u_regport.reg_core_down_seen", "u_regport.core_up", "u_regport.core_ack", "u_regport.core_reg_down_seen"]
+reason = "request, acknowledge and each side's out-of-reset state cross through sync_2ff as levels"
+
+# Register port data, held while its qualifier crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.reg_hold_write", "u_regport.reg_hold_addr", "u_regport.reg_hold_wdata"]
+reason = "the request is held from before the request level rises until after the acknowledge returns, and the core side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.core_rdata_hold"]
+reason = "the read data is loaded two core cycles before the acknowledge rises and held until the request falls, and the reg side loads it only on the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan, and scan_out is tied low in the RTL"
