@@ -85,6 +85,7 @@ module ren_slice
   logic [ISSUE_LANES-1:0]  issue_valid_q;
   logic [COMMIT_LANES-1:0] commit_valid_q;
   logic [1:0]           credit_q;
+  logic                 flush_pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -97,11 +98,15 @@ module ren_slice
       issue_valid_q <= '0;
       commit_valid_q <= '0;
       credit_q <= '0;
+      flush_pending <= 1'b1;
     end else begin
       group_q <= bc_group;
       restore_q <= bc_restore;
       flush_q <= bc_flush;
       keep_q <= bc_keep;
+      if (flush_q) begin
+        flush_pending <= 1'b0;
+      end
       retire_q <= bc_retire;
       ckpt_write_q <= bc_ckpt_write;
       for (int l = 0; l < ISSUE_LANES; l++) begin
@@ -402,7 +407,9 @@ module ren_slice
     .free           (free),
     .offered        (offered),
     .released       (released),
-    .hold           (flush_q || keep_q),
+    // Hold offers from reset until the reset's flush and keep beats are done, so that no
+    // register kept for the committed map is offered first.
+    .hold           (flush_pending || flush_q || keep_q),
     .credit_return  (credit_q),
     .pick           (offer_pick),
     .offer_valid    (offer_valid),
