@@ -2,16 +2,16 @@
 Piombino-REN Design Review
 =============================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who read only the requirements, the plan and the limits. Each row gives a
-failing case that they showed, its severity, the fix made to the plan or the
-reason for none, and the test or run that covers it. Rows R1 to R12 come from
+The plan was reviewed before design work, from the requirements, the plan and
+the limits alone. Each row gives a failing case that the review showed, its
+severity, the fix made to the plan or the reason for none, and the test or run
+that covers it. Rows R1 to R12 come from
 the first review of the plan. Rows S1 to S4 come from the second review of the
 amended plan.
 
 Bench runs are named by the plusargs of the testbench, which checks the
-register rules and the leak invariant in every cycle. None of these runs has
-been made against the RTL yet. The reference model in ``model/`` carries a
+register rules and the leak invariant in every cycle. No bench run against the
+RTL is recorded in ``runs/`` yet. The reference model in ``model/`` carries a
 scenario for each of R1 to R8 and S1 to S4, and its tests pass.
 
 +-----+------------------------------+------+------------------------------+-----------------------------+
@@ -94,15 +94,16 @@ scenario for each of R1 to R8 and S1 to S4, and its tests pass.
 |     | 10 cycles would pass         |      |                              |                             |
 +-----+------------------------------+------+------------------------------+-----------------------------+
 | R11 | Cell ceilings of 60,000 and  | med. | None. The ceiling is twice   | Synthesis cell counts at    |
-|     | 70,000 allow far more than   |      | each level's estimate,       | each level in ``runs/``     |
-|     | the estimates of 30,000 and  |      | because synthesis settings   |                             |
-|     | 35,000                       |      | alone move the count by half.|                             |
+|     | 70,000 allow far more than   |      | each level's estimate,       | each level. The first run,  |
+|     | the estimates of 30,000 and  |      | because synthesis settings   | in the first-synthesis      |
+|     | 35,000                       |      | alone move the count by half.| record in ``runs/``, gives  |
+|     |                              |      |                              | 28,837 and 27,263           |
 |     |                              |      | The size is set by the       |                             |
 |     |                              |      | sizing parameter and         |                             |
 |     |                              |      | reported against the estimate|                             |
 +-----+------------------------------+------+------------------------------+-----------------------------+
 | R12 | Raising ``REGS_PER_SLICE``   | med. | None. The register count is  | First-synthesis record in   |
-|     | towards 44 could read as     |      | the block's function, within | ``runs/``                   |
+|     | towards 44 could read as     |      | the block's function, within | ``runs/``, which sets 44    |
 |     | logic added to reach a size  |      | its accepted range. It is    |                             |
 |     |                              |      | set once, from the first     |                             |
 |     |                              |      | synthesis, and the README    |                             |

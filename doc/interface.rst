@@ -11,7 +11,7 @@ Conventions
 ===========
 
 Buses are listed LSB first. A physical register is 9 bits,
-``{slice[2:0], index[5:0]}``, with ``index < REGS_PER_SLICE`` (planned 40).
+``{slice[2:0], index[5:0]}``, with ``index < REGS_PER_SLICE`` (44).
 The code ``9'h1FF`` means no register. An architectural register is 5 bits.
 A valid tag, lane or broadcast entry that names an index at or above
 ``REGS_PER_SLICE`` is ignored by every slice and is a protocol error, which the
@@ -130,8 +130,14 @@ not cut.
 ``dec_valid`` and ``dec_ready`` follow the usual valid and ready rules. A group
 is taken in a cycle where both are high, and ``dec_group`` must stay stable
 while ``dec_valid`` is high and ``dec_ready`` low. ``dec_ready`` is a flop
-output. It is low in reset, during the flush sequence that follows a reset or
-an exception flush, and during the decode stall of a recovery.
+output. It is low in the following cases:
+
+- while the group in D0 still has parts left to rename, so a cut group is
+  taken whole before the next one
+- from the cycle after ``bru_valid & bru_mispredict`` or ``cmt_flush`` at the
+  pins until the recovery or flush sequence ends
+- in reset and during the reset sequence that follows, which is a flush beat
+  and then keep beats carrying the committed map at its reset value
 
 Dispatch group
 --------------
@@ -217,11 +223,16 @@ The port uses a four-phase handshake on ``reg_clk``.
 2. The unit performs the access in the ``core_clk`` domain and raises
    ``rp_ack``, with ``rp_rdata`` valid for a read.
 3. The requester drops ``rp_req``.
-4. The unit drops ``rp_ack``. The requester may then raise the next request.
+4. The unit drops ``rp_ack`` in the next ``reg_clk`` cycle. The requester may
+   then raise the next request.
 
 ``rp_wdata``, ``rp_addr`` and ``rp_write`` must stay stable from the rise of
 ``rp_req`` until ``rp_ack`` rises. ``rp_rdata`` stays valid while ``rp_ack`` is
-high. The latency of an access is not fixed.
+high, and a write returns the register's value from before the write. An
+access takes at least five ``reg_clk`` cycles from ``rp_req`` to ``rp_ack``,
+and its latency is otherwise not fixed. A new request is started once the core
+side has seen the previous one drop, so the requester needs no gap between
+accesses.
 
 +------+-------------------+--------+-------+---------------------------------------+
 | Addr | Name              | Access | Reset | Meaning                               |
@@ -229,9 +240,9 @@ high. The latency of an access is not fixed.
 | 0    | ``CONTROL``       | RW     | 1     | Bit 0 release enable. Other bits read |
 |      |                   |        |       | 0                                     |
 +------+-------------------+--------+-------+---------------------------------------+
-| 1    | ``CKPT_LIMIT``    | RW     | 64    | Bits [6:0], 1 to 64. A write whose    |
-|      |                   |        |       | bits [6:0] are 0 or above 64 is       |
-|      |                   |        |       | ignored                               |
+| 1    | ``CKPT_LIMIT``    | RW     | 64    | Bits [6:0], 1 to 64. A write is       |
+|      |                   |        |       | judged on all 32 bits, and a value of |
+|      |                   |        |       | 0 or above 64 is ignored              |
 +------+-------------------+--------+-------+---------------------------------------+
 | 2    | ``STATUS``        | RO     |       | Bits [6:0] active checkpoints, bit 8  |
 |      |                   |        |       | recovery in progress                  |
@@ -245,16 +256,17 @@ high. The latency of an access is not fixed.
 | 5    | ``RENAMED``       | RW     | 0     | Instructions renamed (valid slots     |
 |      |                   |        |       | dispatched). A write clears it        |
 +------+-------------------+--------+-------+---------------------------------------+
-| 6    | ``MISPREDICTS``   | RW     | 0     | Mispredicts. A write clears it        |
+| 6    | ``MISPREDICTS``   | RW     | 0     | Mispredicts at the pins, including    |
+|      |                   |        |       | ones that are ignored. A write clears |
+|      |                   |        |       | it                                    |
 +------+-------------------+--------+-------+---------------------------------------+
 | 7    | ``FLUSHES``       | RW     | 0     | Exception flushes. A write clears it  |
 +------+-------------------+--------+-------+---------------------------------------+
 | 8-15 |                   |        |       | Read 0, writes ignored                |
 +------+-------------------+--------+-------+---------------------------------------+
 
-Counters are 32 bits and wrap. A counter event in the cycle of a clearing
-write is lost. A change of ``CONTROL`` applies to the groups broadcast after
-the write is performed.
+Counters are 32 bits and wrap. A write of any value clears a counter. A change
+of ``CONTROL`` applies to the groups broadcast after the write is performed.
 
 Resets
 ======
@@ -266,12 +278,24 @@ the flush sequence after it. After that sequence every architectural register
 *a* maps to ``{slice a/4, index a%4}`` in both maps, and the first checkpoint
 index is 0. The environment must start afresh, with no instruction in flight.
 
-A reset of the register domain alone resets the handshake. The core domain
-keeps every register and counter, and renaming goes on.
+Each raw reset goes through two flops of its own domain that sample it as
+data. Assertion and release both take two edges of that domain's clock, so the
+clock must run during reset, and a raw reset must be held low for at least two
+cycles of its own clock.
 
-``rp_ack`` is low while either domain is in reset, and no access is performed
-then. A request that is high in the first ``reg_clk`` cycle after both resets
-have ended is accepted as a new access.
+``rp_ack`` is low while either domain is in reset. Each side of the port sends
+an up flag to the other and raises it only after the other side has reported
+seeing it down, so a reset of any length on one side is seen by the other.
+
+A reset of the register domain alone resets the handshake. The core domain
+keeps every register and counter, and renaming goes on. A write that the core
+side has already taken is completed.
+
+A reset of the core domain drops the access in flight, and ``rp_ack`` falls
+within four ``reg_clk`` cycles of the synchronized core reset. An access whose
+``rp_ack`` rose inside that window may have been performed before the reset.
+If ``rp_req`` is still high once the core side is out of reset, the access is
+performed again against the reset values.
 
 Slice ports
 ===========
@@ -306,7 +330,7 @@ every output is driven from a register.
 | ``bc_keep``         | in  | 1     | Allocate the registers in ``bc_new`` as   |
 |                     |     |       | NRE after a flush                         |
 +---------------------+-----+-------+-------------------------------------------+
-| ``bc_rel_enable``   | in  | 1     | Release enable for this beat              |
+| ``bc_rel_enable``   | in  | 1     | Release enable, taken on group beats only |
 +---------------------+-----+-------+-------------------------------------------+
 | ``bc_src``          | in  | 162   | Source registers, slot *s* source *n* at  |
 |                     |     |       | ``[27*s + 9*n +: 9]``                     |
@@ -331,7 +355,8 @@ every output is driven from a register.
 +---------------------+-----+-------+-------------------------------------------+
 | ``bc_branch_slot``  | in  | 3     | Slot of the group's branch                |
 +---------------------+-----+-------+-------------------------------------------+
-| ``bc_ckpt``         | in  | 6     | Checkpoint index to write or restore      |
+| ``bc_ckpt``         | in  | 6     | Checkpoint index to write, or the index   |
+|                     |     |       | to restore in a restore beat              |
 +---------------------+-----+-------+-------------------------------------------+
 | ``bc_ckpt_map``     | in  | 36    | Mapping of architectural register 4s + a  |
 |                     |     |       | at ``[9*a +: 9]``, after the branch slot  |
@@ -386,7 +411,9 @@ are listed below, and a beat with all of ``bc_group``, ``bc_restore``,
 |                   | marking fields, ``bc_rel_enable``. With                  |
 |                   | ``bc_ckpt_write`` it also writes checkpoint ``bc_ckpt``  |
 |                   | with ``bc_ckpt_map`` as of slot ``bc_branch_slot``, and  |
-|                   | the slice's youngest pointer becomes ``bc_ckpt``         |
+|                   | the slice's youngest pointer becomes ``bc_ckpt``. A      |
+|                   | squashed group carries only ``bc_new`` and               |
+|                   | ``bc_rel_enable``, and writes no checkpoint              |
 +-------------------+----------------------------------------------------------+
 | Restore           | ``bc_ckpt`` = *k*. May share the beat with a squashed    |
 |                   | group, which is applied first                            |
@@ -394,7 +421,8 @@ are listed below, and a beat with all of ``bc_group``, ``bc_restore``,
 | Flush             | Clears the rename state. No other beat kind shares it    |
 +-------------------+----------------------------------------------------------+
 | Keep              | Up to six registers in ``bc_new`` become allocated with  |
-|                   | count 7. Follows a flush beat                            |
+|                   | count 7. The keep beats follow the flush beat with no    |
+|                   | gap                                                      |
 +-------------------+----------------------------------------------------------+
 | Retire            | ``bc_retire_ckpt``. May share any beat, one a beat at    |
 |                   | most, in order                                           |
@@ -410,10 +438,11 @@ The checkpoint word of macro A holds the free bits at
 ``[REGS_PER_SLICE+17:REGS_PER_SLICE]``. Macro B holds the NRE bits and
 mappings 2 and 3 in the same places.
 
-The top sends no group beat for four cycles after a restore beat, except the
-squashed groups already in its pipeline (at most two beats). It sends the
-retire beat of a mispredicted checkpoint no earlier than three beats after the
-restore beat.
+The slice writes a checkpoint word into the macros one cycle after it updates
+its state, so a restore of *k* must come at least two beats after the beat
+that writes *k*. Normal operation gives three or more. The top sends no group
+beat for four cycles after a restore beat, other than the squashed group that
+shares it, and no retire beat until the recovery ends.
 
 Offers and credits
 ------------------
@@ -427,8 +456,10 @@ more credits than it has taken offers from the queue. An offered register gets
 ``offered`` = 1 and is sent with its ``released`` bit. A register freed in a
 cycle can be offered from the next cycle.
 
-The slice holds its offers while it is in reset and from a flush beat until
-the first beat that has neither ``bc_flush`` nor ``bc_keep``.
+The slice holds its offers from reset until the reset's flush beat has been
+registered, and in every cycle in which a flush or keep beat is in its input
+registers. Because the keep beats follow the flush beat with no gap, the hold
+lasts from the flush beat until the last keep beat has been applied.
 
 Lookups
 -------
@@ -471,8 +502,21 @@ Requests that meet
 | Two commit lanes with the     | Lane order. The older lane returns the     |
 | same previous mapping         | ``_old`` pair and clears ``released``. The |
 |                               | younger lane then sees the register as not |
-|                               | released, returns ``succ`` and ``arch`` and|
-|                               | frees it                                   |
+|                               | released, returns ``succ`` and ``arch``    |
+|                               | and frees it                               |
++-------------------------------+--------------------------------------------+
+| Release decision and a        | No decision is taken for the register in   |
+| pending increment of one      | that cycle                                 |
+| register                      |                                            |
++-------------------------------+--------------------------------------------+
+| Increment and decrement of    | Summed exactly, then saturated as the      |
+| one count                     | count rule gives                           |
++-------------------------------+--------------------------------------------+
+| Checkpoint write and a count  | The count saturates first, and the         |
+| reaching 7                    | checkpoint saves the register as NRE       |
++-------------------------------+--------------------------------------------+
+| Retirement and a free that    | A tag written in the cycle its checkpoint  |
+| takes the retiring index      | retires is written invalid                 |
 +-------------------------------+--------------------------------------------+
 | Restore and commit lanes      | The cycle's commit lanes and pending       |
 |                               | releases act first, and the restore        |
@@ -484,36 +528,46 @@ Requests that meet
 |                               | sets the count to 7, which a decrement     |
 |                               | does not change                            |
 +-------------------------------+--------------------------------------------+
-| Restore and a squashed group  | The group is applied first, then the       |
-| in the same beat              | restore                                    |
+| Restore and a squashed group  | The group's new registers are applied      |
+| in the same beat              | first, then the restore. The group writes  |
+|                               | no checkpoint, because ``bc_ckpt`` carries |
+|                               | *k*                                        |
++-------------------------------+--------------------------------------------+
+| Restore of *k* and retire of  | The retire is held and applied after the   |
+| *k* in the restore beat or    | restore                                    |
+| the next                      |                                            |
++-------------------------------+--------------------------------------------+
+| Restore of *k* and the beat   | Not allowed closer than two beats apart    |
+| that writes *k*               |                                            |
 +-------------------------------+--------------------------------------------+
 | Flush and mispredict at the   | The flush alone acts. The mispredict is    |
-| pins                          | ignored and not counted                    |
+| pins                          | ignored and counted in ``MISPREDICTS``     |
++-------------------------------+--------------------------------------------+
+| Mispredict during the flush   | Ignored and counted in ``MISPREDICTS``     |
+| or reset sequence             |                                            |
 +-------------------------------+--------------------------------------------+
 | Mispredict of an older        | The new mispredict is accepted and         |
 | checkpoint during a recovery  | restarts the recovery                      |
-+-------------------------------+--------------------------------------------+
-| Register-port access and      | No access is performed while either domain |
-| either reset                  | is in reset, and ``rp_ack`` stays low. A   |
-|                               | write already performed before a core      |
-|                               | reset is lost to the reset. A register     |
-|                               | reset in mid-access leaves the access      |
-|                               | performed whole or not at all              |
 +-------------------------------+--------------------------------------------+
 | Checkpoint limit reached with | The branch group waiting in R1 is squashed |
 | a mispredict                  | by the mispredict. The mispredicted        |
 |                               | checkpoint counts as active until it       |
 |                               | retires, and then branch groups go on      |
 +-------------------------------+--------------------------------------------+
-| Retirement and a free that    | A tag written in the cycle its checkpoint  |
-| takes the retiring index      | retires is written invalid                 |
-+-------------------------------+--------------------------------------------+
-| Increment and decrement of    | Summed exactly, then saturated as the      |
-| one count                     | count rule gives                           |
-+-------------------------------+--------------------------------------------+
 | Tag or lane for a register of | Ignored by this slice. Its lookup lane     |
 | another slice                 | gives zeros                                |
 +-------------------------------+--------------------------------------------+
-| Counter event and a clearing  | The write wins and the event is lost       |
-| write                         |                                            |
+| Register-port access and a    | The access in flight is dropped and        |
+| core reset                    | ``rp_ack`` falls within four ``reg_clk``   |
+|                               | cycles. An access acknowledged in that     |
+|                               | time may have been performed before the    |
+|                               | reset. A request still high after the      |
+|                               | reset is performed again against the reset |
+|                               | values                                     |
++-------------------------------+--------------------------------------------+
+| Register-port access and a    | The handshake is reset. A write that the   |
+| register reset                | core side has already taken is completed   |
++-------------------------------+--------------------------------------------+
+| Counter event and a clearing  | The write wins and the events of that      |
+| write                         | cycle are dropped                          |
 +-------------------------------+--------------------------------------------+

@@ -4,7 +4,7 @@ Piombino-REN Rename Unit Plan
 
 Piombino-REN is the integer rename unit of the server core. It renames six
 instructions a cycle, each with up to three sources and one destination, onto
-320 physical registers, and it frees a physical register before its redefiner
+352 physical registers, and it frees a physical register before its redefiner
 commits when the value can no longer be read. One instance is placed in every
 core. The release scheme follows the atomic-region release described in *ATR:
 Out-of-Order Register Release Exploiting Atomic Regions*.
@@ -13,8 +13,9 @@ The unit is one top level, ``ren_top``, and eight copies of one hardened
 partition, ``ren_slice`` (instances ``u_slice0`` to ``u_slice7``). The top holds
 the rename pipeline, the speculative and committed map tables, the allocation
 buffer, the recovery sequencer and the register port. Each slice owns
-``REGS_PER_SLICE`` physical registers (planned 40, accepted 16 to 44) with their
-release state, their successor tables and 64 checkpoints in two SRAM macros.
+``REGS_PER_SLICE`` physical registers (44, the top of the accepted range of 16
+to 44) with their release state, their successor tables and 64 checkpoints in
+two SRAM macros.
 
 Every port, bus layout and register is given in the *Piombino-REN Interface
 Specification*. This plan gives the behaviour behind them, the pipeline timing,
@@ -96,16 +97,20 @@ the unit's pins in cycle *x* is at the slice pins in cycle *x* + 2.
 ==========================  ==========================================================
 Event at the slice pins     Effect
 ==========================  ==========================================================
-Group beat in *t*           Allocation, redefinition, marking and the checkpoint write
-                            at the end of *t* + 1. Source increments summed at the end
-                            of *t* + 1 and added to the counts at the end of *t* + 2
+Group beat in *t*           Allocation, redefinition and marking at the end of *t* + 1,
+                            with the checkpoint word registered. The word is written
+                            into the macros at the end of *t* + 2. Source increments
+                            summed at the end of *t* + 1 and added to the counts at
+                            the end of *t* + 2
 Issue tags in *t*           Decrement sums at the end of *t* + 1, counts at the end of
                             *t* + 2
 Commit lanes in *t*         Applied at the end of *t* + 1 in lane order, lookups
                             driven in *t* + 2
 Release decided in *u*      Registered, checked again and applied at the end of
-                            *u* + 1
-Retire beat in *t*          Tags equal to the index invalidated at the end of *t* + 1
+                            *u* + 1. No decision while an increment for the register
+                            is still in the sum register
+Retire beat in *t*          Tags equal to the index invalidated at the end of *t* + 1,
+                            unless the retire is held for a restore
 Restore beat in *t*         Macro read address in *t* + 1, read data registered at the
                             end of *t* + 2, ``restore_valid`` and ``restore_map`` in
                             *t* + 3, state restored at the end of *t* + 3
@@ -117,6 +122,11 @@ A group dispatched in cycle 3 reaches its counts at the end of cycle 5. An
 issue tag takes four cycles from the pins to a count, so a consumer that
 issues in cycle 4, the first cycle after dispatch, lowers the count at the end
 of cycle 8. A decrement can never precede its increment.
+
+A source read in the redefiner's own group reaches the count one cycle after
+``redefined`` is set. In that cycle the register can show a count of 0 with a
+reader still to come, so the slice takes no release decision for a register
+while an increment for it is still in the sum register.
 
 A commit lane at the unit's pins in cycle *x* is applied in the slice at the
 end of cycle *x* + 3, and its lookup reaches the top in cycle *x* + 4, where
@@ -158,9 +168,10 @@ The rules below hold in every cycle, and the testbench checks them.
    error (the testbench asserts on it and the slice holds the count at 0).
    Every applied decrement sets ``consumed``.
 3. A register is released early when its count is 0, it is redefined,
-   consumed, not released, not free, and release is enabled. The decision is
-   taken from the state in cycle *u* and applied at the end of *u* + 1 after a
-   second check, and it is dropped if the register is then free or released,
+   consumed, not released, not free, and release is enabled. No increment for
+   it may be pending (see Slice timing). The decision is taken from the state
+   in cycle *u* and applied at the end of *u* + 1 after a second check, and it
+   is dropped if the register is then free or released,
    or if a commit lane names it in that cycle. Release sets ``free`` and
    ``released``, copies ``free_tag`` to ``rel_prev_tag``, sets ``free_tag`` to
    the youngest active checkpoint (invalid when none is active) and moves
@@ -185,11 +196,14 @@ with no readers could be freed and reallocated while its producer is still in
 flight, and the late write would corrupt the new value. The cost is that a
 register never read is freed only at its redefiner's commit.
 
-Release enable travels with each broadcast beat, so the top and the slices use
-the same value for a group. A release may trail its conditions by up to two
-cycles. In the ATR paper, Figure 13 (performance effect of pipelining the
-register redefinition logic) shows the same average speedup with a delay of 0,
-1 or 2 cycles.
+Each slice takes the release enable from group beats only, squashed groups
+included, and keeps it until the next group beat. It is 1 after reset. A write
+to ``CONTROL`` therefore reaches the slices with the first group broadcast
+after it, and the top and the slices use the same value for a group.
+
+A release may trail its conditions by up to two cycles. In the ATR paper,
+Figure 13 (performance effect of pipelining the register redefinition logic)
+shows the same average speedup with a delay of 0, 1 or 2 cycles.
 
 Marking in the slice
 --------------------
@@ -220,14 +234,16 @@ holds a branch, from 0 after reset or an exception flush and from *k* + 1 after
 a mispredict of *k*. The branch unit learns each branch's index by counting
 dispatched branch groups.
 
-Each slice writes checkpoint *k* when it applies the group's beat. Macro A
-holds the free bits in ``word[REGS-1:0]`` and mappings 0 and 1 in
-``word[REGS+17:REGS]``. Macro B holds the NRE bits and mappings 2 and 3. The
-free and NRE bits are those after the same cycle's commit frees and applied
-releases and after the allocations and marking of slots 0 up to the branch.
-Frees applied in the same cycle take the ``free_tag`` of the previous youngest
-checkpoint, because they are already in the checkpoint's free bits. Slots after
-the branch count as after the checkpoint.
+Each slice forms the word of checkpoint *k* when it applies the group's beat
+and writes it into the macros in the next cycle. Macro A holds the free bits
+in ``word[REGS-1:0]`` and mappings 0 and 1 in ``word[REGS+17:REGS]``. Macro B
+holds the NRE bits and mappings 2 and 3. The free and NRE bits are those after
+the same cycle's commit frees and applied releases and after the allocations
+and marking of slots 0 up to the branch. The NRE bits are taken after the
+cycle's count update, so a count that saturates to 7 in the write cycle is
+saved as NRE. Frees applied in the same cycle take the ``free_tag`` of the
+previous youngest checkpoint, because they are already in the checkpoint's
+free bits. Slots after the branch count as after the checkpoint.
 
 A checkpoint becomes resolved when ``bru_valid`` names it, with or without
 ``bru_mispredict``. Checkpoints retire in order once resolved, one per beat at
@@ -248,7 +264,10 @@ after that cycle's commit lanes and pending releases:
 - Tags younger than *k* become *k*, and the youngest pointer becomes *k*.
 
 Here ``after(tag, k)`` means the tag is valid and lies in [*k*, youngest],
-counting circularly from the oldest active checkpoint.
+counting circularly from the oldest active checkpoint. The slice compares only
+the lower bound, the tag's distance from the oldest active checkpoint against
+that of *k*. The upper bound holds by itself, because every valid tag lies
+between the oldest and the youngest active checkpoints.
 
 The recovery takes the following cycles, counted from the mispredict at the
 unit's pins.
@@ -257,9 +276,10 @@ unit's pins.
 Cycle  Work
 =====  ========================================================================
 0      ``bru_valid`` and ``bru_mispredict`` with ``bru_ckpt`` = *k* at the pins
-1      Event registered. Groups in R1 and R2 are squashed and not offered on
-       ``dsp_``, but still broadcast their allocations. The restore beat is
-       launched at the end of the cycle
+1      Event registered. The groups in R1 and R2 are squashed and never
+       offered on ``dsp_``. The group in R2 goes out on the restore beat with
+       its new registers only, and the group in R1 is dropped before it takes
+       any. The restore beat is launched at the end of the cycle
 2      Restore beat at the slice pins
 3      Checkpoint read address applied to the macros
 4      Read data registered in the slices
@@ -271,14 +291,24 @@ Cycle  Work
 =====  ========================================================================
 
 The recovery latency is 8 cycles against the limit of 9. A decode group
-presented from cycle 1 waits in D0. The top sends no group beat for four cycles
-after a restore beat, except the squashed groups already in its pipeline (at
-most two beats, the one sharing the restore beat and the next). A squashed
-group that shares the restore beat is applied first, so the squashed
+presented from cycle 1 waits at the pins until ``dec_ready`` rises in cycle 5.
+The top waits a fixed four cycles after the restore beat and sends no group
+beat in that time.
+
+The squashed group that shares the restore beat carries its new registers and
+nothing else, because its sources, redefinitions and marks would leave stale
+state behind. The slice applies it before the restore, so the squashed
 allocations leave the offer queues and come back as free registers, and the
-queues are never flushed. The retire beat of a mispredicted checkpoint is sent
-no earlier than three beats after its restore beat, so the slices apply the
-retirement after the restore.
+queues are never flushed. In a restore beat ``bc_ckpt`` carries the restore
+index, so that group writes no checkpoint, which the restore would discard
+anyway. Sources that squashed groups sent on earlier beats are never
+decremented, because their instructions never issue. Every such register was
+either live at the branch of *k*, so the restore makes it NRE, or allocated
+after *k*, so the restore frees it.
+
+The top sends no retire beat while a recovery is under way. A slice that still
+receives a retire of the checkpoint being restored, in the restore beat or the
+next one, holds it and applies it after the restore.
 
 From the cycle after ``bru_mispredict``, ``iss_tag`` carries no squashed
 instruction. Tags already in the pipeline are applied before any freed register
@@ -324,36 +354,37 @@ checkpoint pointers at index 0. Each keep beat lists up to six registers in
 ``redefined`` and ``consumed`` cleared. The 32 committed-map registers take six
 keep beats. The top loads the speculative map from the committed map and
 resumes with checkpoint index 0. ``dec_ready`` is low meanwhile, and the slices
-hold their offers from the flush beat until the first beat that has neither
-``bc_flush`` nor ``bc_keep``.
-
-A flush and a mispredict at the pins in the same cycle act as the flush alone.
+hold their offers until the keep beats have been applied. A mispredict that
+meets a flush is handled as the interface specification gives under Requests
+that meet.
 
 Resets
 ======
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low and
-independent. Each is synchronized into its own domain by a two-flop chain that
-takes the raw reset as data, because the kit's scan flops have no asynchronous
-reset. Every other flop uses a synchronous reset from the synchronizer output,
+independent. Each is synchronized into its own domain by two flops that sample
+the raw reset as data, because the kit's scan flops have no asynchronous reset.
+Assertion and release therefore both take two edges of the domain's clock, and
+the interface specification gives what that asks of the clock and the reset
+pulse. Every other flop uses a synchronous reset from the synchronizer output,
 or no reset for datapath.
 
 A reset of the core domain alone resets the rename state, sets the register
 port's control registers to their reset values and clears the counters. In
 reset every register is free and not offered, every count is 0, every flag is
 clear, every tag is invalid, every slice holds 8 offer credits and every output
-is low. The slices hold their offers from reset. After the synchronized reset
-is released, the top runs the flush sequence with the committed map at its
-reset value, where architectural register *a* maps to
-``{slice a/4, index a%4}``. That places the initial mappings in the slice that
-checkpoints them. The 32 registers become allocated with count 7, and
-``dec_ready`` rises once the speculative map is loaded. Transfers at ``iss_``,
+is low. After the synchronized reset is released, the top runs the flush
+sequence with the committed map at its reset value, where architectural
+register *a* maps to ``{slice a/4, index a%4}``. That places the initial
+mappings in the slice that checkpoints them. The 32 registers become allocated
+with count 7, and ``dec_ready`` rises once the speculative map is loaded. Transfers at ``iss_``,
 ``cmt_`` and ``bru_`` are ignored during the reset and the flush sequence that
 follows it, and the environment must start afresh.
 
 A reset of the register-clock domain alone resets the port's handshake state.
-The core-domain registers keep their values, and renaming goes on. ``rp_ack``
-stays low while either domain is in reset.
+The core-domain registers keep their values, and renaming goes on. How the
+register port behaves under each reset is given in the interface
+specification.
 
 Register port
 =============
@@ -362,7 +393,7 @@ The register port runs on ``reg_clk`` with a four-phase request and
 acknowledge. The registers themselves live in the core domain, and each access
 crosses through a request and acknowledge pair of two-flop synchronizers. The
 register map and the handshake are given in the interface specification. The
-release enable in ``CONTROL`` is sampled into every broadcast beat, and the
+release enable in ``CONTROL`` is sampled into every group beat, and the
 checkpoint limit in ``CKPT_LIMIT`` is compared with the active count in R1.
 Lowering the limit below the active count discards nothing, and branch groups
 stall until enough checkpoints retire.
@@ -418,7 +449,7 @@ only.
 
 About 1,200 trunk wires leave each side of the allocation block. On M6 at
 64 nm pitch they would need about 77 um of band height before power, which
-would bring the strip down to about 2.3:1. The trunk therefore runs on M6 over
+would bring the strip down to about 2.6:1. The trunk therefore runs on M6 over
 the full height of the slices, which stop at M5, with repeaters in the band and
 the channels and M7 for the drops.
 
@@ -426,17 +457,35 @@ Sizes
 =====
 
 The plan's estimate is 30,000 cells a slice and 35,000 at the top, about
-275,000 in all. The first synthesis counts both levels, and ``REGS_PER_SLICE``
-is then set within 16 to 44 to bring the total nearest that figure. Every
-figure in this section is derived from the estimate and will be replaced by
-the first synthesis and placement records in ``runs/``.
+275,000 in all. The first synthesis, recorded in *First synthesis and sizing*
+under ``runs/``, counted both levels at full size. The total grows by about
+6,100 cells for each register added to every slice, so ``REGS_PER_SLICE`` is
+set to 44, the largest accepted value, which brings the total nearest the
+estimate.
+
+===============================  ================  ===========================
+Level                            Plan's estimate   First synthesis, 44 a slice
+===============================  ================  ===========================
+Slice, with its two macros       30,000            28,837
+Top's own logic                  35,000            27,263
+Eight slices and the top         275,000           257,959
+===============================  ================  ===========================
+
+The top's count includes its eight slice instances. Both counts are before
+scan, clock tree synthesis and repair, which add cells, and the top's count
+must be taken again from its committed RTL.
+
+The table below gives the estimate by unit at 44 registers a slice. Its flop
+figures count only the per-register state. The first synthesis of the slice
+has 3,643 registers, 51 for each physical register and the rest in the input
+and output registers, the count sums and the checkpoint logic.
 
 ========================  ==================================================  =======================
 Unit                      Main contents                                       Estimate
 ========================  ==================================================  =======================
-Slice register state      free, count, redefined, consumed, released,         850 flops
+Slice register state      free, count, redefined, consumed, released,         970 flops
                           offered, two tags
-Slice successor tables    two (arch, succ) pairs a register, eight lookup     1,100 flops, 5,000 cells
+Slice successor tables    two (arch, succ) pairs a register, eight lookup     1,230 flops, 5,000 cells
                           lanes
 Slice count update        34 tag decodes, per-register increment and          8,000 cells
                           decrement sums
@@ -449,50 +498,60 @@ Top distribution          broadcast and tag repeaters and stations            5,
 Slice outline
 -------------
 
-The slice's cell area takes its 1,950 planned flops as scan flops of
-0.3645 um\ :sup:`2` (the kit's smallest scan flop) and the other 28,050 cells
-at an assumed average of 0.09 um\ :sup:`2`, between a two-input NAND
-(0.058 um\ :sup:`2`) and a two-input XOR or AND-OR (0.131 um\ :sup:`2`). That
-gives 711 + 2,525 = 3,235 um\ :sup:`2`, an average of 0.108 um\ :sup:`2` a
-cell. The two macros add 2 x 8.36 x 28.0 = 468 um\ :sup:`2`. At 62%
-utilization the outline is (3,235 + 468) / 0.62 = 5,973 um\ :sup:`2`.
+The outline is derived from the first synthesis of the slice at 44 registers,
+which reports 4,305.7 um\ :sup:`2` including the two macros of
+2 x 8.36 x 28.0 = 468.2 um\ :sup:`2`. The other 28,835 cells take
+3,837.5 um\ :sup:`2` with plain flops. The scan swap replaces each of the 3,643
+flops by a scan flop 0.0729 um\ :sup:`2` larger (0.3645 against
+0.2916 um\ :sup:`2` at drive 1), which adds 266 um\ :sup:`2` and gives
+4,103 um\ :sup:`2`, an average of 0.142 um\ :sup:`2` a cell. At 62%
+utilization the outline is (4,103 + 468) / 0.62 = 7,373 um\ :sup:`2`. This is
+an estimate until the slice's floorplan and placement records are in
+``runs/``.
 
 Die
 ---
 
-The top's cells take the slice's average, at the same density. The 30,000
-cells of the allocation block need 5,218 um\ :sup:`2`, and the 5,000 cells of
-the band 870 um\ :sup:`2`. With the allocation column at full height *H*, the
-band under the slices at height *b*, eight channels of 12 um and a width of
-4\ *H*, the die core comes to the following sizes.
+The same synthesis of the top's own logic reports 3,707 um\ :sup:`2` with
+plain flops, and the scan swap of its 4,421 flops brings it to
+4,029 um\ :sup:`2`. The two tag stations (175 um\ :sup:`2`) go in the band.
+The rest, 3,854 um\ :sup:`2`, is counted in the allocation column, which at
+62% takes 6,216 um\ :sup:`2`. The register port, which sits at the west end
+of the band, is counted there too, so the column's width is an upper bound.
+The stations fill well under a micron of band, so the band is given at least
+32 rows (8.64 um) for the repeaters that placement adds and for the drops from
+the trunk to the slices' pins. With the allocation
+column at full height *H*, the band under the slices at 8.64 um, six channels
+of 10.8 um between the slices (three in each half) and a width of 4\ *H*, the
+die core comes to the following sizes.
 
 =========================================================  ==============================
-Quantity                                                   Value
+Quantity                                                   Estimate
 =========================================================  ==============================
-Core outline                                               514 x 129 um (4.0:1)
-Slice outline                                              47.2 x 126.6 um
-Allocation column                                          40.6 um wide
-Band                                                       1.84 um, rounded up to 8 rows
-                                                           (2.16 um)
-Distance from the column edge to the far edge of a slice   4 x (47.2 + 12) = 237 um
+Core outline                                               559 x 140 um (4.0:1)
+Slice outline                                              56.2 x 131.1 um
+Allocation column                                          44.5 um wide
+Band                                                       8.64 um (32 rows)
+Distance from the column edge to the far edge of a slice   4 x 56.2 + 3 x 10.8 = 257 um
 =========================================================  ==============================
 
-The band's height comes from its cells alone, because the trunk runs over the
-slices. It will be set from the first top placement.
+These sizes rest on the first synthesis counts and the planned utilization,
+and they will be replaced by the floorplan records of each level in
+``runs/``.
 
 Pin and track checks
 --------------------
 
-A slice has 803 signal pins. Its 47.2 um south edge holds 1,311 M3 tracks
-(36 nm) and 983 M5 tracks (48 nm). At every second track that is 1,146 places
-for 803 pins.
+A slice has 803 signal pins. Its 56.2 um south edge holds 1,561 M3 tracks
+(36 nm) and 1,171 M5 tracks (48 nm). At every second track that is 1,366
+places for 803 pins.
 
-The top has 719 signal pins on its south edge. Under the 40.6 um column, every
-second track of M5 (48 nm) and M7 (64 nm) gives 740 places. The pin script may
+The top has 719 signal pins on its south edge. Under the 44.5 um column, every
+second track of M5 (48 nm) and M7 (64 nm) gives 810 places. The pin script may
 spread the pins past the column's edges if the global route asks for it.
 
-Over a slice's height of 126.6 um, M6 at 64 nm has 1,978 tracks. The 1,200
-trunk wires take 61% of them, which leaves the rest for the M6 part of the
+Over a slice's height of 131.1 um, M6 at 64 nm has 2,048 tracks. The 1,200
+trunk wires take 59% of them, which leaves the rest for the M6 part of the
 power mesh.
 
 Timing budgets
@@ -502,34 +561,22 @@ The setup uncertainty is 28 ps and the hold uncertainty 8 ps in both modes.
 A register-to-register path on ``core_clk`` therefore has 909 ps. Setup is
 closed at SS, 0.63 V, 100 C with OCV, and hold at SS and FF.
 
-The port budgets below are the specification's, given as a share of the
-period of each port's clock. The external delay is what the environment uses,
-and the internal share is what remains for the unit after uncertainty.
-
-=======================================  =========  ===================  ========
-Ports                                    Direction  External             Internal
-=======================================  =========  ===================  ========
-``dec_valid``, ``dec_group``             input      40%, 375 ps          534 ps
-``dec_ready``                            output     40%, 375 ps          534 ps
-``iss_tag``                              input      55%, 515 ps          394 ps
-``cmt_prev``, ``cmt_flush``              input      45%, 422 ps          487 ps
-``dsp_valid``, ``dsp_group``             output     50%, 469 ps          441 ps
-``dsp_ready``                            input      50%, 469 ps          441 ps
-``bru_*``                                input      40%, 375 ps          534 ps
-``rp_*`` on ``reg_clk``                  both       40%, 1,600 ps        2,372 ps
-Every port in shift mode                 both       40%, 4,000 ps        5,972 ps
-=======================================  =========  ===================  ========
-
-Every input port is registered at the pins, so the internal share only has to
-cover the input buffer and the flop's setup. The issue tags have the smallest
-share, which is why they are registered at the pins and again in the band
-before they fan out to the eight slices.
+The port budgets are the specification's, given as a share of the period of
+each port's clock, and they are listed by port in the *Constraints and
+technology set-up* document, section Port budgets. Every input port is
+registered at the pins, so the share left inside the unit only has to cover
+the input buffer and the flop's setup. The issue tags have the smallest share
+(45% of the period inside), which is why they are registered at the pins and
+again in the band before they fan out to the eight slices.
 
 The slice's ports have no budget of their own in the specification. Because
-every slice input and output is a flop, the slice's constraints give 25% of
-the period (234 ps) to its own pin-to-flop and flop-to-pin paths, and the top
-keeps 675 ps after uncertainty for the 237 um trunk from the launch register to
-the farthest slice and for the OR-reduced lookups on their way back.
+every slice input and output is a flop, the slice's constraints give 60% of
+the period (562.2 ps) to the path outside the slice each way and leave
+346.8 ps after uncertainty for its own pin-to-register and register-to-pin
+paths, as given in the *Constraints and technology set-up* document, section
+Slice boundary. The top's 562.2 ps cover the launch register, the trunk of
+about 257 um to the far edge of the farthest slice, and the OR-reduced lookups
+on their way back.
 
 Clock crossings between ``reg_clk`` and ``core_clk`` pass only through the
 two-flop synchronizers of the request and acknowledge pair. The data beside
@@ -584,7 +631,7 @@ The Python model in ``model/`` follows this plan at the level of transactions
 in a cycle. It keeps the per-register state of every slice, both map tables,
 the checkpoints with their tags and the register port's registers. Its
 releases are eager, which means a release may happen in any cycle in which
-rule 3 allows it. You run its tests with ``python3 -m unittest discover -s
+rule 3 allows it, with the release enable of the latest renamed group. You run its tests with ``python3 -m unittest discover -s
 model -v``. Beside the bit-level state it keeps a record of every register's
 lives and the in-flight instructions, and it checks after each step that no
 register is allocated twice, that every allocated register is mapped or owed a

@@ -16,7 +16,7 @@ ARCH_PER_SLICE = 4
 CHECKPOINTS = 64
 NO_REG = 0x1FF
 NRE = 7
-DEFAULT_REGS_PER_SLICE = 40
+DEFAULT_REGS_PER_SLICE = 44
 WORD_MASK = 0xFFFFFFFF
 
 DEC_SLOT_BITS = 27
@@ -256,6 +256,7 @@ class RenameModel:
 
     def reset_core(self) -> None:
         self.control = 1
+        self.release_enable = 1
         self.ckpt_limit = CHECKPOINTS
         self.releases = 0
         self.parity_errors = 0
@@ -293,13 +294,16 @@ class RenameModel:
         }
         return values.get(address & 0xF, 0)
 
-    def write_register(self, address: int, data: int) -> None:
+    def write_register(self, address: int, data: int) -> int:
         address &= 0xF
+        data &= WORD_MASK
+        old = self.read_register(address)
         if address == CONTROL:
             self.control = data & 1
         elif address == CKPT_LIMIT:
-            if 1 <= data & 0x7F <= CHECKPOINTS:
-                self.ckpt_limit = data & 0x7F
+            # judge the whole word, so 0x81 is ignored rather than taken as 1
+            if 1 <= data <= CHECKPOINTS:
+                self.ckpt_limit = data
         elif address == RELEASES:
             self.releases = 0
         elif address == PARITY_ERRORS:
@@ -310,6 +314,7 @@ class RenameModel:
             self.mispredicts = 0
         elif address == FLUSHES:
             self.flushes = 0
+        return old
 
     # Decode side
 
@@ -337,6 +342,9 @@ class RenameModel:
                 raise Stall("too few free registers")
         registers = list(registers)
         self._check_allocation(registers, needed)
+
+        # The slices take the release enable from group beats only, squashed ones included.
+        self.release_enable = self.control & 1
 
         allocations = iter(registers)
         renamed = []
@@ -420,7 +428,7 @@ class RenameModel:
 
     def releasable(self, reg: int) -> bool:
         state = self.state[reg]
-        return bool(self.control & 1) and not state.free and not state.released \
+        return bool(self.release_enable) and not state.free and not state.released \
             and state.redefined and state.consumed and state.count == 0
 
     def try_release(self, reg: int) -> bool:
@@ -538,8 +546,11 @@ class RenameModel:
 
     # Exception flush
 
-    def flush(self, skip: int = 0) -> None:
-        """Flush with the first skip in-flight instructions (no destinations) already committed."""
+    def flush(self, skip: int = 0, mispredict: bool = False) -> None:
+        """Flush with the first skip in-flight instructions (no destinations) already committed.
+
+        A mispredict at the pins with the flush, or during its sequence, is ignored but counted.
+        """
         head = list(self.in_flight)[:skip]
         if len(head) != skip or any(item.slot.dst is not None for item in head):
             raise ProtocolError("flush skips an instruction that needs a commit lane")
@@ -550,6 +561,8 @@ class RenameModel:
             if self.state[reg].free:
                 raise InvariantError(f"committed-map register {reg:#05x} is free at a legal flush")
         self.flushes = (self.flushes + 1) & WORD_MASK
+        if mispredict:
+            self.mispredicts = (self.mispredicts + 1) & WORD_MASK
         self._rebuild_from_committed_map()
 
     # Invariants

@@ -90,9 +90,9 @@ class RegisterPortTest(ScenarioCase):
     def test_reset_values_and_limits(self):
         self.assertEqual(self.model.read_register(CONTROL), 1)
         self.assertEqual(self.model.read_register(CKPT_LIMIT), 64)
-        for value in (0, 65, 127, 128):
+        for value in (0, 65, 127, 128, 0x81, 0x105, 0x80000001):
             self.model.write_register(CKPT_LIMIT, value)
-            self.assertEqual(self.model.read_register(CKPT_LIMIT), 64, f"write {value}")
+            self.assertEqual(self.model.read_register(CKPT_LIMIT), 64, f"write {value:#x}")
         self.model.write_register(CKPT_LIMIT, 1)
         self.assertEqual(self.model.read_register(CKPT_LIMIT), 1)
         for address in range(8, 16):
@@ -104,6 +104,16 @@ class RegisterPortTest(ScenarioCase):
         self.assertEqual(self.model.read_register(RENAMED), 1)
         self.model.write_register(RENAMED, 0x1234)
         self.assertEqual(self.model.read_register(RENAMED), 0)
+
+    def test_write_returns_old_value(self):
+        log("register port: a write returns the value before it")
+        self.rename(op(1, 2), op(3, 4))
+        self.assertEqual(self.model.write_register(RENAMED, 0), 2)
+        self.assertEqual(self.model.write_register(RENAMED, 0), 0)
+        self.assertEqual(self.model.write_register(CKPT_LIMIT, 8), 64)
+        self.assertEqual(self.model.write_register(CKPT_LIMIT, 0x81), 8)
+        self.assertEqual(self.model.write_register(CONTROL, 0), 1)
+        self.assertEqual(self.model.write_register(12, 5), 0)
 
     def test_core_reset_restores_port_registers(self):
         self.model.write_register(CONTROL, 0)
@@ -120,7 +130,7 @@ class RuleTest(ScenarioCase):
             reg = initial_register(arch)
             self.assertEqual(self.model.spec_map[arch], reg)
             self.assertEqual(self.model.state[reg].count, NRE)
-        self.assertEqual(len(self.model.free_registers()), 320 - 32)
+        self.assertEqual(len(self.model.free_registers()), 8 * self.model.regs_per_slice - 32)
 
     def test_count_saturates_to_never_release(self):
         produced = self.rename(op(1, 2)).slots[0].new
@@ -130,13 +140,28 @@ class RuleTest(ScenarioCase):
         self.assertEqual(self.model.state[produced].count, NRE)
 
     def test_release_disabled_by_control(self):
+        log("release enable follows the latest renamed group")
         produced, _, second = self.redefine_with_consumer()
         self.model.write_register(CONTROL, 0)
+        self.rename(op(None, 5))
         self.step(self.model.issue, produced)
         self.assertFalse(self.model.try_release(produced))
         self.model.write_register(CONTROL, 1)
+        self.assertFalse(self.model.try_release(produced))
+        self.rename(op(None, 6))
         self.assertTrue(self.model.try_release(produced))
         self.assertEqual(self.model.read_register(RELEASES), 1)
+
+    def test_release_enable_waits_for_a_group_and_resets_to_one(self):
+        produced, _, second = self.redefine_with_consumer()
+        self.model.write_register(CONTROL, 0)
+        self.step(self.model.issue, produced)
+        self.assertTrue(self.model.try_release(produced))
+        self.model.rename_group([op(None, 5)])
+        self.assertEqual(self.model.release_enable, 0)
+        self.model.reset_core()
+        self.assertEqual(self.model.read_register(CONTROL), 1)
+        self.assertEqual(self.model.release_enable, 1)
 
     def test_decrement_below_zero_is_a_protocol_error(self):
         produced = self.rename(op(1, 2)).slots[0].new
@@ -288,7 +313,7 @@ class ReviewScenarioTest(ScenarioCase):
         for group in renamed:
             self.step(self.model.issue, *[slot.srcs[0] for slot in group.slots])
             self.step(self.model.commit, [slot.prev for slot in group.slots])
-        self.assertEqual(len(self.model.free_registers()), 320 - 32)
+        self.assertEqual(len(self.model.free_registers()), 8 * self.model.regs_per_slice - 32)
         self.rename(*[op(arch, arch) for arch in range(6)])
 
     def test_s1_unread_register_is_not_released(self):
@@ -315,6 +340,16 @@ class ReviewScenarioTest(ScenarioCase):
             self.model.flush()
         self.step(self.model.flush, 1)
         self.assertEqual(self.model.read_register(FLUSHES), 2)
+
+    def test_mispredict_with_a_flush_is_ignored_but_counted(self):
+        log("flush and mispredict together: the flush acts, both are counted")
+        group = self.rename(op(1, 2, may_except=True), op(None, 1, branch=True), op(1, 3))
+        self.step(self.model.flush, 0, True)
+        self.assertEqual(self.model.read_register(FLUSHES), 1)
+        self.assertEqual(self.model.read_register(MISPREDICTS), 1)
+        self.assertEqual(self.model.read_register(STATUS), 0)
+        self.assertEqual(self.model.spec_map[1], initial_register(1))
+        self.assertTrue(self.model.state[group.slots[0].new].free)
 
     def test_s3_squashed_group_returns_its_registers(self):
         log("S3: squashed group still allocates, restore returns it")
