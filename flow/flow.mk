@@ -1,0 +1,155 @@
+# Layout of both levels: floorplan, power grid, scan and placement
+#
+# Included from the top Makefile, which runs from the repository root and includes tools/tools.mk
+# for the router's command (PNR_RUN) and the variables that point the layout flow at it (PNR_FLOW_VARS).
+
+FLOW_ROOT := $(abspath .)
+FLOW_BUILD := $(FLOW_ROOT)/build
+FLOW_THREADS ?= 8
+FLOW_PYTHON ?= python3
+-include build/tech/tech.mk
+
+# Scan flops stay sizable; the kit's list bars them only because its flow has no scan
+FLOW_DONT_USE = $(filter-out SDF*,$(TECH_DONT_USE))
+
+flow_results = $(FLOW_BUILD)/$(1)/pnr/results/asap7/$(1)/base
+flow_reports = $(FLOW_BUILD)/$(1)/pnr/reports/asap7/$(1)/base
+# The layout flow is told that its synthesis outputs are current, so that it never resynthesizes;
+# a new netlist or SDC removes the first database instead, and the flow rebuilds from there.
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/pnr \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS) \
+  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+
+# A change to a hook script reruns the level from its first database
+FLOW_HOOKS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+
+$(FLOW_BUILD)/%/pnr/hooks.stamp: $(FLOW_HOOKS)
+	mkdir -p $(call flow_results,$*)
+	rm -f $(call flow_results,$*)/1_synth.odb
+	touch $@
+
+SLICE_NETLIST ?= build/ren_slice/synth/ren_slice.v
+TOP_NETLIST ?= build/ren_top/synth/ren_top.v
+SLICE_RESULTS := $(call flow_results,ren_slice)
+TOP_RESULTS := $(call flow_results,ren_top)
+SLICE_ABSTRACT := $(FLOW_BUILD)/ren_slice/abstract
+FLOORPLAN_SCRIPTS := flow/scripts/layout_data.py rtl/ren_pkg.sv
+
+.PHONY: slice-floorplan slice-place slice-abstract top-floorplan top-place pictures check-floorplan
+
+# Slice floorplan
+$(FLOW_BUILD)/ren_slice/floorplan/floorplan.tcl: flow/scripts/floorplan_slice.py flow/ren_slice/pdn.tcl $(FLOORPLAN_SCRIPTS) $(SLICE_NETLIST)
+	$(FLOW_PYTHON) flow/scripts/floorplan_slice.py --netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  --package rtl/ren_pkg.sv --pdn flow/ren_slice/pdn.tcl --out $(@D) \
+	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: constraints/ren_slice.func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+
+slice-floorplan: $(FLOW_BUILD)/ren_slice/floorplan/floorplan.tcl $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(FLOW_BUILD)/ren_slice/pnr/hooks.stamp
+	$(call flow_make,ren_slice) floorplan SLICE_NETLIST=$(abspath $(SLICE_NETLIST))
+
+# Placement timing at SS, worst paths and the DEF of a placed level
+# $(1) level, $(2) Liberty files at SS
+define flow_report
+	mkdir -p $(FLOW_BUILD)/$(1)/place
+	rm -f $(FLOW_BUILD)/$(1)/place/$(1).paths.json
+	FLOW_DB=$(call flow_results,$(1))/3_place.odb FLOW_SDC=constraints/$(1).func.sdc FLOW_LIBS="$(2)" \
+	  FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(FLOW_BUILD)/$(1)/place/$(1) \
+	  $(PNR_RUN) flow/scripts/report_place.tcl > $(FLOW_BUILD)/$(1)/place/report_place.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/$(1)/place/report_place.log; exit 1; }
+	grep -E '^(report_place|worst slack|tns)' $(FLOW_BUILD)/$(1)/place/report_place.log
+	$(FLOW_PYTHON) flow/scripts/timing_summary.py $(FLOW_BUILD)/$(1)/place/$(1).paths.json
+	cp $(call flow_reports,$(1))/scan_chains.rpt $(FLOW_BUILD)/$(1)/place/scan_chains.rpt
+endef
+
+# Slice placement
+slice-place: slice-floorplan
+	$(call flow_make,ren_slice) place SLICE_NETLIST=$(abspath $(SLICE_NETLIST))
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/ren_slice/place/ren_slice.def
+
+$(FLOW_BUILD)/ren_slice/place/ren_slice.def: $(SLICE_RESULTS)/3_place.odb flow/scripts/report_place.tcl
+	$(call flow_report,ren_slice,$(TECH_LIBS_SS) $(TECH_MACRO_LIBS))
+
+# Slice views for the top, one session a corner
+slice-abstract: slice-place
+	$(MAKE) --no-print-directory $(SLICE_ABSTRACT)/ren_slice.lef
+
+$(SLICE_ABSTRACT)/ren_slice.lef: $(FLOW_BUILD)/ren_slice/place/ren_slice.def flow/scripts/abstract.tcl
+	mkdir -p $(SLICE_ABSTRACT)
+	FLOW_DB=$(SLICE_RESULTS)/3_place.odb FLOW_SDC=constraints/ren_slice.func.sdc FLOW_CORNER=fast FLOW_LEF=0 \
+	  FLOW_LIBS="$(TECH_LIBS_FF) $(TECH_MACRO_LIBS)" FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(SLICE_ABSTRACT) \
+	  $(PNR_RUN) flow/scripts/abstract.tcl
+	FLOW_DB=$(SLICE_RESULTS)/3_place.odb FLOW_SDC=constraints/ren_slice.func.sdc FLOW_CORNER=typical FLOW_LEF=0 \
+	  FLOW_LIBS="$(TECH_LIBS_TT) $(TECH_MACRO_LIBS)" FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(SLICE_ABSTRACT) \
+	  $(PNR_RUN) flow/scripts/abstract.tcl
+	cp $(FLOW_BUILD)/ren_slice/place/scan_chains.rpt $(SLICE_ABSTRACT)/scan_chains.rpt
+	FLOW_DB=$(SLICE_RESULTS)/3_place.odb FLOW_SDC=constraints/ren_slice.func.sdc FLOW_CORNER=slow FLOW_LEF=1 \
+	  FLOW_LIBS="$(TECH_LIBS_SS) $(TECH_MACRO_LIBS)" FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(SLICE_ABSTRACT) \
+	  $(PNR_RUN) flow/scripts/abstract.tcl
+
+# Top floorplan and pin order
+$(FLOW_BUILD)/ren_top/floorplan/floorplan.tcl: flow/scripts/floorplan_top.py flow/scripts/pin_order.py flow/ren_top/pdn.tcl $(FLOORPLAN_SCRIPTS) $(TOP_NETLIST) $(SLICE_ABSTRACT)/ren_slice.lef
+	$(FLOW_PYTHON) flow/scripts/pin_order.py --package rtl/ren_pkg.sv --out $(@D)/pin_order.json
+	$(FLOW_PYTHON) flow/scripts/floorplan_top.py --netlist $(TOP_NETLIST) --pins $(@D)/pin_order.json \
+	  --pdn flow/ren_top/pdn.tcl --out $(@D) \
+	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_ABSTRACT)/ren_slice.lef
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+
+$(TOP_RESULTS)/1_2_yosys.sdc: constraints/ren_top.func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+
+top-floorplan: slice-abstract
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/ren_top/floorplan/floorplan.tcl $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
+	  $(FLOW_BUILD)/ren_top/pnr/hooks.stamp
+	$(call flow_make,ren_top) floorplan TOP_NETLIST=$(abspath $(TOP_NETLIST))
+
+# Top placement
+top-place: top-floorplan
+	$(call flow_make,ren_top) place TOP_NETLIST=$(abspath $(TOP_NETLIST))
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/ren_top/place/ren_top.def
+
+$(FLOW_BUILD)/ren_top/place/ren_top.def: $(TOP_RESULTS)/3_place.odb flow/scripts/report_place.tcl
+	$(call flow_report,ren_top,$(TECH_LIBS_SS) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib)
+
+# Pictures of both placed levels
+pictures: doc/images/ren_slice_place.png doc/images/ren_top_place.png
+
+# Draw large, since the viewer leaves out cells under a few pixels, then scale into a 1200 px box
+flow_picture = QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_PNG=$(2).large.png \
+  FLOW_LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_ABSTRACT)/ren_slice.lef" \
+  openroad -no_init -no_splash -exit flow/scripts/picture.tcl && \
+  magick $(2).large.png -resize 1200x1200 -colors 64 $(2) && rm $(2).large.png
+
+doc/images/ren_slice_place.png: $(FLOW_BUILD)/ren_slice/place/ren_slice.def flow/scripts/picture.tcl
+	mkdir -p $(@D)
+	$(call flow_picture,$<,$@)
+
+doc/images/ren_top_place.png: $(FLOW_BUILD)/ren_top/place/ren_top.def flow/scripts/picture.tcl
+	mkdir -p $(@D)
+	$(call flow_picture,$<,$@)
+
+# Floorplan and scan targets held against the placed designs
+check-floorplan:
+	$(FLOW_PYTHON) flow/scripts/check_floorplan.py --level ren_slice --def $(FLOW_BUILD)/ren_slice/place/ren_slice.def \
+	  --config flow/ren_slice/config.mk --plan $(FLOW_BUILD)/ren_slice/floorplan/plan.json \
+	  --chains $(FLOW_BUILD)/ren_slice/place/scan_chains.rpt --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
+	$(FLOW_PYTHON) flow/scripts/check_floorplan.py --level ren_top --def $(FLOW_BUILD)/ren_top/place/ren_top.def \
+	  --config flow/ren_top/config.mk --plan $(FLOW_BUILD)/ren_top/floorplan/plan.json \
+	  --chains $(FLOW_BUILD)/ren_top/place/scan_chains.rpt --slice-chains $(SLICE_ABSTRACT)/scan_chains.rpt \
+	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_ABSTRACT)/ren_slice.lef
+

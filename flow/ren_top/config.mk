@@ -1,0 +1,49 @@
+# Rename unit top level: layout settings
+
+export DESIGN_NAME = ren_top
+export DESIGN_NICKNAME = ren_top
+export PLATFORM = asap7
+REPO := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_BUILD := $(REPO)/build/ren_top
+SLICE_ABSTRACT := $(REPO)/build/ren_slice/abstract
+include $(REPO)/build/tech/tech.mk
+
+# Netlist and constraints
+TOP_NETLIST ?= $(LEVEL_BUILD)/synth/ren_top.v
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export VERILOG_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(REPO)/constraints/ren_top.func.sdc
+
+# Libraries: LVT and SLVT cells, the slice's placed views at each corner
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(TECH_LIBS_SS) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib
+export FAST_LIB_FILES = $(TECH_LIBS_FF) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_fast.lib
+export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS) $(SLICE_ABSTRACT)/ren_slice.lef
+export ADDITIONAL_LIBS = $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib
+export LAYER_PARASITICS_FILE = $(TECH_LAYER_RC)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Floorplan: outline, slices and pins from the floorplan script
+-include $(LEVEL_BUILD)/floorplan/outline.mk
+export FOOTPRINT_TCL = $(LEVEL_BUILD)/floorplan/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(REPO)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(REPO)/flow/ren_top/pdn.tcl
+export POST_TAPCELL_TCL = $(LEVEL_BUILD)/floorplan/channels.tcl
+
+# Routing layers: signals up to M7, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement; chain 7 is the register port's, the others run on core_clk and take in the slices' chains
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk reg_clk
+export SCAN_SEGMENTS = ren_slice $(SLICE_ABSTRACT)/scan_chains.rpt
+export POST_RESIZE_TCL = $(REPO)/flow/scripts/place_repair.tcl
+export SKIP_REPORT_METRICS = 1
