@@ -174,7 +174,7 @@ module ren_rename
       end
       prev_sel[s] = '0;
       for (int j = 0; j < s; j++) begin
-        if (dst_valid[j] && dst_arch[j] == dst_arch[s]) begin
+        if (dst_valid[s] && dst_valid[j] && dst_arch[j] == dst_arch[s]) begin
           prev_sel[s]    = '0;
           prev_sel[s][j] = 1'b1;
         end
