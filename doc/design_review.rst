@@ -10,8 +10,8 @@ the first review of the plan. Rows S1 to S4 come from the second review of the
 amended plan.
 
 Bench runs are named by the plusargs of the testbench, which checks the
-register rules and the leak invariant in every cycle. No bench run against the
-RTL is recorded in ``runs/`` yet. The reference model in ``model/`` carries a
+register rules and the leak invariant in every cycle. All twelve runs pass on
+the RTL (record *First bench runs* under ``runs/``). The reference model in ``model/`` carries a
 scenario for each of R1 to R8 and S1 to S4, and its tests pass.
 
 +-----+------------------------------+------+------------------------------+-----------------------------+
