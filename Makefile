@@ -7,11 +7,13 @@ include tools/tools.mk
 include flow/tech/tech.mk
 include flow/flow.mk
 include flow/early/early.mk
+include tests/checks.mk
+include tools/eqcheck.mk
 
 LEVELS := ren_slice ren_top
 SIGNOFF ?= signoff
 
-.PHONY: all model xcheck fn early ci signoff place clean
+.PHONY: all model xcheck fn early ci ci-fn ci-gate ci-gate-bad signoff place clean
 
 # Rebuild every level through placement with its pictures
 all: place pictures
@@ -36,11 +38,46 @@ early: place
 	$(SIGNOFF) run signoff/ren_slice.toml --early build/ren_slice/place/ren_slice.def --out build/signoff_early_ren_slice
 	$(SIGNOFF) run signoff/ren_top.toml --early build/ren_top/place/ren_top.def --out build/signoff_early_ren_top
 
+# Gate on each routed level: constraints, macros, supplies, routing and the final slack
+CI_GATE_LIBS_ren_slice = $(TECH_LIBS_SS) $(TECH_MACRO_LIBS)
+CI_GATE_LIBS_ren_top = $(TECH_LIBS_SS) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib
+
+ci-gate-%:
+	$(FLOW_PYTHON) flow/scripts/ci_gate.py --level $* --db $(call flow_results,$*)/6_final.odb \
+	  --libs $(CI_GATE_LIBS_$*) --sdc constraints/$*.func.sdc constraints/$*.shift.sdc \
+	  --reports $(call flow_reports,$*) --logs $(call flow_logs,$*) --run "$(PNR_RUN)" --out build/ci/$*
+
+# Sign-off groups on the sources at both levels, on CI's cores
+CI_CORES ?= 4
+
+ci-fn:
+	$(SIGNOFF) run signoff/ren_slice.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/ci/signoff_fn_ren_slice
+	$(SIGNOFF) run signoff/ren_top.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/ci/signoff_fn_ren_top
+
+ci-gate: ci-gate-bad ci-gate-ren_slice ci-gate-ren_top
+
+# The gate must fail on the doctored slice in tests/cases, once for each kind of fault
+CI_GATE_BAD := tests/cases/ci_gate_bad
+CI_GATE_BAD_KEYS := sdc:no_such_port constrained: placement:all macros: grid: routing:_ routing:drc slack:slow_setup
+
+ci-gate-bad:
+	rm -rf build/ci/gate_bad
+	! $(FLOW_PYTHON) flow/scripts/ci_gate.py --level ren_slice --db $(call flow_results,ren_slice)/6_final.odb \
+	  --libs $(CI_GATE_LIBS_ren_slice) --sdc $(CI_GATE_BAD)/ren_slice.func.sdc --edit $(CI_GATE_BAD)/damage.tcl \
+	  --reports $(CI_GATE_BAD)/reports --logs $(CI_GATE_BAD)/logs --pending $(CI_GATE_BAD)/pending \
+	  --run "$(PNR_RUN)" --out build/ci/gate_bad > build/ci/gate_bad.log 2>&1
+	@for key in $(CI_GATE_BAD_KEYS); do \
+	  grep -q "^FAIL ren_slice:$$key" build/ci/gate_bad/gate.txt || { echo "ci-gate-bad: no $$key fault"; exit 1; }; \
+	done
+	@grep -q '^pending ren_slice:slack:fast_hold' build/ci/gate_bad/gate.txt || { echo "ci-gate-bad: the listed row was not honoured"; exit 1; }
+	@echo "ci-gate-bad: the gate failed on every doctored fault and honoured the listed one"
+
 # What continuous integration runs
-ci: model fn xcheck place early check-floorplan
+# Every level is routed before the gate and the equivalence check read its final database and netlist.
+ci: model ci-fn xcheck place early check-floorplan route ci-gate equiv
 
 # Whole sign-off of every level, slice first
-signoff: place
+signoff: route
 	$(SIGNOFF) run signoff/ren_slice.toml
 	$(SIGNOFF) run signoff/ren_top.toml
 

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+# Per-layer unit R and C fitted on routed nets, against the values used before routing
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+JUDGED = ["M2", "M3", "M4", "M5", "M6", "M7"]
+TOLERANCE = 0.05
+
+# A layer is fitted only with this much wire under it, and judged only if its standard error is small
+LEAST_WIRE_UM = 500.0
+MOST_ERROR = 0.01
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_vias(def_text, lef_paths):
+    """Map each via name to its cut layer."""
+    cuts = {}
+    for path in lef_paths:
+        for name, body in re.findall(r"^VIA (\S+).*?\n(.*?)^END \1", Path(path).read_text(), flags=re.M | re.S):
+            layers = [layer for layer in re.findall(r"^\s*LAYER (\S+) ;", body, flags=re.M) if re.match(r"V\d", layer)]
+            if layers:
+                cuts[name] = layers[0]
+    if "\nVIAS" in def_text:
+        section = def_text[def_text.index("\nVIAS"):def_text.index("END VIAS")]
+        for name, body in re.findall(r"^\s*- (\S+)(.*?);", section, flags=re.M | re.S):
+            layers = re.findall(r"\b(V\d)\b", body)
+            if layers:
+                cuts[name] = layers[0]
+    return cuts
+
+
+def read_routes(path, lef_paths):
+    """Per signal net: wire length by layer (um) and via count by cut layer."""
+    text = Path(path).read_text()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    cuts = read_vias(text, lef_paths)
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    nets, skipped = {}, {"clock": 0, "nondefault": 0}
+    for block in re.split(r"\n\s*- ", section)[1:]:
+        name = unescape(block.split()[0])
+        if "+ USE CLOCK" in block:
+            skipped["clock"] += 1
+            continue
+        if "+ NONDEFAULTRULE" in block:
+            skipped["nondefault"] += 1
+            continue
+        if "+ ROUTED" not in block:
+            continue
+        lengths, vias = {}, {}
+        routing = block[block.index("+ ROUTED") + len("+ ROUTED"):]
+        for path_text in re.split(r"\bNEW\b", routing):
+            tokens = path_text.replace("(", " ( ").replace(")", " ) ").split()
+            if not tokens:
+                continue
+            layer, points, index = tokens[0], [], 1
+            while index < len(tokens):
+                token = tokens[index]
+                if token == "(":
+                    close = tokens.index(")", index)
+                    values = tokens[index + 1:close]
+                    if len(values) >= 2:
+                        last = points[-1] if points else (None, None)
+                        x = last[0] if values[0] == "*" else int(values[0])
+                        y = last[1] if values[1] == "*" else int(values[1])
+                        points.append((x, y))
+                    index = close + 1
+                elif token in ("RECT", "VIRTUAL"):
+                    close = tokens.index(")", index)
+                    index = close + 1
+                elif token == "MASK":
+                    index += 2
+                elif token in (";", "+"):
+                    break
+                elif token in cuts:
+                    vias[cuts[token]] = vias.get(cuts[token], 0) + 1
+                    index += 1
+                elif re.fullmatch(r"(N|S|E|W|FN|FS|FE|FW)", token):
+                    index += 1
+                else:
+                    raise ValueError(f"{path}: net {name}: cannot read '{token}'")
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                lengths[layer] = lengths.get(layer, 0.0) + (abs(x2 - x1) + abs(y2 - y1)) / scale
+        nets[name] = (lengths, vias)
+    return nets, skipped
+
+
+def read_spef(path):
+    """Per net: total capacitance (fF) and the sum of its resistors (kOhm)."""
+    text = Path(path).read_text()
+    c_unit = re.search(r"^\*C_UNIT (\S+) (\w+)", text, flags=re.M)
+    r_unit = re.search(r"^\*R_UNIT (\S+) (\w+)", text, flags=re.M)
+    c_scale = float(c_unit.group(1)) * {"PF": 1e3, "FF": 1.0}[c_unit.group(2).upper()]
+    r_scale = float(r_unit.group(1)) * {"OHM": 1e-3, "KOHM": 1.0}[r_unit.group(2).upper()]
+    names = {}
+    if "*NAME_MAP" in text:
+        for key, name in re.findall(r"^(\*\d+) (\S+)$", text[text.index("*NAME_MAP"):text.index("*D_NET")], flags=re.M):
+            names[key] = unescape(name)
+    nets = {}
+    for block in text.split("*D_NET ")[1:]:
+        header, _, body = block.partition("\n")
+        key, total = header.split()[:2]
+        resistance = 0.0
+        if "*RES" in body:
+            for line in body[body.index("*RES") + 4:body.index("*END")].splitlines():
+                words = line.split()
+                if len(words) == 4:
+                    resistance += float(words[3])
+        nets[names.get(key, unescape(key))] = (float(total) * c_scale, resistance * r_scale)
+    return nets
+
+
+def read_layer_rc(path):
+    values = {}
+    for layer, resistance, capacitance in re.findall(
+            r"^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", Path(path).read_text(), flags=re.M):
+        values[layer] = (float(resistance), float(capacitance))
+    return values
+
+
+def fit(rows, targets, columns):
+    matrix = np.array([[row.get(column, 0.0) for column in columns] for row in rows])
+    values = np.array(targets)
+    solution, _, rank, _ = np.linalg.lstsq(matrix, values, rcond=None)
+    if rank < len(columns):
+        raise ValueError(f"the fit is singular over {columns}")
+    residual = values - matrix @ solution
+    variance = residual @ residual / max(1, len(values) - len(columns))
+    errors = np.sqrt(np.diag(variance * np.linalg.inv(matrix.T @ matrix)))
+    spread = np.sqrt(np.mean(residual ** 2)) / np.mean(values)
+    return dict(zip(columns, solution)), dict(zip(columns, errors)), spread
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--data", nargs="+", required=True, help="stem of each level's SPEF and DEF")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--layer-rc", required=True, help="layer_rc.tcl of the technology set-up")
+    parser.add_argument("--out", required=True, help="JSON of the fit")
+    args = parser.parse_args()
+
+    # Pair each routed net with its extraction
+    rows, capacitances, resistances = [], [], []
+    for stem in args.data:
+        routes, skipped = read_routes(f"{stem}.def", args.lef)
+        extracted = read_spef(f"{stem}.spef")
+        used = 0
+        for name, (lengths, vias) in routes.items():
+            if name not in extracted or sum(lengths.values()) < 1.0:
+                continue
+            capacitance, resistance = extracted[name]
+            if capacitance <= 0 or resistance <= 0:
+                continue
+            rows.append({**lengths, **vias})
+            capacitances.append(capacitance)
+            resistances.append(resistance)
+            used += 1
+        print(f"layer_rc_fit: {stem}: {used} of {len(routes)} routed signal nets fitted, "
+              f"{skipped['clock']} clock and {skipped['nondefault']} non-default nets left out")
+    if not rows:
+        raise ValueError("no routed net could be paired with its extraction")
+
+    # Fit layers with enough wire, and vias with enough cuts
+    totals = {}
+    for row in rows:
+        for column, value in row.items():
+            totals[column] = totals.get(column, 0.0) + value
+    layers = sorted(column for column in totals if column.startswith("M") and totals[column] >= LEAST_WIRE_UM)
+    cuts = sorted(column for column in totals if column.startswith("V") and totals[column] >= 100)
+    print("layer_rc_fit: wire by layer " + ", ".join(f"{column} {totals[column]:.0f} um" for column in sorted(totals) if column.startswith("M")))
+    c_fit, c_error, c_spread = fit(rows, capacitances, layers + cuts)
+    r_fit, r_error, r_spread = fit(rows, resistances, layers + cuts)
+    print(f"layer_rc_fit: {len(rows)} nets, rms residual {c_spread:.1%} of the mean C and {r_spread:.1%} of the mean R")
+
+    # Compare with the values that the flow used before routing
+    used = read_layer_rc(args.layer_rc)
+    failed = []
+    print(f"layer_rc_fit: {'layer':5} {'R used':>10} {'R fit':>10} {'diff':>7} {'C used':>8} {'C fit':>8} {'diff':>7}")
+    result = {"nets": len(rows), "layers": {}, "vias": {}}
+    for layer in JUDGED:
+        if layer not in c_fit:
+            print(f"layer_rc_fit: {layer:5} too little wire to fit ({totals.get(layer, 0.0):.0f} um)")
+            failed.append(f"{layer} not fitted")
+            continue
+        r_used, c_used = used[layer]
+        r_diff = r_used / r_fit[layer] - 1
+        c_diff = c_used / c_fit[layer] - 1
+        result["layers"][layer] = {"resistance": r_fit[layer], "capacitance": c_fit[layer],
+                                   "resistance_error": r_error[layer], "capacitance_error": c_error[layer],
+                                   "resistance_used": r_used, "capacitance_used": c_used}
+        print(f"layer_rc_fit: {layer:5} {r_used:10.5f} {r_fit[layer]:10.5f} {r_diff:+7.1%} "
+              f"{c_used:8.4f} {c_fit[layer]:8.4f} {c_diff:+7.1%}")
+        if r_error[layer] > MOST_ERROR * abs(r_fit[layer]) or c_error[layer] > MOST_ERROR * abs(c_fit[layer]):
+            failed.append(f"{layer} fit undecided (standard error {r_error[layer] / r_fit[layer]:.1%} R, "
+                          f"{c_error[layer] / c_fit[layer]:.1%} C)")
+        elif abs(r_diff) > TOLERANCE or abs(c_diff) > TOLERANCE:
+            failed.append(f"{layer} off by {r_diff:+.1%} R, {c_diff:+.1%} C")
+    for cut in cuts:
+        result["vias"][cut] = {"resistance": r_fit[cut], "capacitance": c_fit[cut]}
+        print(f"layer_rc_fit: via {cut}: {r_fit[cut]:.4f} kOhm, {c_fit[cut]:.4f} fF a cut")
+
+    # Write the fit as the set-up would take it
+    Path(args.out).write_text(json.dumps(result, indent=2) + "\n")
+    for layer, values in result["layers"].items():
+        print(f"layer_rc_fit: fitted set_layer_rc -layer {layer} -resistance {values['resistance']:.6g} -capacitance {values['capacitance']:.6g}")
+    print(f"layer_rc_fit: fit written to {args.out}")
+    if failed:
+        print("layer_rc_fit: FAIL, " + "; ".join(failed))
+        return 1
+    print(f"layer_rc_fit: PASS, M2 to M7 within {TOLERANCE:.0%} of extraction")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (AttributeError, KeyError, OSError, TypeError, ValueError, np.linalg.LinAlgError) as error:
+        print(f"layer_rc_fit: FAIL, {error!r}")
+        sys.exit(1)
