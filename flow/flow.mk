@@ -1,4 +1,4 @@
-# Layout of both levels: floorplan, power grid, scan and placement
+# Layout of both levels: floorplan, power grid, scan, placement, clock tree, routing and GDS
 #
 # Included from the top Makefile, which runs from the repository root and includes tools/tools.mk
 # for the router's command (PNR_RUN) and the variables that point the layout flow at it (PNR_FLOW_VARS).
@@ -15,7 +15,7 @@ FLOW_DONT_USE = $(filter-out SDF*,$(TECH_DONT_USE))
 flow_results = $(FLOW_BUILD)/$(1)/pnr/results/asap7/$(1)/base
 flow_reports = $(FLOW_BUILD)/$(1)/pnr/reports/asap7/$(1)/base
 # The layout flow is told that its synthesis outputs are current, so that it never resynthesizes;
-# a new netlist or SDC removes the first database instead, and the flow rebuilds from there.
+# a new netlist, SDC or floorplan removes the first database instead, and the flow rebuilds from there.
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/pnr \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS) \
@@ -36,13 +36,14 @@ TOP_RESULTS := $(call flow_results,ren_top)
 SLICE_ABSTRACT := $(FLOW_BUILD)/ren_slice/abstract
 FLOORPLAN_SCRIPTS := flow/scripts/layout_data.py rtl/ren_pkg.sv
 
-.PHONY: slice-floorplan slice-place slice-abstract top-floorplan top-place pictures check-floorplan
+.PHONY: slice-floorplan slice-place slice-route slice-abstract top-floorplan top-place top-route route pictures route-pictures check-floorplan
 
 # Slice floorplan
 $(FLOW_BUILD)/ren_slice/floorplan/floorplan.tcl: flow/scripts/floorplan_slice.py flow/ren_slice/pdn.tcl $(FLOORPLAN_SCRIPTS) $(SLICE_NETLIST)
 	$(FLOW_PYTHON) flow/scripts/floorplan_slice.py --netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
 	  --package rtl/ren_pkg.sv --pdn flow/ren_slice/pdn.tcl --out $(@D) \
 	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
+	rm -f $(SLICE_RESULTS)/1_synth.odb
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(@D)
@@ -79,22 +80,85 @@ slice-place: slice-floorplan
 $(FLOW_BUILD)/ren_slice/place/ren_slice.def: $(SLICE_RESULTS)/3_place.odb flow/scripts/report_place.tcl
 	$(call flow_report,ren_slice,$(TECH_LIBS_SS) $(TECH_MACRO_LIBS))
 
-# Slice views for the top, one session a corner
-slice-abstract: slice-place
+# Clock tree, routing, fill, final report and GDS of a level
+# A change to a clock tree hook reruns the level from its clock tree, and one to a final report hook
+# reruns its final report.
+flow_logs = $(FLOW_BUILD)/$(1)/pnr/logs/asap7/$(1)/base
+CTS_HOOKS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+FINAL_HOOKS := flow/scripts/final_pre.tcl flow/scripts/final_corners.tcl
+
+$(FLOW_BUILD)/%/pnr/cts_hooks.stamp: $(CTS_HOOKS)
+	mkdir -p $(call flow_results,$*)
+	rm -f $(call flow_results,$*)/4_1_cts.odb
+	touch $@
+
+$(FLOW_BUILD)/%/pnr/final_hooks.stamp: $(FINAL_HOOKS)
+	mkdir -p $(call flow_results,$*)
+	rm -f $(call flow_logs,$*)/6_report.log
+	touch $@
+
+# Routed DEF and GDS where the sign-off configuration names them, with each corner's slack
+# $(1) level
+define flow_final
+	mkdir -p $(FLOW_BUILD)/$(1)/final
+	cp $(call flow_results,$(1))/6_final.def $(FLOW_BUILD)/$(1)/final/$(1).def
+	cp $(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final/$(1).gds
+	cp $(call flow_reports,$(1))/6_corners.rpt $(FLOW_BUILD)/$(1)/final/corners.rpt
+	$(FLOW_PYTHON) flow/scripts/route_summary.py --logs $(call flow_logs,$(1)) \
+	  --reports $(call flow_reports,$(1)) > $(FLOW_BUILD)/$(1)/final/summary.txt
+	cat $(FLOW_BUILD)/$(1)/final/summary.txt
+endef
+
+# Slice routing
+# The layout flow streams the GDS again on every call, which would make the slice's views and the
+# whole top look stale, so it is called only when the placement or a hook is newer than the GDS.
+slice-route: slice-place
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/ren_slice/final/ren_slice.def
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/3_place.odb $(FLOW_BUILD)/ren_slice/pnr/cts_hooks.stamp \
+  $(FLOW_BUILD)/ren_slice/pnr/final_hooks.stamp
+	$(call flow_make,ren_slice) finish SLICE_NETLIST=$(abspath $(SLICE_NETLIST))
+
+$(FLOW_BUILD)/ren_slice/final/ren_slice.def: $(SLICE_RESULTS)/6_final.gds flow/scripts/route_summary.py
+	$(call flow_final,ren_slice)
+
+# Timing ECO on a routed level, written to build/<level>/eco as a database and a DEF
+# $(1) level, $(2) Liberty files at SS, $(3) at FF
+FLOW_FILL_CELLS = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*
+define flow_eco
+	mkdir -p $(FLOW_BUILD)/$(1)/eco
+	CORNERS="slow fast" SLOW_LIB_FILES="$(2)" FAST_LIB_FILES="$(3)" \
+	  ECO_DB=$(call flow_results,$(1))/6_final.odb ECO_SPEF=$(call flow_results,$(1))/6_final.spef \
+	  LEVEL_SDC=constraints/$(1).func.sdc LAYER_PARASITICS_FILE=$(TECH_LAYER_RC) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" \
+	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_OUT=$(FLOW_BUILD)/$(1)/eco \
+	  $(PNR_RUN) flow/scripts/eco.tcl > $(FLOW_BUILD)/$(1)/eco/eco.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/$(1)/eco/eco.log; exit 1; }
+	grep '^eco:' $(FLOW_BUILD)/$(1)/eco/eco.log
+endef
+
+.PHONY: slice-eco
+slice-eco:
+	$(call flow_eco,ren_slice,$(TECH_LIBS_SS) $(TECH_MACRO_LIBS),$(TECH_LIBS_FF) $(TECH_MACRO_LIBS))
+
+# Slice views for the top from the routed slice, one session a corner
+slice-abstract: slice-route
 	$(MAKE) --no-print-directory $(SLICE_ABSTRACT)/ren_slice.lef
 
-$(SLICE_ABSTRACT)/ren_slice.lef: $(FLOW_BUILD)/ren_slice/place/ren_slice.def flow/scripts/abstract.tcl
+slice_view = FLOW_DB=$(SLICE_RESULTS)/6_final.odb FLOW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+  FLOW_SDC=constraints/ren_slice.func.sdc FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(SLICE_ABSTRACT) \
+  FLOW_CORNER=$(1) FLOW_LEF=$(2) FLOW_LIBS="$(3) $(TECH_MACRO_LIBS)" \
+  $(PNR_RUN) flow/scripts/abstract.tcl > $(SLICE_ABSTRACT)/abstract_$(1).log 2>&1 \
+  || { tail -n 30 $(SLICE_ABSTRACT)/abstract_$(1).log; exit 1; }
+
+$(SLICE_ABSTRACT)/ren_slice.lef: $(FLOW_BUILD)/ren_slice/final/ren_slice.def flow/scripts/abstract.tcl
 	mkdir -p $(SLICE_ABSTRACT)
-	FLOW_DB=$(SLICE_RESULTS)/3_place.odb FLOW_SDC=constraints/ren_slice.func.sdc FLOW_CORNER=fast FLOW_LEF=0 \
-	  FLOW_LIBS="$(TECH_LIBS_FF) $(TECH_MACRO_LIBS)" FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(SLICE_ABSTRACT) \
-	  $(PNR_RUN) flow/scripts/abstract.tcl
-	FLOW_DB=$(SLICE_RESULTS)/3_place.odb FLOW_SDC=constraints/ren_slice.func.sdc FLOW_CORNER=typical FLOW_LEF=0 \
-	  FLOW_LIBS="$(TECH_LIBS_TT) $(TECH_MACRO_LIBS)" FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(SLICE_ABSTRACT) \
-	  $(PNR_RUN) flow/scripts/abstract.tcl
+	$(call slice_view,fast,0,$(TECH_LIBS_FF))
+	$(call slice_view,typical,0,$(TECH_LIBS_TT))
 	cp $(FLOW_BUILD)/ren_slice/place/scan_chains.rpt $(SLICE_ABSTRACT)/scan_chains.rpt
-	FLOW_DB=$(SLICE_RESULTS)/3_place.odb FLOW_SDC=constraints/ren_slice.func.sdc FLOW_CORNER=slow FLOW_LEF=1 \
-	  FLOW_LIBS="$(TECH_LIBS_SS) $(TECH_MACRO_LIBS)" FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(SLICE_ABSTRACT) \
-	  $(PNR_RUN) flow/scripts/abstract.tcl
+	cp $(FLOW_BUILD)/ren_slice/final/ren_slice.gds $(SLICE_ABSTRACT)/ren_slice.gds
+	$(call slice_view,slow,1,$(TECH_LIBS_SS))
+	grep -h '^abstract:' $(SLICE_ABSTRACT)/abstract_*.log
 
 # Top floorplan and pin order
 $(FLOW_BUILD)/ren_top/floorplan/floorplan.tcl: flow/scripts/floorplan_top.py flow/scripts/pin_order.py flow/ren_top/pdn.tcl $(FLOORPLAN_SCRIPTS) $(TOP_NETLIST) $(SLICE_ABSTRACT)/ren_slice.lef
@@ -102,6 +166,7 @@ $(FLOW_BUILD)/ren_top/floorplan/floorplan.tcl: flow/scripts/floorplan_top.py flo
 	$(FLOW_PYTHON) flow/scripts/floorplan_top.py --netlist $(TOP_NETLIST) --pins $(@D)/pin_order.json \
 	  --pdn flow/ren_top/pdn.tcl --out $(@D) \
 	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_ABSTRACT)/ren_slice.lef
+	rm -f $(TOP_RESULTS)/1_synth.odb
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(@D)
@@ -126,14 +191,29 @@ top-place: top-floorplan
 $(FLOW_BUILD)/ren_top/place/ren_top.def: $(TOP_RESULTS)/3_place.odb flow/scripts/report_place.tcl
 	$(call flow_report,ren_top,$(TECH_LIBS_SS) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib)
 
-# Pictures of both placed levels
-pictures: doc/images/ren_slice_place.png doc/images/ren_top_place.png
+# Top routing
+top-route: top-place
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/ren_top/final/ren_top.def
 
-# Draw large, since the viewer leaves out cells under a few pixels, then scale into a 1200 px box
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(FLOW_BUILD)/ren_top/pnr/cts_hooks.stamp \
+  $(FLOW_BUILD)/ren_top/pnr/final_hooks.stamp $(SLICE_ABSTRACT)/ren_slice.lef
+	$(call flow_make,ren_top) finish TOP_NETLIST=$(abspath $(TOP_NETLIST))
+
+$(FLOW_BUILD)/ren_top/final/ren_top.def: $(TOP_RESULTS)/6_final.gds flow/scripts/route_summary.py
+	$(call flow_final,ren_top)
+
+route: slice-route slice-abstract top-route
+
+# Pictures of both placed and routed levels
+pictures: doc/images/ren_slice_place.png doc/images/ren_top_place.png
+route-pictures: doc/images/ren_slice_route.png doc/images/ren_top_route.png
+
+# Draw large, since the viewer leaves out cells under a few pixels, then scale into a 1200 px box,
+# or to 1200 px wide with $(3) set to 1200x
 flow_picture = QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_PNG=$(2).large.png \
   FLOW_LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_ABSTRACT)/ren_slice.lef" \
   openroad -no_init -no_splash -exit flow/scripts/picture.tcl && \
-  magick $(2).large.png -resize 1200x1200 -colors 64 $(2) && rm $(2).large.png
+  magick $(2).large.png -resize $(or $(3),1200x1200) -colors 64 $(2) && rm $(2).large.png
 
 doc/images/ren_slice_place.png: $(FLOW_BUILD)/ren_slice/place/ren_slice.def flow/scripts/picture.tcl
 	mkdir -p $(@D)
@@ -142,6 +222,14 @@ doc/images/ren_slice_place.png: $(FLOW_BUILD)/ren_slice/place/ren_slice.def flow
 doc/images/ren_top_place.png: $(FLOW_BUILD)/ren_top/place/ren_top.def flow/scripts/picture.tcl
 	mkdir -p $(@D)
 	$(call flow_picture,$<,$@)
+
+doc/images/ren_slice_route.png: $(FLOW_BUILD)/ren_slice/final/ren_slice.def flow/scripts/picture.tcl
+	mkdir -p $(@D)
+	$(call flow_picture,$<,$@,1200x)
+
+doc/images/ren_top_route.png: $(FLOW_BUILD)/ren_top/final/ren_top.def flow/scripts/picture.tcl
+	mkdir -p $(@D)
+	$(call flow_picture,$<,$@,1200x)
 
 # Floorplan and scan targets held against the placed designs
 check-floorplan:

@@ -4,3 +4,12 @@ synth_r44,ren_slice,synthesis,11.9,0.0,,,,4305.7,28837,800c929,REGS_PER_SLICE 44
 synth_r32,ren_slice,synthesis,27.7,0.0,,,,3349.5,21540,800c929,REGS_PER_SLICE 32 trial; layout estimate 0 ps; see runs/first_synthesis.rst
 synth_r40,ren_top,synthesis,-18.8,-22.7,,,,3707.0,27263,800c929,top modules from the working tree before their commit; ren_slice as black box; layout estimate 0 ps; same netlist at REGS_PER_SLICE 44
 bench_r1,ren_top,bench,,,,,,,,738ae8d,12 of 12 runs pass; rename_rate 6.000; rename_latency 6; recovery_latency 8; see runs/first_bench.rst
+route1,ren_slice,final,10.4,0.0,13.9,3061,0,5247,35472,5d8d116,SS setup and FF hold from the final report; overflow in tracks over the derated capacity; sign-off clock slew 124.03 ps at TT failed on the macros' leaves; see runs/slice_route.rst
+route2,ren_slice,final,31.7,0.0,5.2,2925,0,5244,35283,738ae8d,macros on buffers of their own; sign-off slack electrical and clocks passed (setup +38.1 hold +6.2 ps); see runs/slice_route.rst
+top_route1,ren_top,cts,-112.3,,2.8,396543,,,,5d8d116,band 8.64 um; global route stopped after 12 rounds; scan_in[6] to u_slice7; see runs/top_route.rst
+top_route2,ren_top,grt,11.2,,8.0,115479,,,,5d8d116,band 17.28 um; slack after the tree; global route failed (GRT-0116); see runs/top_route.rst
+top_route4,ren_top,grt,5.7,,8.0,19599,,,,5d8d116,band 25.92 um; slack after the tree; global route failed (GRT-0116); see runs/top_route.rst
+top_route6,ren_top,grt,2.2,,8.1,15852,,,,738ae8d,band 25.92 um with soft blockages under the slices; slack after the tree; global route failed (GRT-0116); see runs/top_route.rst
+top_route7,ren_top,route,-397.2,-260993.2,,15170,239785,,,738ae8d,band 34.56 um; congestion allowed; slack after repair on global-route wires; router gave up after 3 rounds; no extraction or GDS; see runs/top_route.rst
+signoff1,ren_slice,signoff,38.1,,6.2,,0,,,738ae8d,whole sign-off of route2: 25 passed; failed mutants (56.7%) structure (scan_mode unread) record (no runs/signoff.csv); see runs/slice_route.rst
+signoff2,ren_slice,signoff,38.1,,6.2,,0,,,921c656,whole sign-off of route2 with --record while the bench was being edited: 23 passed; failed bench and coverage (parity test) mutants (80%) structure; see runs/slice_route.rst

@@ -48,7 +48,7 @@ Setup, FF (ps)                      +168.0            +168.7
 Hold, FF (ps)                       +13.9             +5.2
 Cells without fill and taps         35,472            35,283
 Design area (um2), utilization      5,247, 72%        5,244, 71%
-Clock slew at TT (sign-off)         124.03 ps, fail   see below
+Clock slew at TT (sign-off)         124.03 ps, fail   passed
 ==================================  ================  ================
 
 Latency and skew are those that the tree builder reported. The overflow is counted against the
@@ -59,6 +59,44 @@ from placement to GDS in about four and a half minutes.
 
 The routed slice holds 3,692 hold buffers (309 um2, 5.9% of the design area), counted by name in
 the final DEF. Where they sit was not broken down.
+
+A second rebuild of the slice, from a fresh synthesis of the same RTL, gave the same summary to the
+last digit.
+
+Sign-off
+--------
+
+``signoff run signoff/ren_slice.toml --only slack,electrical,clocks`` passed all three groups on
+the second run, with 38.1 ps of setup slack and 6.2 ps of hold slack. The whole sign-off was run
+twice on the same layout, ``signoff run signoff/ren_slice.toml --out build/signoff_slice``, the
+second time with ``--record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF FAIL ren_slice (not signed off): 25 passed; failed: mutants, structure, record; ...
+    SIGNOFF FAIL ren_slice (not signed off): 23 passed; failed: bench, coverage, mutants, structure; ...
+
+Every layout, timing and deck check passed in both: placement, grid, macros, routing, drc, lvs,
+parasitics, slack, clocks, electrical, corners, power, ir, equiv, rtl and gatesim among them. The
+main figures are 28,144 synthesized cells, a die of 7,742.3 um2, 4,735.7 um2 of cells, 315,118 um
+of wire, 24.8 mW at the workload, and 38.1 ps of setup and 6.2 ps of hold slack.
+
+None of the failing items is the layout's. ``structure`` finds ``scan_mode`` unread in the slice's
+RTL. ``mutants`` caught 17 of 30 mutants (56.7%) in the first run and 24 of 30 (80%) in the
+second, against at least 85%. In the second run the testbench was being edited in the working tree
+(``tb/ren_tb.sv`` changed during the run), and its parity test failed with 6 errors, which failed
+``bench`` and stopped ``coverage``; the first run had passed all 15 bench and 3 coverage items.
+``record`` failed in the first run only, for want of ``runs/signoff.csv``. Each failing item has
+its row in ``signoff/pending``.
+
+ECO stage
+---------
+
+``make slice-eco`` runs ``flow/scripts/eco.tcl`` on the routed database with the final SPEF read
+for each corner: it repairs setup and hold, legalizes only new and resized cells, takes the wires
+off every net whose pins changed or moved, routes those nets again and fills the rows. On this
+slice, which met timing, it found no setup or hold violation, padded 548 endpoints that met hold
+within its 10 ps margin with 374 buffers, routed 799 nets again with no violation left, and took
+22 s. Its output (``build/ren_slice/eco``) was neither extracted, streamed nor signed off, and the
+slice in ``build/ren_slice/final`` is the one without the ECO.
 
 Not checked here
 ----------------

@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice carries the scan port set of the top; it has no test-mode logic of its own, since its flops reset synchronously and its clock gates take scan_en"

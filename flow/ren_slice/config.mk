@@ -44,3 +44,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = clk clk
 export POST_RESIZE_TCL = $(REPO)/flow/scripts/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree: macro clocks hung on the register tree, timing repaired after the constraints are read again
+export PRE_CTS_TCL = $(REPO)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(REPO)/flow/scripts/cts_post.tcl
+export LEVEL_SDC = $(REPO)/constraints/ren_slice.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Final report: each corner read from the extracted parasitics
+export PRE_FINAL_REPORT_TCL = $(REPO)/flow/scripts/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(REPO)/flow/scripts/final_corners.tcl

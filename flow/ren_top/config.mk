@@ -14,7 +14,7 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export VERILOG_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(REPO)/constraints/ren_top.func.sdc
 
-# Libraries: LVT and SLVT cells, the slice's placed views at each corner
+# Libraries: LVT and SLVT cells, the routed slice's views at each corner
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -37,9 +37,12 @@ export POST_TAPCELL_TCL = $(LEVEL_BUILD)/floorplan/channels.tcl
 # Routing layers: signals up to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(REPO)/flow/ren_top/fastroute.tcl
 
 # Placement; chain 7 is the register port's, the others run on core_clk and take in the slices' chains
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The column's logic is spread further than the slice's, because the global router found M2 and M4
+# full next to the column.
+export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/scripts/scan_stitch.tcl
@@ -47,3 +50,17 @@ export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk
 export SCAN_SEGMENTS = ren_slice $(SLICE_ABSTRACT)/scan_chains.rpt
 export POST_RESIZE_TCL = $(REPO)/flow/scripts/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree: the slices' clock pins are sinks that carry their own latency from the views
+export PRE_CTS_TCL = $(REPO)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(REPO)/flow/scripts/cts_post.tcl
+export LEVEL_SDC = $(REPO)/constraints/ren_top.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 8
+
+# GDS: the routed slice streamed in
+export ADDITIONAL_GDS = $(SLICE_ABSTRACT)/ren_slice.gds
+
+# Final report: each corner read from the extracted parasitics
+export PRE_FINAL_REPORT_TCL = $(REPO)/flow/scripts/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(REPO)/flow/scripts/final_corners.tcl

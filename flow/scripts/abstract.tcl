@@ -6,9 +6,18 @@ foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(FLOW_DB)
-read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_LAYER_RC)
-estimate_parasitics -placement
+
+# Time a routed slice on its extracted wires and built tree, a placed one on estimates
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(FLOW_SPEF)
+} else {
+  read_sdc $::env(FLOW_SDC)
+  source $::env(FLOW_LAYER_RC)
+  estimate_parasitics -placement
+}
 
 # Write the corner's model without the clock source latency
 set corner $::env(FLOW_CORNER)

@@ -17,6 +17,18 @@ WEST_LAYERS = {"M4": (0.012, 0.048), "M6": (0.016, 0.064)}
 WEST_PIN_STEP = 0.216
 HALO = 1.08
 
+# The slices' pins are reached only from the band, since their LEF blocks M1 to M5 over the whole
+# outline. About 1,560 nets cross the band at the column's edges, and the drops on M7 over a slice
+# carry at most about 600 of its 803 pins, so most of the trunk stays in the band. The global router
+# found the band short of M2 and M4 along its whole length at 64 rows. At 96 rows the overflow fell
+# to under a fifth, and 128 rows lowered it by another 4% only, below the plan's strip of about
+# 4:1, so the band takes 96 rows.
+TRUNK_BAND = 25.92
+
+# A slice's 803 pins come down into the band on M3 and M5 and turn on M2 and M4, where the band's
+# own cells also have their pins, so global placement keeps the top 8 rows under each slice free.
+PIN_ESCAPE = 2.16
+
 
 def spread(order, layers, start, end):
     """Place pins evenly from start to end, taking the layers in turn, each on a free track."""
@@ -68,7 +80,7 @@ def main():
 
     # Size the band by its cells and the column by the rest, both at the target utilization
     channel = data.CHANNEL_UM
-    band = data.LEAST_BAND
+    band = TRUNK_BAND
     for _ in range(20):
         height = band + slice_height
         column = data.snap_up((logic_area - band_area) / data.TARGET_UTILIZATION / height, SLICE_GRID)
@@ -113,6 +125,10 @@ def main():
     lines.append("# Place the slices in one row above the band, four each side of the allocation column")
     for index, (name, x, y) in enumerate(places):
         lines.append(f"place_macro -macro_name [lindex $slices {index}] -location {{{x} {y}}} -orientation R0 -exact")
+    lines.append("")
+    lines.append("# Keep global placement out of the band's top rows under each slice, where the slice's pins turn into the band")
+    for name, x, y in places:
+        lines.append(f"create_blockage -soft -region {{{x:.3f} {y - PIN_ESCAPE:.3f} {x + slice_width:.3f} {y:.3f}}}")
     lines.append("")
     lines.append("# Place the interface pins under the allocation column, in slot and trunk order")
     for pin, layer, x in south:

@@ -199,9 +199,50 @@ foreach clock [lsort -unique $chain_clocks] {
     error "scan_stitch: clock $clock has too few elements for [llength $chains] chains"
   }
 
+  # Keep the level's own flops nearest the scan ports as the ends of each chain that takes in a
+  # hardened block's chain. A block's chain pins keep only their part of the port budget, so the long
+  # wire between a port and the far end of the die must end on one of the level's own flops.
+  set reserved {}
+  set taken {}
+  foreach group [dict keys $groups] chain $chains {
+    set has_block 0
+    foreach element [dict get $groups $group] {
+      if {[dict get $element length] > 1} {
+        set has_block 1
+      }
+    }
+    if {!$has_block} {
+      continue
+    }
+    foreach end {first last} port_name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      lassign [centre [[$block findBTerm $port_name] getBBox]] port_x port_y
+      set best ""
+      set best_distance 0
+      foreach member $members {
+        set element [lindex $member 0]
+        if {[dict get $element length] != 1 || [dict get $element sync] || [dict get $element name] in $taken} {
+          continue
+        }
+        set distance [expr {abs([dict get $element x] - $port_x) + abs([dict get $element y] - $port_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $element
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "scan_stitch: clock $clock has no flop of its own left for the $end end of chain $chain"
+      }
+      lappend taken [dict get $best name]
+      dict set reserved $chain $end $best
+    }
+  }
+
   foreach group [dict keys $groups] chain $chains {
     set keyed {}
     foreach element [dict get $groups $group] {
+      if {[dict get $element name] in $taken} {
+        continue
+      }
       set strip [expr {int([dict get $element x] / $column)}]
       set rise [expr {$strip % 2 ? -[dict get $element y] : [dict get $element y]}]
       lappend keyed [list $element $strip $rise]
@@ -221,6 +262,12 @@ foreach clock [lsort -unique $chain_clocks] {
     if {abs([dict get $first x] - $port_x) + abs([dict get $first y] - $port_y) <
         abs([dict get $last x] - $port_x) + abs([dict get $last y] - $port_y)} {
       set order [lreverse $order]
+    }
+
+    # Begin and end on the flops kept for this chain
+    if {[dict exists $reserved $chain]} {
+      set order [linsert $order 0 [dict get $reserved $chain first]]
+      lappend order [dict get $reserved $chain last]
     }
 
     # Never end on a synchronizer's first stage
