@@ -76,10 +76,18 @@ ci-gate-bad:
 # Every level is routed before the gate and the equivalence check read its final database and netlist.
 ci: model ci-fn xcheck place early check-floorplan route ci-gate equiv
 
-# Whole sign-off of every level, slice first
-signoff: route
-	$(SIGNOFF) run signoff/ren_slice.toml
-	$(SIGNOFF) run signoff/ren_top.toml
+# Whole sign-off of every level, slice first, then the project's own checks
+# Run it with make -k, so that every failure is seen in one pass.
+.PHONY: signoff-ren_slice signoff-ren_top
+
+signoff-ren_slice: route
+	$(SIGNOFF) run signoff/ren_slice.toml --out build/signoff_slice
+
+signoff-ren_top: signoff-ren_slice
+	$(SIGNOFF) run signoff/ren_top.toml --out build/signoff_top
+
+signoff: signoff-ren_top xcheck
+	$(MAKE) -k own-checks
 
 clean:
 	rm -rf build/*
