@@ -9,47 +9,58 @@ two 64x64 checkpoint macros (16 in all).
 
 ![ren_top after placement](doc/images/ren_top_place.png)
 
-**Not signed off.** The design is placed at both levels with scan and clock gates; clock
-trees, routing and the whole sign-off are open (see *Status*). Figures below come from
-commit `738ae8d` and the runs named beside them.
+**Not signed off.** The slice is routed to GDS and passes every layout, timing and deck check
+of its whole sign-off; the top is placed but does not yet route, so its sign-off has not been
+run (see *Status*). Figures below come from commit `b90f6c1` and the runs named beside them.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rename rate, sustained workload | >= 5.95 a cycle | 6.000 | bench `+test=workload` |
-| Rename latency, groups of up to four branches | <= 6 cycles | 6 | bench, every run |
-| Mispredict to first correct-path group | <= 9 cycles | 8 | bench, every run |
+| Rename rate, sustained workload | >= 5.95 a cycle | 6.000 | sign-off bench, `+test=workload` |
+| Rename latency, groups of up to four branches | <= 6 cycles | 6 | sign-off bench, every run |
+| Mispredict to first correct-path group | <= 9 cycles | 8 | sign-off bench, every run |
 | Size, 8 slices and the top | about 275,000 cells | 257,959 after synthesis | runs/first_synthesis.rst |
 | Slice starting utilization | 62% | 61.8% | runs/first_placement.rst |
-| Setup at SS after placement, slice | >= -47 ps (5% of the period) | +29.9 ps | runs/first_placement.rst |
-| Setup at SS after placement, top | >= -47 ps | +8.8 ps | make place at 5d8d116 |
-| SLVT share | <= 28% of cells | 4.1% slice, 8.8% top (placed) | runs/first_placement.rst |
-| Top aspect ratio | about 4:1 | 4.14:1 | runs/first_placement.rst |
-| Channels between slices | <= 12 um | 10.8 um | runs/first_placement.rst |
-| Setup and hold at SS and FF, both modes, extracted | no violation | open: not routed | |
-| Static IR drop | 1.0% slice, 2.0% top | open: not analyzed | |
-| R and C before routing against extraction, M2 to M7 | within 5% | open: needs routed nets | |
-| Stage WNS against sign-off WNS | within each stage's margin | open: needs sign-off | |
+| Setup at SS after placement | >= -47 ps | slice +29.9 ps, top +8.8 ps | runs/first_placement.rst, `make place` at 5d8d116 |
+| Slice setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +38.1 ps, hold +6.2 ps (FF) | slice whole sign-off, runs/slice_route.rst |
+| Slice clock slew at TT | <= 60 ps | 26.8 ps | slice whole sign-off |
+| Slice static IR drop | <= 1.0% | 0.87% | slice whole sign-off |
+| Slice router, DRC and LVS | clean | 0 violations, DRC and LVS pass | slice whole sign-off |
+| SLVT share | <= 28% of cells | slice 5.1%; top 32.7% on its failed route | own check `check-slvt` |
+| Top aspect ratio | about 4:1 | 3.66:1 (band of 25.92 um) | runs/top_route.rst |
+| Channels between slices | <= 12 um | 10.8 um | own check `check-channels` |
+| Top setup and hold, extracted | no violation | open: the top does not route | runs/top_route.rst |
+| Top static IR drop | <= 2.0% | open: the top does not route | |
+| R and C before routing against extraction, M2 to M7 | within 5% | open: M2 up to +56% R and -33% C on the slice's nets | own check `check-layer-rc` |
+| Stage WNS against sign-off WNS | within each stage's margin | slice within margin; top open | own check `check-stage-margins` |
+| Mutants caught | 85% of 30, 70% of 20 | top 73% and 65%; slice 80% and 90% | sign-off mutants |
 
 ## Status
 
 Closed:
 
-- The specification (doc/plan.rst), interface (doc/interface.rst) and design review
-  (doc/design_review.rst), with a reference model (`make model`).
-- The RTL of both levels at full size, and the testbench, whose twelve runs pass.
-- First synthesis of both levels, and placement of both at 937 ps with scan flops, clock
-  gates, 5% OCV and the specification's uncertainty.
-- The early sign-off of both placed levels gives no failure, and the placed designs meet
-  the floorplan and scan targets (`make check-floorplan`).
+- The specification (doc/plan.rst), interface (doc/interface.rst), constraints
+  (doc/constraints.rst) and design review (doc/design_review.rst), with a reference model
+  (`make model`).
+- The RTL of both levels at full size, `REGS_PER_SLICE = 44`, and the testbench, whose twelve
+  runs pass sign-off's bench and coverage groups.
+- Both levels placed at 937 ps with scan flops, clock gates, 5% OCV and the specification's
+  uncertainty, with no failure in the early sign-off.
+- The slice through clock tree, routing, fill, GDS and its views for the top. Its whole
+  sign-off passes every layout, timing and deck check; only mutants stand open there.
+- Equivalence of both routed netlists to the RTL (`make equiv`), scan shift through every chain
+  of both levels, and the CI gate on the routed flow.
 
-Open:
+Open, each with its row in signoff/pending:
 
-- Clock trees, routing, GDS and the slice's routed views.
-- The whole sign-off at both levels, flat timing across the hierarchy, coverage, mutants,
-  and the project's own checks of the targets that the sign-off command does not measure.
-  Items that fail are listed in signoff/pending once a whole run has been made.
+- The top does not route. Every slice pin lies on the slice's south edge and can be reached only
+  from the band, which overflows while M6 and M7 over the slices stay under 10% used
+  (runs/top_route.rst). The top's GDS, views, flat timing across the hierarchy and whole
+  sign-off wait on it.
+- Mutants at both levels are under their bars; better tests are being added.
+- The technology set-up still takes the kit's layer R and C, which miss the values fitted on the
+  slice's routed nets by more than 5%.
 
 ## Using the repository
 
@@ -59,12 +70,15 @@ equivalence tools, and which of them runs each step, are described in tools/READ
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: model, sign-off groups on the sources, reset check, both levels through placement, early sign-off, floorplan check |
+| `.ci/run` | the test command (`make -k ci`): model, sign-off groups on the sources with coverage and mutants, reset check, both levels through placement, early sign-off, floorplan check, both levels through detailed routing, the CI gate on the routed flow, and equivalence of the routed netlists |
 | `make model` | the reference model's own tests |
 | `make fn` | `signoff run` on lock, design and bench at both levels |
 | `make place` | synthesis, floorplan, power grid, scan and placement of the slice, its views, then the top |
 | `make pictures` | the layout pictures in doc/images |
-| `make signoff` | every level from a clean checkout, then the whole sign-off |
+| `make route` | clock tree, routing, fill, GDS and views of both levels |
+| `make equiv` | equivalence of each level's routed netlist to the RTL |
+| `make own-checks` | the project's own checks of the targets that the sign-off command does not measure (tests/README.rst) |
+| `make -k signoff` | every level from a clean checkout, the whole sign-off of the slice then the top, the reset check and every own check |
 
 `build/` is where every result goes. Make it a link to a scratch folder before the first
 run if you want results kept out of the checkout.
