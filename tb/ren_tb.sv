@@ -45,6 +45,11 @@ module ren_tb;
   localparam int DEC_RANDOM = 1;
   localparam int DEC_SCRIPT = 2;
   localparam int DEC_LEAK = 3;
+  localparam int DEC_CMAP = 4;
+
+  // committed-map round sizes
+  localparam int CM_AREGS = 30;
+  localparam int CM_CAP = 14;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -156,6 +161,7 @@ module ren_tb;
   int req_commit_count = 0;
   bit req_commit_same = 1'b0;
   int req_resolve = 0;
+  int req_resolve_id = NO_ID;
   bit req_flush = 1'b0;
   bit fixed_latency = 1'b0;
   bit rec_fixed = 1'b0;
@@ -295,6 +301,14 @@ module ren_tb;
   int leak_seen = 0;
   int leak_left = 0;
   int watch_reg = -1;
+
+  // committed-map rounds and the release audit
+  bit cm_tested [NPREG];
+  bit cm_done [32];
+  int cm_last [32];
+  int cm_writes [32];
+  logic [8:0] cm_pen [32];
+  int cm_next = 0;
   int watch_hits = 0;
   int trace_reg = -1;
   int trace_from = 0;
@@ -389,6 +403,7 @@ module ren_tb;
     req_commit_upto = NO_ID;
     req_commit_count = 0;
     req_resolve = 0;
+    req_resolve_id = NO_ID;
     req_flush = 1'b0;
     dsp_wait_prev = 1'b0;
     rec_wait = 1'b0;
@@ -793,20 +808,23 @@ module ren_tb;
   function automatic void apply_bru();
     int id;
     int k;
+    int pos;
     id = cur_bru_id;
     k = ix(id);
-    if (br_q.size() == 0 || br_q[0] != id) begin
-      fail("stimulus: branch resolved out of checkpoint order");
+    pos = -1;
+    foreach (br_q[t]) if (br_q[t] == id) pos = t;
+    if (pos < 0) begin
+      fail("stimulus: resolution of a branch that is not unresolved");
       return;
     end
-    void'(br_q.pop_front());
+    br_q.delete(pos);
     i_resolved[k] = 1'b1;
     if (!cur_bru_mis) return;
 
-    // squash everything younger than the branch
+    // squash everything younger than the branch and keep older branches unresolved
     squash_pipeline();
     while (rob.size() > 0 && rob[rob.size()-1] > id) undo(rob.pop_back());
-    br_q.delete();
+    while (br_q.size() > pos) void'(br_q.pop_back());
     prune_pend();
     next_ckpt = (i_ckpt[k] + 1) % NCKPT;
     cnt_mis++;
@@ -1020,6 +1038,46 @@ module ren_tb;
     return g;
   endfunction
 
+  // Write every architectural register from its own value until its mapping is a register
+  // not yet checked, then once more. That register is released by the last write and reaches
+  // the committed map through the pair saved at its release.
+  function automatic bit cm_ready(int a);
+    if (cm_done[a]) return 1'b0;
+    return cm_last[a] == NO_ID || i_state[ix(cm_last[a])] == ST_DISP || i_state[ix(cm_last[a])] == ST_DONE;
+  endfunction
+
+  function automatic bit cm_any_ready();
+    for (int a = 0; a < CM_AREGS; a++) if (cm_ready(a)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [SLOTS*DEC_SLOT_W-1:0] gen_cmap();
+    logic [SLOTS*DEC_SLOT_W-1:0] g;
+    int id;
+    g = '0;
+    id = next_id;
+    for (int s = 0; s < SLOTS; s++) begin
+      int a;
+      a = -1;
+      for (int t = 0; t < CM_AREGS && a < 0; t++) if (cm_ready((cm_next + t) % CM_AREGS)) a = (cm_next + t) % CM_AREGS;
+      if (a < 0) break;
+      cm_next = (a + 1) % CM_AREGS;
+      if (cm_last[a] != NO_ID) begin
+        logic [8:0] n;
+        n = i_new[ix(cm_last[a])];
+        if (!cm_tested[n] || cm_writes[a] >= CM_CAP) begin
+          cm_done[a] = 1'b1;
+          cm_pen[a] = n;
+        end
+      end
+      g[DEC_SLOT_W*s +: DEC_SLOT_W] = mk(a, a);
+      cm_last[a] = id;
+      cm_writes[a]++;
+      id++;
+    end
+    return g;
+  endfunction
+
   // a bit whose value does not change what is renamed
   function automatic bit dont_care_bit(logic [SLOTS*DEC_SLOT_W-1:0] g, int j);
     int s;
@@ -1039,6 +1097,7 @@ module ren_tb;
     case (dec_mode)
       DEC_SCRIPT: body = script_q.pop_front();
       DEC_LEAK: body = gen_leak();
+      DEC_CMAP: body = gen_cmap();
       default: body = gen_random();
     endcase
     first = next_id;
@@ -1282,10 +1341,12 @@ module ren_tb;
     bru_mispredict <= 1'b0;
     if (cur_flush || br_q.size() == 0) return;
     id = br_q[0];
+    if (req_resolve != 0 && req_resolve_id != NO_ID) id = req_resolve_id;
     if (i_hs[ix(id)] > cyc) return;
     if (req_resolve != 0) begin
       mis = (req_resolve == 2);
       req_resolve = 0;
+      req_resolve_id = NO_ID;
     end else if (!hold_resolve && chance(kn.resolve) && i_hs[ix(id)] + kn.resolve_min <= cyc && cyc - last_squash > 1) begin
       mis = chance(kn.mis);
     end else begin
@@ -1313,6 +1374,7 @@ module ren_tb;
         DEC_RANDOM: want = force_present || !chance(kn.bubble);
         DEC_SCRIPT: want = script_q.size() > 0;
         DEC_LEAK: want = 1'b1;
+        DEC_CMAP: want = cm_any_ready();
         default: want = 1'b0;
       endcase
       if (want) new_group();
@@ -2412,6 +2474,311 @@ module ren_tb;
     drain();
   endtask
 
+  // count the registers that the unit must have released by now
+  function automatic int releasable_now();
+    int n;
+    n = 0;
+    for (int p = 0; p < NPREG; p++) if (r_alloc[p] && release_conditions(9'(p))) n++;
+    return n;
+  endfunction
+
+  function automatic int satq_now();
+    int n;
+    n = 0;
+    for (int p = 0; p < NPREG; p++) if (r_alloc[p] && r_satq[p]) n++;
+    return n;
+  endfunction
+
+  // Each round ends every architectural register with a write whose previous mapping was
+  // released early, so the committed map is written from the released pair alone. A flush
+  // then loads the speculative map from it and the probe reads every entry. Before the
+  // commits, RELEASES must have risen by the reuses seen plus the registers still
+  // releasable, because commits are held and no checkpoint is taken. The rise is taken from
+  // the start of the round, because a commit that clears a skip lets the register's newer
+  // life be released while the round drains, and the model does not time that release.
+  task automatic seq_cmap(int rounds);
+    knobs_t saved;
+    int untested;
+    int checked;
+    int t;
+    logic [31:0] v;
+    $display("PHASE committed map written from released pairs, then a flush");
+    saved = kn;
+    set_base_knobs();
+    kn.issue = 1000;
+    drain();
+    req_flush = 1'b1;
+    step(3);
+    drain();
+    checked = 0;
+    for (int r = 0; r < rounds; r++) begin
+      int held;
+      int reused;
+      logic [31:0] base;
+      int smin;
+      int fill;
+      rp_read(A_RELEASES, base);
+      reused = cnt_rel_known;
+
+      // The allocation buffer takes the lower slices first. Occupy the free registers of the
+      // lower slices that hold few unchecked registers, with writes nobody reads.
+      smin = 0;
+      fill = 0;
+      for (int sl = 0; sl < SLICES && fill <= 8; sl++) begin
+        for (int i = 0; i < REGS_PER_SLICE; i++) if (!cm_tested[64 * sl + i]) fill++;
+        if (fill <= 8) smin = sl + 1;
+      end
+      fill = 0;
+      if (smin < SLICES) for (int p = 0; p < 64 * smin; p++) if (valid_preg(9'(p)) && !r_alloc[p]) fill++;
+      hold_commit = 1'b1;
+      ready_force = 1;
+      if (fill > 12) begin
+        dec_mode = DEC_SCRIPT;
+        for (int g = 0; g < (fill - 6) / 6; g++) script_q.push_back(grp(mk(30), mk(31), mk(30), mk(31), mk(30), mk(31)));
+        while (script_q.size() > 0) step(1);
+      end
+      for (int a = 0; a < 32; a++) begin
+        cm_done[a] = 1'b0;
+        cm_last[a] = NO_ID;
+        cm_writes[a] = 0;
+        cm_pen[a] = NO_REG;
+      end
+      dec_mode = DEC_CMAP;
+      t = 0;
+      while ((cm_any_ready() || pres) && t < 600) begin
+        step(1);
+        t++;
+      end
+      dec_mode = DEC_OFF;
+      while ((pres || exp_q.size() > 0 || pend.size() > 0) && t < 900) begin
+        step(1);
+        t++;
+      end
+      if (pres || exp_q.size() > 0 || pend.size() > 0) fail("sequence: committed-map round did not finish");
+      step(16);
+
+      // audit the early releases
+      if (satq_now() > 0) fail($sformatf("sequence: %0d counts passed 6 in a release audit", satq_now()));
+      held = releasable_now();
+      reused = cnt_rel_known - reused;
+      rp_read(A_RELEASES, v);
+      if (v - base !== 32'(reused + held))
+        fail($sformatf("release audit, round %0d: RELEASES rose by %0d, expected %0d (%0d reuses seen, %0d registers releasable)",
+                       r, v - base, reused + held, reused, held));
+
+      // commit, flush and read the whole map back
+      hold_commit = 1'b0;
+      drain();
+      req_flush = 1'b1;
+      step(3);
+      probe_map();
+      drain();
+      for (int a = 0; a < CM_AREGS; a++) if (valid_preg(cm_pen[a]) && !cm_tested[cm_pen[a]]) begin
+        cm_tested[cm_pen[a]] = 1'b1;
+        checked++;
+      end
+      $display("  round %0d: %0d registers held below slice %0d, %0d cycles of writes, %0d reuses and %0d releasable at the audit, %0d registers checked so far",
+               r, fill, smin, t, reused, held, checked);
+    end
+    untested = 0;
+    for (int p = 0; p < NPREG; p++) if (valid_preg(9'(p)) && !cm_tested[p]) untested++;
+    $display("  %0d registers reached the committed map through their released pair, %0d never did", checked, untested);
+    for (int p = 0; p < NPREG; p++) if (valid_preg(9'(p)) && !cm_tested[p]) $write(" %s", rn(9'(p)));
+    $display("");
+    ready_force = -1;
+    kn = saved;
+  endtask
+
+  // A flush invalidates every free tag. Every register is then taken before checkpoint 0,
+  // so the mispredict of that checkpoint must free none of them, and a group with a
+  // destination waits until the held commits go on.
+  task automatic seq_fill_ckpt0();
+    int b;
+    int nfree;
+    $display("PHASE every register allocated before checkpoint 0, then its mispredict");
+    drain();
+    req_flush = 1'b1;
+    step(3);
+    drain();
+    hold_commit = 1'b1;
+    hold_resolve = 1'b1;
+    ready_force = 1;
+    dec_mode = DEC_SCRIPT;
+    for (int g = 0; g < 53; g++)
+      script_q.push_back(grp(mk((6*g) % 32), mk((6*g+1) % 32), mk((6*g+2) % 32), mk((6*g+3) % 32), mk((6*g+4) % 32), mk((6*g+5) % 32)));
+    script_q.push_back(grp(mk(30), mk(31), mk(-1, -1, -1, -1, 1'b1)));
+    while (script_q.size() > 0) step(1);
+    b = script_first_id + 2;
+    wait_disp(b);
+    nfree = 0;
+    for (int p = 0; p < NPREG; p++) if (valid_preg(9'(p)) && !r_alloc[p]) nfree++;
+    $display("  %0d registers free with checkpoint 0 taken", nfree);
+    step(4);
+    req_resolve = 2;
+    step(3);
+    send(grp(mk(5), mk(6)), b);
+    step(40);
+
+    // commit two a cycle with full groups waiting, so each register comes back alone in its slice
+    hold_resolve = 1'b0;
+    set_base_knobs();
+    kn.full = 1;
+    kn.br = 0;
+    kn.mx = 0;
+    kn.dst = 1000;
+    kn.src = 0;
+    kn.heavy = 0;
+    kn.bubble = 0;
+    kn.commit = 1000;
+    kn.commit_max = 2;
+    dec_mode = DEC_RANDOM;
+    hold_commit = 1'b0;
+    step(220);
+    dec_mode = DEC_OFF;
+    ready_force = -1;
+    drain();
+  endtask
+
+  // Pairs of a write and a rewrite that reads it take every free register, with issue and
+  // commit held. The rewrites' tags then go out four a cycle and their commits follow a
+  // fixed number of cycles later, so each commit meets the early release of the register
+  // it names at the same offset. Two offsets and both orders of the pairs put every
+  // register in the written role at each offset.
+  task automatic seq_release_race();
+    int b [$];
+    int f;
+    $display("PHASE rewrite commits against the early release of the register each one reads");
+    for (int round = 0; round < 4; round++) begin
+      int lag;
+      lag = 2 + round / 2;
+      drain();
+      hold_issue = 1'b1;
+      hold_commit = 1'b1;
+      ready_force = 1;
+      dec_mode = DEC_SCRIPT;
+      if (round % 2 == 1) script_q.push_back(grp(mk(31)));
+      for (int g = 0; g < 53; g++) begin
+        int a;
+        a = (3 * g) % 30;
+        script_q.push_back(grp(mk(a), mk(a, a), mk(a + 1), mk(a + 1, a + 1), mk(a + 2), mk(a + 2, a + 2)));
+      end
+      while (script_q.size() > 0) step(1);
+      f = script_first_id;
+      wait_disp(f + 5);
+      dec_mode = DEC_OFF;
+      step(2);
+
+      // commit the shifting write alone, then pair after pair at the fixed lag
+      if (round % 2 == 1) begin
+        req_commit_count = 1;
+        step(2);
+      end
+      b.delete();
+      foreach (rob[t]) if (i_sv[ix(rob[t])][0]) b.push_back(rob[t]);
+      for (int t = 0; t < b.size() / 4 + lag + 1; t++) begin
+        for (int j = 0; j < 4; j++) if (4 * t + j < b.size()) req_issue.push_back(b[4 * t + j] * 4);
+        if (t >= lag && 4 * (t - lag) < b.size()) req_commit_upto = b[(4 * (t - lag) + 3 < b.size()) ? 4 * (t - lag) + 3 : b.size() - 1];
+        step(1);
+      end
+      hold_issue = 1'b0;
+      hold_commit = 1'b0;
+      ready_force = -1;
+    end
+    leak_check();
+  endtask
+
+  // Twelve branch groups follow writes that take every free register. The writes commit
+  // with all twelve unresolved, so the registers they free carry the youngest checkpoint.
+  // A wrong path then takes many of them again and releases them early. The four oldest
+  // branches resolve and retire, and the ninth is mispredicted. Every register freed or
+  // released after it must come back free and not released, which the leak check shows.
+  task automatic seq_restore_window();
+    knobs_t saved;
+    int first_br;
+    int t;
+    int chain;
+    $display("PHASE frees and early releases after the ninth of twelve checkpoints, four retired, then its mispredict");
+    saved = kn;
+    drain();
+    hold_commit = 1'b1;
+    hold_resolve = 1'b1;
+    ready_force = 1;
+    kn.issue = 1000;
+    kn.commit = 1000;
+    kn.commit_max = 8;
+    dec_mode = DEC_SCRIPT;
+
+    // end a first pass on the registers the allocation buffer reaches last and redefine
+    // them in a second, so that every register but the last thirty is freed below
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 53 - 5 * pass; g++)
+        script_q.push_back(grp(mk((6*g) % 30), mk((6*g+1) % 30), mk((6*g+2) % 30), mk((6*g+3) % 30), mk((6*g+4) % 30), mk((6*g+5) % 30)));
+      if (pass == 0) begin
+        script_q.push_back(grp(mk(28), mk(29)));
+        while (script_q.size() > 0) step(1);
+        wait_disp(script_first_id + 1);
+        commit_limit_id = FAR;
+        hold_commit = 1'b0;
+        while (rob.size() > 0) step(1);
+        hold_commit = 1'b1;
+      end
+    end
+    for (int c = 0; c < 12; c++) script_q.push_back(grp(mk(-1, -1, -1, -1, 1'b1)));
+    while (script_q.size() > 0) step(1);
+    first_br = script_first_id - 11;
+    wait_disp(first_br + 11);
+    step(2);
+
+    // commit every write ahead of the first branch
+    commit_limit_id = first_br;
+    hold_commit = 1'b0;
+    t = 0;
+    while (!(rob.size() > 0 && rob[0] == first_br) && t < 200) begin
+      step(1);
+      t++;
+    end
+    hold_commit = 1'b1;
+    commit_limit_id = FAR;
+    t = 0;
+    for (int p = 0; p < NPREG; p++) if (valid_preg(9'(p)) && !r_alloc[p]) t++;
+    $display("  %0d registers freed with twelve checkpoints active", t);
+
+    // run a wrong path that reads each value once and rewrites it, so most registers come back by release
+    chain = 0;
+    t = 0;
+    while (t < 120) begin
+      if (script_q.size() < 2) begin
+        logic [SLOTS*DEC_SLOT_W-1:0] g;
+        g = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          g[DEC_SLOT_W*s +: DEC_SLOT_W] = mk(chain % 30, chain % 30);
+          chain++;
+        end
+        script_q.push_back(g);
+      end
+      step(1);
+      t++;
+    end
+    script_q.delete();
+    dec_mode = DEC_OFF;
+    step(20);
+
+    // retire the four oldest, then mispredict the ninth
+    for (int c = 0; c < 4; c++) begin
+      req_resolve = 1;
+      step(1);
+    end
+    step(10);
+    req_resolve_id = first_br + 8;
+    req_resolve = 2;
+    step(4);
+    hold_commit = 1'b0;
+    hold_resolve = 1'b0;
+    ready_force = -1;
+    kn = saved;
+    leak_check();
+  endtask
+
   // ---------------------------------------------------------------------------
   // tests
 
@@ -2598,6 +2965,7 @@ module ren_tb;
     step(500);
     drain();
     check_counters();
+    seq_cmap(12);
   endtask
 
   task automatic test_regport();
@@ -2687,11 +3055,13 @@ module ren_tb;
     $display("  %0d early releases seen as reuse, RELEASES reads %0d", st_early - early0, v);
     if (st_early == early0) fail("no early release seen as reuse with release enabled");
     if (v == 0) fail("RELEASES stayed 0 with release enabled");
+    seq_restore_window();
   endtask
 
   task automatic test_reset_core();
     logic [31:0] v;
     bit rp_done;
+    int f;
     $display("PHASE traffic before the first core reset");
     set_base_knobs();
     kn.flush = 80;
@@ -2701,6 +3071,22 @@ module ren_tb;
     rel_en_m = 1'b0;
     dec_mode = DEC_RANDOM;
     step(700);
+
+    // End on one commit of eight lanes whose last names r28. The committed map's lane
+    // registers keep that lookup through the reset, and the map must still come out of
+    // reset at its reset value.
+    $display("PHASE eight commit lanes, the last naming r28, just before the reset");
+    dec_mode = DEC_OFF;
+    drain();
+    hold_commit = 1'b1;
+    dec_mode = DEC_SCRIPT;
+    send(grp(mk(21), mk(22), mk(23), mk(24), mk(25), mk(26)), f);
+    send(grp(mk(27), mk(28)), f);
+    wait_disp(f + 1);
+    step(2);
+    req_commit_count = 8;
+    step(8);
+    hold_commit = 1'b0;
 
     $display("PHASE core reset with a register access waiting in it");
     #(core_period * 0.31);
@@ -2721,6 +3107,8 @@ module ren_tb;
     join
     if (v !== 32'd64) fail($sformatf("CKPT_LIMIT reads %0d after a core reset, expected 64", v));
     expect_reg(A_CONTROL, 32'h1, "CONTROL after a core reset");
+    probe_map();
+    dec_mode = DEC_RANDOM;
     step(700);
 
     $display("PHASE core reset, register access in the first reg_clk cycle after it");
@@ -2733,6 +3121,7 @@ module ren_tb;
     if (v !== 32'h1) fail($sformatf("CONTROL reads %h in the first access after a core reset", v));
     step(700);
     dec_mode = DEC_OFF;
+    seq_release_race();
   endtask
 
   task automatic test_reset_reg();
@@ -2789,6 +3178,7 @@ module ren_tb;
     dec_mode = DEC_RANDOM;
     step(300);
     dec_mode = DEC_OFF;
+    seq_fill_ckpt0();
   endtask
 
   task automatic test_directed_a();
