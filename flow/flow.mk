@@ -39,9 +39,12 @@ FLOORPLAN_SCRIPTS := flow/scripts/layout_data.py rtl/ren_pkg.sv
 .PHONY: slice-floorplan slice-place slice-route slice-abstract top-floorplan top-place top-route route pictures route-pictures check-floorplan
 
 # Slice floorplan
-$(FLOW_BUILD)/ren_slice/floorplan/floorplan.tcl: flow/scripts/floorplan_slice.py flow/ren_slice/pdn.tcl $(FLOORPLAN_SCRIPTS) $(SLICE_NETLIST)
+# The slice's area pins sit under the top's M6 tracks and between its straps, so the top's
+# floorplan script and grid are inputs too.
+$(FLOW_BUILD)/ren_slice/floorplan/floorplan.tcl: flow/scripts/floorplan_slice.py flow/ren_slice/pdn.tcl $(FLOORPLAN_SCRIPTS) $(SLICE_NETLIST) \
+  flow/scripts/floorplan_top.py flow/ren_top/pdn.tcl $(TOP_NETLIST)
 	$(FLOW_PYTHON) flow/scripts/floorplan_slice.py --netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
-	  --package rtl/ren_pkg.sv --pdn flow/ren_slice/pdn.tcl --out $(@D) \
+	  --package rtl/ren_pkg.sv --pdn flow/ren_slice/pdn.tcl --top-pdn flow/ren_top/pdn.tcl --out $(@D) \
 	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
 	rm -f $(SLICE_RESULTS)/1_synth.odb
 
@@ -151,13 +154,16 @@ slice_view = FLOW_DB=$(SLICE_RESULTS)/6_final.odb FLOW_SPEF=$(SLICE_RESULTS)/6_f
   $(PNR_RUN) flow/scripts/abstract.tcl > $(SLICE_ABSTRACT)/abstract_$(1).log 2>&1 \
   || { tail -n 30 $(SLICE_ABSTRACT)/abstract_$(1).log; exit 1; }
 
-$(SLICE_ABSTRACT)/ren_slice.lef: $(FLOW_BUILD)/ren_slice/final/ren_slice.def flow/scripts/abstract.tcl
+# The LEF blocks M1 to M5 over the whole slice but for a window around each M5 pin, where the top
+# lands a V5 from its trunk; the window keeps a wire's spacing beside the pin and beyond its ends.
+$(SLICE_ABSTRACT)/ren_slice.lef: $(FLOW_BUILD)/ren_slice/final/ren_slice.def flow/scripts/abstract.tcl flow/scripts/lef_pin_windows.py
 	mkdir -p $(SLICE_ABSTRACT)
 	$(call slice_view,fast,0,$(TECH_LIBS_FF))
 	$(call slice_view,typical,0,$(TECH_LIBS_TT))
 	cp $(FLOW_BUILD)/ren_slice/place/scan_chains.rpt $(SLICE_ABSTRACT)/scan_chains.rpt
 	cp $(FLOW_BUILD)/ren_slice/final/ren_slice.gds $(SLICE_ABSTRACT)/ren_slice.gds
 	$(call slice_view,slow,1,$(TECH_LIBS_SS))
+	$(FLOW_PYTHON) flow/scripts/lef_pin_windows.py --lef $(SLICE_ABSTRACT)/ren_slice.lef --layer M5 --space-x 0.024 --space-y 0.048
 	grep -h '^abstract:' $(SLICE_ABSTRACT)/abstract_*.log
 
 # Top floorplan and pin order
@@ -209,8 +215,8 @@ pictures: doc/images/ren_slice_place.png doc/images/ren_top_place.png
 route-pictures: doc/images/ren_slice_route.png doc/images/ren_top_route.png
 
 # Draw large, since the viewer leaves out cells under a few pixels, then scale into a 1200 px box,
-# or to 1200 px wide with $(3) set to 1200x
-flow_picture = QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_PNG=$(2).large.png \
+# or to 1200 px wide with $(3) set to 1200x; $(4) hides the pin markers
+flow_picture = QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_PNG=$(2).large.png FLOW_HIDE_PINS=$(if $(4),1,0) \
   FLOW_LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_ABSTRACT)/ren_slice.lef" \
   openroad -no_init -no_splash -exit flow/scripts/picture.tcl && \
   magick $(2).large.png -resize $(or $(3),1200x1200) -colors 64 $(2) && rm $(2).large.png
@@ -225,11 +231,11 @@ doc/images/ren_top_place.png: $(FLOW_BUILD)/ren_top/place/ren_top.def flow/scrip
 
 doc/images/ren_slice_route.png: $(FLOW_BUILD)/ren_slice/final/ren_slice.def flow/scripts/picture.tcl
 	mkdir -p $(@D)
-	$(call flow_picture,$<,$@,1200x)
+	$(call flow_picture,$<,$@,1200x,hide)
 
 doc/images/ren_top_route.png: $(FLOW_BUILD)/ren_top/final/ren_top.def flow/scripts/picture.tcl
 	mkdir -p $(@D)
-	$(call flow_picture,$<,$@,1200x)
+	$(call flow_picture,$<,$@,1200x,hide)
 
 # Floorplan and scan targets held against the placed designs
 check-floorplan:

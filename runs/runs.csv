@@ -13,3 +13,10 @@ top_route6,ren_top,grt,2.2,,8.1,15852,,,,738ae8d,band 25.92 um with soft blockag
 top_route7,ren_top,route,-397.2,-260993.2,,15170,239785,,,738ae8d,band 34.56 um; congestion allowed; slack after repair on global-route wires; router gave up after 3 rounds; no extraction or GDS; see runs/top_route.rst
 signoff1,ren_slice,signoff,38.1,,6.2,,0,,,738ae8d,whole sign-off of route2: 25 passed; failed mutants (56.7%) structure (scan_mode unread) record (no runs/signoff.csv); see runs/slice_route.rst
 signoff2,ren_slice,signoff,38.1,,6.2,,0,,,921c656,whole sign-off of route2 with --record while the bench was being edited: 23 passed; failed bench and coverage (parity test) mutants (80%) structure; see runs/slice_route.rst
+route3,ren_slice,final,33.2,0.0,13.9,194,0,5278,35516,909ceae,area pins on M5 and BUFx12f output drivers; SS setup and FF hold from the final report (SS hold 30.5); see runs/top_route2.rst
+top_route8,ren_top,grt,,,,130568,,,,909ceae,area pins; band 25.92 um with cells under the slices; global route failed (GRT-0116) with 7844 edges short of real tracks; see runs/top_route2.rst
+top_route9,ren_top,grt,-94.1,-1316.0,1.1,59,,,,909ceae,band rows cut above 16 rows under the slices; slack after the tree; design repair after global route added 32284 buffers and the reroute overflowed by 1324380; see runs/top_route2.rst
+top_route10,ren_top,final,-126.5,-7281.1,-2.7,36,0,67721,44234,909ceae,strong slice outputs and no repair after global route; SS setup and FF hold from the final report; sign-off setup -102.0 and hold -4.6 ps; see runs/top_route2.rst
+top_route11,ren_top,route,-124.4,,4.0,36,581,,,909ceae,setup and hold repair on the global route (slack on its estimates); router stopped after 9 rounds; see runs/top_route2.rst
+top_route12,ren_top,final,-153.9,-9411.6,0.0,83,0,68022,47532,909ceae,run 10 with test nets repaired at the tree and a hold margin of 20 ps; SS setup and FF hold from the final report; sign-off setup -143.9 and hold -0.3 ps; see runs/top_route2.rst
+signoff3,ren_slice,signoff,48.1,,13.7,,0,,,909ceae,whole sign-off of route3: 24 passed; failed bench and coverage (stale pending rows) record (wire length); mutants open (80%); see runs/top_route2.rst

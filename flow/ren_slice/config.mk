@@ -43,6 +43,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = clk clk
 export POST_RESIZE_TCL = $(REPO)/flow/scripts/place_repair.tcl
+export OUTPUT_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree: macro clocks hung on the register tree, timing repaired after the constraints are read again

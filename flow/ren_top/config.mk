@@ -56,7 +56,16 @@ export PRE_CTS_TCL = $(REPO)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(REPO)/flow/scripts/cts_post.tcl
 export LEVEL_SDC = $(REPO)/constraints/ren_top.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 8
+# The hold margin covers what the routed wires take back, since at 8 ps the routed top missed hold by 4.6 ps at FF.
+export HOLD_SLACK_MARGIN = 20
+export TEST_PORTS = scan_en scan_mode
+
+# Global routing: no repair on the routed wires
+# The flow's design repair after global routing buffers the trunk over the slices, where the top has
+# no rows, and the buffers legalized into the column and the band doubled the wire and overflowed
+# the route. A setup and hold repair alone left a route that the router did not clear, so the top
+# is repaired on placement estimates at the clock tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # GDS: the routed slice streamed in
 export ADDITIONAL_GDS = $(SLICE_ABSTRACT)/ren_slice.gds

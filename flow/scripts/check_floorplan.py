@@ -61,11 +61,21 @@ def read_def(path):
             "y": int(place.group(2)) / units if place else None,
             "supply": special,
         }
+    straps = []
+    if "\nSPECIALNETS" in text:
+        section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+        for match in re.finditer(r"(\w+) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", section):
+            layer, width, x0, y0, x1, y1 = match.groups()
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            half = int(width) / 2
+            box = (min(int(x0), int(x1)) - half, min(int(y0), int(y1)) - half, max(int(x0), int(x1)) + half, max(int(y0), int(y1)) + half)
+            straps.append((layer, tuple(v / units for v in box)))
     nets = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]
     for match in re.finditer(r"- (\S+)((?:\s*\( \S+ \S+ \))*)", section):
         nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets, "straps": straps}
 
 
 def read_config(path):
@@ -86,6 +96,23 @@ def read_chains(path):
         chains.append({"chain": int(words[0]), "clock": words[1], "length": int(words[2]),
                        "scan_in": words[3], "scan_out": words[4], "first": words[5], "last": words[6]})
     return chains
+
+
+def read_lef_pins(paths, macro, layer):
+    """Signal pin rectangles of one macro on one layer, in its own frame."""
+    pins = []
+    for path in paths:
+        text = Path(path).read_text()
+        body = re.search(rf"^MACRO {macro}\n(.*?)^END {macro}", text, flags=re.M | re.S)
+        if not body:
+            continue
+        for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", body.group(1), flags=re.M | re.S):
+            if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+                continue
+            for port in re.finditer(rf"LAYER {layer} ;\s*((?:RECT[^;]*;\s*)+)", pin.group(2)):
+                for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", port.group(1)):
+                    pins.append((pin.group(1), [float(v) for v in rect]))
+    return pins
 
 
 def bbox(component, sizes):
@@ -170,12 +197,29 @@ def check_slice(layout, plan, config, chains, sizes, checks, scan_flops):
                 and abs(c[1] + (0 if west else sizes[c[0]]["width"]) - edge) <= 0.5 and box[1] - halo <= c[2] <= box[3]]
         checks.expect(len(taps) >= 10, f"{name} has a column of taps beside its halo ({len(taps)} taps)")
 
-    # Pins: every signal pin on the south edge, on M3 or M5
+    # Pins: every signal pin an M5 area pin inside the core, off the macros' halos and the M5 straps
     signals = {n: p for n, p in layout["pins"].items() if not p["supply"]}
-    south = [n for n, p in signals.items() if p["y"] is not None and p["y"] <= 0.5]
-    checks.expect(len(south) == len(signals), f"{len(south)} of {len(signals)} signal pins on the south edge")
     layers = {p["layer"] for p in signals.values()}
-    checks.expect(layers <= {"M3", "M5"}, f"signal pins on {sorted(layers)}, planned M3 and M5")
+    checks.expect(layers == {plan["pin_layer"]}, f"signal pins on {sorted(layers)}, planned {plan['pin_layer']}")
+    width, height = plan["pin_size"]
+    boxes = {n: (p["x"] - width / 2, p["y"] - height / 2, p["x"] + width / 2, p["y"] + height / 2)
+             for n, p in signals.items() if p["x"] is not None}
+    checks.expect(len(boxes) == len(signals), f"{len(boxes)} of {len(signals)} signal pins placed")
+    outside = [n for n, b in boxes.items() if b[0] < core[0] or b[1] < core[1] or b[2] > core[2] or b[3] > core[3]]
+    checks.expect(not outside, f"every signal pin inside the core ({len(outside)} outside, {outside[:3]})")
+    keep = [(bbox(c, sizes)[0] - halo, bbox(c, sizes)[1] - halo, bbox(c, sizes)[2] + halo, bbox(c, sizes)[3] + halo)
+            for c in components.values() if c[0] == "fakeregfile_64x64"]
+    on_macros = [n for n, b in boxes.items() if any(overlaps(b, k) for k in keep)]
+    checks.expect(not on_macros, f"no signal pin over a macro or its halo ({len(on_macros)} found)")
+    spacing = 0.024
+    straps = [s for layer, s in layout["straps"] if layer == plan["pin_layer"]]
+    checks.expect(bool(straps), f"{len(straps)} {plan['pin_layer']} supply straps in the DEF")
+    on_straps = [n for n, b in boxes.items()
+                 if any(overlaps((b[0] - spacing, b[1], b[2] + spacing, b[3]), s) for s in straps)]
+    checks.expect(not on_straps, f"every signal pin a spacing clear of the {plan['pin_layer']} straps ({len(on_straps)} not, {on_straps[:3]})")
+    close = sum(1 for a, b in zip(sorted(boxes.values()), sorted(boxes.values())[1:])
+                if a[0] == b[0] and b[1] - a[3] < spacing)
+    checks.expect(close == 0, f"pins on one track a spacing apart ({close} too close)")
     supplies = {p["layer"] for p in layout["pins"].values() if p["supply"]}
     checks.expect(supplies == {"M5"}, f"supply pins on {sorted(supplies)}, planned the M5 straps")
 
@@ -185,7 +229,7 @@ def check_slice(layout, plan, config, chains, sizes, checks, scan_flops):
     checks.expect(all(c["clock"] == "clk" for c in chains), "every slice chain on clk")
 
 
-def check_top(layout, plan, config, chains, sizes, checks, scan_flops, slice_chains):
+def check_top(layout, plan, config, chains, sizes, checks, scan_flops, slice_chains, lef_paths):
     core = plan["core"]
     components = layout["components"]
 
@@ -230,6 +274,20 @@ def check_top(layout, plan, config, chains, sizes, checks, scan_flops, slice_cha
     west = [pins.get(n) for n in order["west"]]
     checks.expect(all(p and p["x"] is not None and p["x"] <= 0.5 for p in west), f"{len(west)} register port and scan pins on the west edge")
 
+    # Slice pins: each under the top's M6 trunk, clear of the M6 straps, so a V5 from the trunk reaches it
+    pins_in_lef = read_lef_pins(lef_paths, "ren_slice", "M5")
+    checks.expect(len(pins_in_lef) > 0, f"{len(pins_in_lef)} M5 signal pins in the slice's LEF")
+    straps = [s for layer, s in layout["straps"] if layer == "M6"]
+    checks.expect(bool(straps), f"{len(straps)} M6 supply straps in the DEF")
+    covered = []
+    for name, component in slices.items():
+        x, y = component[1], component[2]
+        for pin, r in pins_in_lef:
+            box = (x + r[0], y + r[1] - 0.064, x + r[2], y + r[3] + 0.064)
+            if any(overlaps(box, strap) for strap in straps):
+                covered.append(f"{name}/{pin}")
+    checks.expect(not covered, f"slice pins clear of the M6 straps ({len(covered)} under one, {covered[:3]})")
+
     # Chains: the reg_clk chain apart, every slice chain taken into a core_clk chain
     checks.expect(sum(1 for c in chains if c["clock"] == "reg_clk") == 1, "one reg_clk chain")
     total = sum(c["length"] for c in chains)
@@ -273,7 +331,7 @@ def main():
             print("check_floorplan: FAIL, the top needs the slice's chain report (--slice-chains)")
             return 1
         slice_chains = [c["length"] for c in read_chains(args.slice_chains)]
-        check_top(layout, plan, config, chains, sizes, checks, scan_flops, slice_chains)
+        check_top(layout, plan, config, chains, sizes, checks, scan_flops, slice_chains, args.lef)
 
     verdict = "PASS" if checks.failed == 0 else "FAIL"
     print(f"check_floorplan: {args.level} {verdict}, {checks.passed} passed, {checks.failed} failed")

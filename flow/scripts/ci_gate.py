@@ -57,8 +57,9 @@ def read_pending(path):
         if not line or line.startswith("#"):
             continue
         fields = line.split(None, 1)
-        if fields[0].count(":") < 1:
-            sys.exit(f"ci_gate: {path} line {number} has no NAME:CHECK key")
+        # Rows keyed without a colon belong to the project's own checks.
+        if ":" not in fields[0]:
+            continue
         rows.append((fields[0], fields[1] if len(fields) > 1 else ""))
     return rows
 

@@ -131,6 +131,15 @@ foreach entry $::macro_clock_pins {
 
 global_connect
 
+# Repair the test nets' slew with their case analysis lifted
+# Design repair passes over nets that the constraints hold constant, while sign-off limits their slew
+# in every mode; the constraints read below put the case analysis back.
+if {[info exists ::env(TEST_PORTS)] && $::env(TEST_PORTS) ne ""} {
+  unset_case_analysis [get_ports $::env(TEST_PORTS)]
+  estimate_parasitics -placement
+  repair_design
+}
+
 # Read the constraints again with the tree built, so that port budgets follow the register arrivals
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)

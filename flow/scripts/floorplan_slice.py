@@ -3,16 +3,31 @@
 
 import argparse
 import json
+import re
 from pathlib import Path
 
 import layout_data as data
+from floorplan_top import TOP_MARGIN, TRUNK_BAND
 
 MACRO_MASTER = "fakeregfile_64x64"
 MACRO_HALO = 1.08
-PIN_EDGE_KEEPOUT = 1.0
 
-# Tracks for the south-edge pins: offset and pitch
-PIN_LAYERS = {"M3": (0.009, 0.036), "M5": (0.012, 0.048)}
+# Area pins: M5 shapes inside the outline, each under a track of the top's M6 trunk, so that the top
+# reaches every pin from above with one V5 where its trunk wire passes. The shape spans three of the
+# top's M6 tracks and four of the slice's own M4 tracks.
+PIN_LAYER = "M5"
+PIN_TRACK = (0.012, 0.048)
+PIN_WIDTH = 0.024
+PIN_HEIGHT = 0.192
+PIN_KEEPOUT = 0.5
+PIN_STACK_GAP = 0.48
+TOP_M6_TRACK = (0.016, 0.064)
+SLICE_Y_IN_TOP = round(TOP_MARGIN + TRUNK_BAND, 3)
+TOP_STRAP_CLEARANCE = 0.2
+
+# A net that one slice drives alone runs to the column over up to three other slices, each with
+# its own copy of the net on the same track, so its pin gets four of the top's tracks.
+OWN_NET_TRACKS = 4
 
 
 def port_groups(ports, package):
@@ -70,11 +85,14 @@ def port_groups(ports, package):
 
 
 def strap_zones(pdn, core_x0, core_x1):
-    """x ranges of the M5 supply straps, with a track of clearance each side."""
+    """x ranges of the M5 supply straps, with clearance each side."""
     stripe = data.read_stripes(pdn, "M5")
     if stripe is None:
         raise SystemExit(f"error: no M5 straps in {pdn}")
-    clearance = 0.048
+
+    # The grid moves each strap pair up to 0.14 um east of its nominal offset to snap it to the
+    # tracks (2.412 um for 2.28 in the routed slice), so the zone is taken wide.
+    clearance = 0.2
     zones = []
     x = core_x0 + stripe["offset"]
     pair = 2 * stripe["width"] + stripe["spacing"]
@@ -84,27 +102,80 @@ def strap_zones(pdn, core_x0, core_x1):
     return zones
 
 
-def place_pins(order, die_width, zones):
-    """Spread the pins evenly over the south edge, alternating M3 and M5, each on a free track."""
-    start, end = PIN_EDGE_KEEPOUT, die_width - PIN_EDGE_KEEPOUT
-    free = {}
-    for layer, (offset, pitch) in PIN_LAYERS.items():
-        candidates = data.tracks(offset, pitch, start, end)
-        if layer == "M5":
-            candidates = [x for x in candidates if not any(lo <= x <= hi for lo, hi in zones)]
-        free[layer] = candidates
+def top_strap_bands(top_pdn, height):
+    """y ranges, in the slice's frame, of the top's M6 strap pairs over the slice."""
+    stripe = data.read_stripes(top_pdn, "M6")
+    if stripe is None:
+        raise SystemExit(f"error: no M6 straps in {top_pdn}")
+    half = stripe["width"] / 2 + TOP_STRAP_CLEARANCE
+    pair = stripe["width"] + stripe["spacing"]
+    first = TOP_MARGIN + stripe["offset"] - SLICE_Y_IN_TOP
+    first -= stripe["pitch"] * ((first + pair + half) // stripe["pitch"])
+    bands = []
+    y = first
+    while y - half < height:
+        bands.append((y - half, y + pair + half))
+        y += stripe["pitch"]
+    return bands
+
+
+def net_sharing(top_netlist):
+    """For each slice pin, how many slices share its net in the top netlist."""
+    text = Path(top_netlist).read_text()
+    bits = {}
+    for body in re.findall(r"\bren_slice\s+\\?\S+\s*\((.*?)\);", text, flags=re.S):
+        for port, expression in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", body):
+            nets = [n.strip() for n in expression.strip("{} ").split(",") if n.strip()]
+            for bit, net in enumerate(reversed(nets)):
+                name = port if len(nets) == 1 else f"{port}[{bit}]"
+                bits.setdefault(name, []).append(net)
+    return {name: max(nets.count(n) for n in nets) for name, nets in bits.items()}
+
+
+def place_pins(order, sharing, core, zones, macro_boxes, bands):
+    """Give each pin a track of the top's M6 over the slice, in order from south to north, and an
+    M5 track spread over the width by the golden ratio."""
+    x_lo, y_lo = core[0] + PIN_KEEPOUT, core[1] + PIN_KEEPOUT
+    x_hi, y_hi = core[2] - PIN_KEEPOUT, core[3] - PIN_KEEPOUT
+
+    # Free tracks of the top's M6 over the slice, in the slice's frame
+    offset = (TOP_M6_TRACK[0] - SLICE_Y_IN_TOP) % TOP_M6_TRACK[1]
+    rows = [y for y in data.tracks(offset, TOP_M6_TRACK[1], y_lo, y_hi)
+            if not any(lo <= y <= hi for lo, hi in bands)]
+
+    # Share the tracks by weight, four for a pin whose net only this slice drives
+    weights = []
+    for pin in order:
+        if pin not in sharing:
+            raise SystemExit(f"error: slice pin {pin} not connected in the top netlist")
+        weights.append(OWN_NET_TRACKS if sharing[pin] == 1 else 1)
+    total = sum(weights)
+    if total > len(rows):
+        raise SystemExit(f"error: {total} track shares for {len(rows)} free M6 tracks of the top")
+
+    columns = [x for x in data.tracks(*PIN_TRACK, x_lo, x_hi) if not any(lo <= x <= hi for lo, hi in zones)]
+    used = {}
     placed = []
-    used = {layer: set() for layer in PIN_LAYERS}
-    step = (end - start) / len(order)
-    for index, pin in enumerate(order):
-        layer = "M3" if index % 2 == 0 else "M5"
-        target = start + (index + 0.5) * step
-        options = [x for x in free[layer] if x not in used[layer]]
+    done = 0
+    golden = (5 ** 0.5 - 1) / 2
+    for index, (pin, weight) in enumerate(zip(order, weights)):
+        y = rows[int((done + weight / 2) * len(rows) / total)]
+        done += weight
+
+        # Keep the pin off the macros and their halos, and clear of another pin on its track
+        def free(x):
+            box = (x - PIN_WIDTH / 2, y - PIN_HEIGHT / 2, x + PIN_WIDTH / 2, y + PIN_HEIGHT / 2)
+            if any(box[0] < m[2] and m[0] < box[2] and box[1] < m[3] and m[1] < box[3] for m in macro_boxes):
+                return False
+            return all(abs(y - other) >= PIN_HEIGHT + PIN_STACK_GAP for other in used.get(x, []))
+
+        target = x_lo + ((index * golden) % 1.0) * (x_hi - x_lo)
+        options = sorted((x for x in columns if free(x)), key=lambda x: abs(x - target))
         if not options:
-            raise SystemExit(f"error: no free {layer} track left for {pin}")
-        x = min(options, key=lambda track: abs(track - target))
-        used[layer].add(x)
-        placed.append((pin, layer, x))
+            raise SystemExit(f"error: no free M5 track for {pin} at y {y:.3f}")
+        x = options[0]
+        used.setdefault(x, []).append(y)
+        placed.append((pin, PIN_LAYER, x, y))
     return placed
 
 
@@ -115,6 +186,7 @@ def main():
     parser.add_argument("--package", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pdn", required=True)
+    parser.add_argument("--top-pdn", required=True)
     parser.add_argument("--out", required=True, help="folder for outline.mk, floorplan.tcl and plan.json")
     args = parser.parse_args()
 
@@ -170,10 +242,15 @@ def main():
         (macros[1], round(core_x1 - macro["width"], 3), round(core_y1 - macro["height"], 3), "R0"),
     ]
 
-    # Spread the pins over the south edge in trunk order
+    # Spread the pins over the slice under the top's M6 trunk, in trunk order from south to north
+    if not args.top_netlist or not Path(args.top_netlist).exists():
+        raise SystemExit("error: the pins' track shares need the top netlist (--top-netlist)")
     ports = modules["ren_slice"]["ports"]
     order = port_groups(ports, package)
-    pins = place_pins(order, die_width, strap_zones(args.pdn, core_x0, core_x1))
+    halos = [(x - MACRO_HALO, y - MACRO_HALO, x + macro["width"] + MACRO_HALO, y + macro["height"] + MACRO_HALO)
+             for _, x, y, _ in macro_places]
+    pins = place_pins(order, net_sharing(args.top_netlist), (core_x0, core_y0, core_x1, core_y1),
+                      strap_zones(args.pdn, core_x0, core_x1), halos, top_strap_bands(args.top_pdn, die_height))
 
     lines = ["# Rename slice floorplan, written by flow/scripts/floorplan_slice.py", ""]
     lines.append("# Find the checkpoint macros by master")
@@ -195,9 +272,10 @@ def main():
         x1 = x + macro["width"] + (MACRO_HALO if orient == "MY" else 0)
         lines.append(f"create_blockage -region {{{x0:.3f} {y - MACRO_HALO:.3f} {x1:.3f} {core_y1:.3f}}}")
     lines.append("")
-    lines.append("# Place the pins on the south edge in trunk order")
-    for pin, layer, x in pins:
-        lines.append(f"place_pin -pin_name {{{pin}}} -layer {layer} -location {{{x:.3f} 0}} -force_to_die_boundary")
+    lines.append("# Place the area pins under the top's trunk tracks")
+    for pin, layer, x, y in pins:
+        lines.append(f"place_pin -pin_name {{{pin}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+                     f"-pin_size {{{PIN_WIDTH} {PIN_HEIGHT}}}")
     (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 
     (out / "outline.mk").write_text(
@@ -216,6 +294,9 @@ def main():
         "macros": [{"name": n, "x": x, "y": y, "orient": o} for n, x, y, o in macro_places],
         "macro_halo_um": MACRO_HALO,
         "pins": len(pins),
+        "pin_layer": PIN_LAYER,
+        "pin_size": [PIN_WIDTH, PIN_HEIGHT],
+        "slice_y_in_top": SLICE_Y_IN_TOP,
         "top_estimate_from": source,
     }, indent=2) + "\n")
     print(f"floorplan_slice: wrote {out}/floorplan.tcl with {len(pins)} pins")

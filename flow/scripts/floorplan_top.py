@@ -17,17 +17,14 @@ WEST_LAYERS = {"M4": (0.012, 0.048), "M6": (0.016, 0.064)}
 WEST_PIN_STEP = 0.216
 HALO = 1.08
 
-# The slices' pins are reached only from the band, since their LEF blocks M1 to M5 over the whole
-# outline. About 1,560 nets cross the band at the column's edges, and the drops on M7 over a slice
-# carry at most about 600 of its 803 pins, so most of the trunk stays in the band. The global router
-# found the band short of M2 and M4 along its whole length at 64 rows. At 96 rows the overflow fell
-# to under a fifth, and 128 rows lowered it by another 4% only, below the plan's strip of about
-# 4:1, so the band takes 96 rows.
+# The slices' area pins are placed under the top's M6 tracks for a slice row at TOP_MARGIN +
+# TRUNK_BAND, so a band that would grow past it stops the floorplan.
 TRUNK_BAND = 25.92
 
-# A slice's 803 pins come down into the band on M3 and M5 and turn on M2 and M4, where the band's
-# own cells also have their pins, so global placement keeps the top 8 rows under each slice free.
-PIN_ESCAPE = 2.16
+# Under the slices only the band's bottom rows take cells (repeaters, the stations and the register
+# port). Logic placed higher up would reach the slices' pins over their south edge, where only M7
+# crosses, while the column reaches them along M6 over the slices' full height.
+BAND_CELL_ROWS = 16
 
 
 def spread(order, layers, start, end):
@@ -99,6 +96,8 @@ def main():
 
     # Slices in one row above the band, four each side of the column, all R0 so their pins stay on track
     slice_y = round(core_y0 + band, 3)
+    if abs(slice_y - (TOP_MARGIN + TRUNK_BAND)) > 1e-6:
+        raise SystemExit(f"error: slices at y {slice_y}, their pins were placed for {TOP_MARGIN + TRUNK_BAND}")
     places = []
     for index in range(SLICES):
         x = core_x0 + index * (slice_width + channel)
@@ -126,9 +125,11 @@ def main():
     for index, (name, x, y) in enumerate(places):
         lines.append(f"place_macro -macro_name [lindex $slices {index}] -location {{{x} {y}}} -orientation R0 -exact")
     lines.append("")
-    lines.append("# Keep global placement out of the band's top rows under each slice, where the slice's pins turn into the band")
-    for name, x, y in places:
-        lines.append(f"create_blockage -soft -region {{{x:.3f} {y - PIN_ESCAPE:.3f} {x + slice_width:.3f} {y:.3f}}}")
+    lines.append("# Keep cells out of the band above its bottom rows, on each side of the column")
+    band_top = round(core_y0 + BAND_CELL_ROWS * data.ROW_HEIGHT, 3)
+    band_blocks = [(core_x0, band_top, column_x0, slice_y), (column_x0 + column, band_top, core_x1, slice_y)]
+    for x0, y0, x1, y1 in band_blocks:
+        lines.append(f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}")
     lines.append("")
     lines.append("# Place the interface pins under the allocation column, in slot and trunk order")
     for pin, layer, x in south:
@@ -169,7 +170,40 @@ def main():
     rows.append("    }")
     rows.append("  }")
     rows.append("}")
-    rows.append("puts \"channels: removed $removed_rows rows and $removed_cells tap cells from [llength $channels] channels\"")
+    rows.append("")
+    rows.append("# Cut the band's rows and taps out from under its blockages, keeping the parts beside them")
+    rows.append("set band_blocks {")
+    rows.extend(f"  {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}" for x0, y0, x1, y1 in band_blocks)
+    rows.append("}")
+    rows.append("foreach area $band_blocks {")
+    rows.append("  lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1")
+    rows.append("  foreach row [$block getRows] {")
+    rows.append("    set box [$row getBBox]")
+    rows.append("    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} { continue }")
+    rows.append("    set site [$row getSite]")
+    rows.append("    set step [$row getSpacing]")
+    rows.append("    set name [$row getName]")
+    rows.append("    set orient [$row getOrient]")
+    rows.append("    set row_x0 [$box xMin]")
+    rows.append("    set row_x1 [$box xMax]")
+    rows.append("    set y [$box yMin]")
+    rows.append("    odb::dbRow_destroy $row")
+    rows.append("    incr removed_rows")
+    rows.append("    set west [expr {($x0 - $row_x0) / $step}]")
+    rows.append("    if {$west > 0} { odb::dbRow_create $block ${name}_w $site $row_x0 $y $orient HORIZONTAL $west $step }")
+    rows.append("    set start [expr {$row_x0 + int(ceil(double($x1 - $row_x0) / $step)) * $step}]")
+    rows.append("    set east [expr {($row_x1 - $start) / $step}]")
+    rows.append("    if {$east > 0} { odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $east $step }")
+    rows.append("  }")
+    rows.append("  foreach inst [$block getInsts] {")
+    rows.append("    set box [$inst getBBox]")
+    rows.append("    if {[[$inst getMaster] getType] eq \"CORE_WELLTAP\" && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {")
+    rows.append("      odb::dbInst_destroy $inst")
+    rows.append("      incr removed_cells")
+    rows.append("    }")
+    rows.append("  }")
+    rows.append("}")
+    rows.append("puts \"channels: removed $removed_rows rows and $removed_cells tap cells from [llength $channels] channels and the band\"")
     (out / "channels.tcl").write_text("\n".join(rows) + "\n")
 
     (out / "outline.mk").write_text(

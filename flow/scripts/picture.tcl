@@ -13,5 +13,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 3000 $::env(FLOW_PNG)
+# Hide the pin markers of a level with area pins, which would cover its wires
+set options {}
+if {[info exists ::env(FLOW_HIDE_PINS)] && $::env(FLOW_HIDE_PINS)} {
+  set options [list -display_option [list "Shape Types/Pins" false]]
+}
+save_image -width 3000 {*}$options $::env(FLOW_PNG)
 puts "picture: wrote $::env(FLOW_PNG)"

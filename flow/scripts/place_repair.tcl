@@ -9,3 +9,25 @@ if {$slack < 0} {
 }
 report_wns
 report_tns
+
+# Drive each output port of a block from one strong buffer, kept through later repair
+# A slice's area pins are reached by the top's trunk over the slice, where the top has no rows, so
+# the first repeater can be 100 um or more away and the port's own driver has to carry that wire.
+if {[info exists ::env(OUTPUT_PORT_BUFFER)] && $::env(OUTPUT_PORT_BUFFER) ne ""} {
+  set strong [get_lib_cells */$::env(OUTPUT_PORT_BUFFER)]
+  set resized 0
+  set kept 0
+  foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+      set inst [get_cells -of_objects $pin]
+      if {![string match BUF* [get_property [get_lib_cells -of_objects $inst] name]]} {
+        incr kept
+        continue
+      }
+      replace_cell $inst $strong
+      set_dont_touch $inst
+      incr resized
+    }
+  }
+  puts "place_repair: $resized output port drivers set to $::env(OUTPUT_PORT_BUFFER), $kept drivers not buffers left as they are"
+}
