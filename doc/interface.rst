@@ -481,7 +481,8 @@ Release count
 -------------
 
 ``release_count`` gives the number of early releases applied in the previous
-cycle, from a register. The top adds the eight slices into ``RELEASES``.
+cycle, from a register. The top registers each slice's count where it arrives,
+adds the eight and registers the sum before it reaches ``RELEASES``.
 
 Requests that meet
 ==================

@@ -72,13 +72,21 @@ module ren_alloc_buffer
 
   // Pop what the refill uses from each queue. A head that is there always
   // ranks below the total, so it is compared against the room alone, which
-  // keeps the minimum off this path.
+  // keeps the minimum off this path. The pops are worked out for every amount
+  // of room and the room selects among them, because the room depends on this
+  // cycle's take, which comes last.
+  logic [SLICES*2-1:0] pop_for_room [8];
+
   always_comb begin
-    for (int q = 0; q < SLICES; q++) begin
-      pop[2*q +: 2] = 2'(head_avail[2*q +: 2] != 2'd0 && rank_base[q] < RANK_W'(room))
-                    + 2'(head_avail[2*q +: 2] == 2'd2 && rank_base[q] + RANK_W'(1) < RANK_W'(room));
+    for (int r = 0; r < 8; r++) begin
+      for (int q = 0; q < SLICES; q++) begin
+        pop_for_room[r][2*q +: 2] = 2'(head_avail[2*q +: 2] != 2'd0 && rank_base[q] < RANK_W'(r))
+                                  + 2'(head_avail[2*q +: 2] == 2'd2 && rank_base[q] + RANK_W'(1) < RANK_W'(r));
+      end
     end
   end
+
+  assign pop = pop_for_room[room];
 
   // shift the kept registers down and append the new ones
   logic [PREG_W-1:0] entry_next [ALLOC_BUFFER];

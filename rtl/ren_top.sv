@@ -779,14 +779,28 @@ module ren_top
     .release_count  (release_count[7])
   );
 
-  // Release counts are summed and registered before the counter.
+  // Release counts are registered where they arrive, then summed and registered before the
+  // counter, because the farthest slice is over 250 um from the adder.
+  logic [5:0] release_count_q [SLICES];
   logic [8:0] release_sum;
   logic [8:0] inc_releases;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLICES; s++) begin
+        release_count_q[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        release_count_q[s] <= release_count[s];
+      end
+    end
+  end
 
   always_comb begin
     release_sum = '0;
     for (int s = 0; s < SLICES; s++) begin
-      release_sum = release_sum + 9'(release_count[s]);
+      release_sum = release_sum + 9'(release_count_q[s]);
     end
   end
 
