@@ -1,4 +1,4 @@
-include = "signoff/ren_top.limits.toml"
+include = ["signoff/ren_top.limits.toml", "signoff/ren_top.power.toml"]
 design = "design.json"
 
 # Timing views of the hardened slice. Early runs on the synthesized top take the views written
