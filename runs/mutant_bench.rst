@@ -106,3 +106,70 @@ end its second pass as committed mappings, nor a register that sits in an offer 
 the restore is applied, because the queue hands it out whatever its ``free`` bit says. The
 lags of the rewrite phase follow the slice timing of the plan, and the phase shows that the
 commit met the release only through the mutant it caught.
+
+Answers at the slice
+--------------------
+
+The slice's sign-off runs the same bench with the mutant in the slice's module, so it is
+present in all eight slices. Its first mutant run (``build/signoff_mut_slice``) caught 24 of
+the 30 mutants drawn over all modules (26 needed) and 18 of the 20 in control logic. Two
+phases were added for the five survivors that a port can show.
+
+=========================================================  ===============  ==========================
+Phase                                                      Run              Survivors it catches
+=========================================================  ===============  ==========================
+Rewrites that read the register they replace in slot 0,    ``reset_reg``    3, 17, 26
+read again in slots 1 and 3, a may-except slot 2, with
+``RELEASES`` audited exactly before and after
+Commit lookups on lanes 6 and 7 of one slice and on        ``directed_b``   18, 19
+lane 2, read back through a flush
+=========================================================  ===============  ==========================
+
+The audit phase holds the slot 0 reads, so no register may be released until they issue.
+Survivor 17 drops the pending increment of index 33 from slot 0's sources and releases the
+register a cycle after its redefiner is applied. Survivor 26 counts slot 3's second source
+in every slice and in every cycle that the beat is held, and survivor 3 marks index 13 in
+every group whose slot 2 is marking. Both leave a register unreleased that the model holds
+releasable, so the second audit reads one or two releases short. The phase fails unless
+registers of index 13, 33 and 43 went through it.
+
+The lookup phase starts from the reset map. It releases the first register of r24 early,
+reuses it for r25 and rewrites r25, then retires r24's rewrite on lane 7 beside a lane 6 that
+names the register of the same slice whose index differs in bit 2. It then rewrites r5 until
+a register of index 17 is taken, and retires the next rewrite alone on lane 2. With survivor
+18 the committed map takes the newer pair on lane 7, and with survivor 19 it writes r1 in
+place of r5, so the probe after the flush reads a wrong mapping. The bench can now place the
+lanes of a requested commit from a given lane.
+
+==========================================  ==============================  ==============================
+Figure                                      ``build/signoff_mut_slice``     ``build/signoff_mut_slice2``
+==========================================  ==============================  ==============================
+Mutants caught, all modules                 24 of 30                        29 of 30
+Mutants caught, control logic               18 of 20                        18 of 20
+==========================================  ==============================  ==============================
+
+The second column was made with::
+
+    signoff run signoff/ren_slice.toml --only mutants -j 4 --out build/signoff_mut_slice2
+
+The two phases add 379 cycles to ``reset_reg`` and 180 to ``directed_b`` in the sign-off
+run, and the other runs keep their cycle counts. Each survivor was first reproduced on a
+copy of the RTL with the change made by hand, outside the repository, and every run passed
+there without the change.
+
+Three survivors are not answered. By the reasoning below the first two change no port of
+the top, but neither was proved equivalent.
+
+- Survivor 9 reads the checkpoint macros on a restore beat that also carries a flush. The
+  recovery sequencer launches a restore only outside a flush and never in a flush beat, so
+  the slice never sees both flags in one beat.
+- Survivor 92 keeps the slice's active-checkpoint flag through a reset. The top's reset
+  sends a flush beat in the first cycle after the slice leaves reset, which clears it, and
+  nothing frees, restores or retires in between.
+- Survivor 94 (control) loads the previous-free tag of index 29 from the restore register on
+  every tag step and retires it by the restore register's compare. It can show only through
+  a restore of a register of index 29 that is released and whose earlier free still holds a
+  valid tag, for example a register freed under an unresolved checkpoint, taken again,
+  released after a younger branch and then restored by that branch's mispredict. The
+  released bit is then cleared wrongly and the redefiner's commit frees the register a
+  second time. No phase builds that case, and the control share passes without it.

@@ -160,6 +160,7 @@ module ren_tb;
   int req_commit_upto = NO_ID;
   int req_commit_count = 0;
   bit req_commit_same = 1'b0;
+  int req_lane_first = -1;
   int req_resolve = 0;
   int req_resolve_id = NO_ID;
   bit req_flush = 1'b0;
@@ -1234,6 +1235,8 @@ module ren_tb;
     int nlanes;
     bit lane_on [COMMIT_LANES];
     int lane_of [$];
+    int lane_first;
+    lane_first = -1;
     cur_cmt.delete();
     if (req_commit_upto != NO_ID || req_commit_count > 0) begin
       for (int n = 0; n < rob.size() && n < COMMIT_LANES; n++) begin
@@ -1248,6 +1251,8 @@ module ren_tb;
       req_commit_upto = NO_ID;
       req_commit_count = 0;
       req_commit_same = 1'b0;
+      lane_first = req_lane_first;
+      req_lane_first = -1;
     end else if (!hold_commit && chance(kn.commit)) begin
       int max;
       max = chance(700) ? kn.commit_max : 1 + pick(kn.commit_max);
@@ -1280,7 +1285,13 @@ module ren_tb;
     nlanes = 0;
     foreach (cur_cmt[t]) if (i_dv[ix(cur_cmt[t])]) nlanes++;
     for (int l = 0; l < COMMIT_LANES; l++) lane_on[l] = (l < nlanes);
-    if (nlanes < COMMIT_LANES && chance(500)) begin
+    if (lane_first >= 0) begin
+      if (lane_first + nlanes > COMMIT_LANES) begin
+        fail("sequence: requested lanes run past the last commit lane");
+        lane_first = COMMIT_LANES - nlanes;
+      end
+      for (int l = 0; l < COMMIT_LANES; l++) lane_on[l] = (l >= lane_first && l < lane_first + nlanes);
+    end else if (nlanes < COMMIT_LANES && chance(500)) begin
       int on;
       on = 0;
       for (int l = 0; l < COMMIT_LANES; l++) begin
@@ -2779,6 +2790,194 @@ module ren_tb;
     leak_check();
   endtask
 
+  // compare the rise of RELEASES with the reuses seen and the registers still releasable
+  task automatic audit_releases(input logic [31:0] base, input int reused0, input string what);
+    logic [31:0] v;
+    int held;
+    int reused;
+    if (satq_now() > 0) fail($sformatf("sequence: %0d counts passed 6 in a release audit", satq_now()));
+    held = releasable_now();
+    reused = cnt_rel_known - reused0;
+    rp_read(A_RELEASES, v);
+    if (v - base !== 32'(reused + held))
+      fail($sformatf("release audit %s: RELEASES rose by %0d, expected %0d (%0d reuses seen, %0d registers releasable)",
+                     what, v - base, reused + held, reused, held));
+    else
+      $display("  release audit %s: RELEASES rose by %0d (%0d reuses seen, %0d registers releasable)", what, v - base, reused, held);
+  endtask
+
+  // Each group reads and rewrites one of twelve registers in slot 0, and reads the new
+  // value in slots 1 and 3. The reads of slots 1 and 3 issue at once and those of slot 0
+  // are held, so each replaced register waits on a read of its own redefining group, and
+  // nothing may be released. A group with a may-except slot 2 follows, which marks only
+  // the live mappings. Once the held reads issue, every replaced register is released.
+  // The idle cycle after each group leaves its slot 3 source held in the slices for a cycle.
+  task automatic seq_release_audit();
+    knobs_t saved;
+    int firsts [$];
+    int issued;
+    int seen [64];
+    int reused0;
+    logic [31:0] base;
+    int f;
+    int t;
+    $display("PHASE early releases audited around reads in the redefining group, slot 3 reads and a slot 2 mark");
+    saved = kn;
+    kn.issue = 1000;
+    drain();
+    req_flush = 1'b1;
+    step(3);
+    drain();
+    rp_read(A_RELEASES, base);
+    reused0 = cnt_rel_known;
+    hold_issue = 1'b1;
+    hold_commit = 1'b1;
+    ready_force = 1;
+    dec_mode = DEC_SCRIPT;
+
+    // stream the rewrites, issuing the reads of slots 1 and 3 as each group dispatches
+    issued = 0;
+    t = 0;
+    for (int g = 0; g < 72 || (issued < firsts.size() && t < 200); g++) begin
+      if (g < 72) begin
+        send(grp(mk(4 + g % 12, 4 + g % 12), mk(-1, 4 + g % 12), '0, mk(-1, -1, 4 + g % 12)), f);
+        firsts.push_back(f);
+      end
+      step(1);
+      t++;
+      while (issued < firsts.size() && i_state[ix(firsts[issued])] == ST_DISP) begin
+        req_issue.push_back((firsts[issued] + 1) * 4);
+        req_issue.push_back((firsts[issued] + 2) * 4 + 1);
+        issued++;
+      end
+    end
+    if (issued < firsts.size()) fail("sequence: rewrite groups of the release audit not dispatched");
+    step(16);
+    audit_releases(base, reused0, "with the rewrites' own reads held");
+
+    // note which indexes went through the whole sequence
+    for (int i = 0; i < 64; i++) seen[i] = 0;
+    for (int g = 12; g < firsts.size(); g++) if (valid_preg(i_prev[ix(firsts[g])])) seen[i_prev[ix(firsts[g])][5:0]]++;
+
+    // mark the live mappings, then let the held reads go
+    send(grp(mk(28), mk(29), mk(30, -1, -1, -1, 1'b0, 1'b1)), f);
+    wait_disp(f + 2);
+    step(2);
+    hold_issue = 1'b0;
+    step(40);
+    audit_releases(base, reused0, "after a slot 2 mark and the held reads");
+    $display("  %0d registers replaced by a group that read them, of index 13: %0d, 33: %0d, 43: %0d",
+             firsts.size() - 12, seen[13], seen[33], seen[43]);
+    if (seen[13] == 0 || seen[33] == 0 || seen[43] == 0) fail("sequence: the release audit did not reach registers of index 13, 33 and 43");
+    hold_commit = 1'b0;
+    ready_force = -1;
+    kn = saved;
+    drain();
+  endtask
+
+  task automatic commit_before(int id);
+    int t;
+    t = 0;
+    while (rob.size() > 0 && rob[0] < id && t < 200) begin
+      int n;
+      n = 0;
+      while (n < rob.size() && n < COMMIT_LANES && rob[n] < id) n++;
+      req_commit_count = n;
+      step(2);
+      t++;
+    end
+    if (!(rob.size() > 0 && rob[0] == id)) fail($sformatf("sequence: instruction %0d never became the oldest", id));
+  endtask
+
+  // Lane 7 retires a register released early, whose next life has been redefined already,
+  // beside lane 6 retiring the register of the same slice whose index differs in bit 2.
+  // Lane 2 alone then retires a register of index 17 for an architectural register with bit
+  // 2 set. A flush and a probe of the map show what the committed map took from each lane.
+  task automatic seq_lane_lookups();
+    int f;
+    int rd;
+    int w3;
+    int y1;
+    int y2;
+    int c;
+    int a2;
+    logic [8:0] p;
+    logic [8:0] q;
+    $display("PHASE commit lookups on lanes 6 and 7 of one slice and on lane 2, read back through a flush");
+    drain();
+    hold_issue = 1'b1;
+    hold_commit = 1'b1;
+    ready_force = 1;
+    dec_mode = DEC_SCRIPT;
+
+    // write r24 until its new register has a partner among the mappings, index bit 2 flipped
+    c = -1;
+    p = NO_REG;
+    q = NO_REG;
+    for (int t = 0; t < 16 && c < 0; t++) begin
+      send(grp(mk(24)), f);
+      wait_disp(f);
+      p = i_new[ix(f)];
+      q = {p[8:6], p[5:0] ^ 6'd4};
+      for (int x = 0; x < 32; x++) if (x != 24 && x != 25 && spec_map[x] == q) c = x;
+    end
+    if (c < 0) fail("sequence: no mapping differs from a new register of r24 in index bit 2 alone");
+    else begin
+      // read r24, rewrite the partner's register, rewrite r24, then issue the read
+      send(grp(mk(-1, 24), mk(c), mk(24)), rd);
+      wait_disp(rd + 2);
+      if (i_prev[ix(rd + 1)] != q || i_prev[ix(rd + 2)] != p) fail("sequence: lane 6 and 7 pair not set up");
+      req_issue.push_back(rd * 4);
+      step(8);
+
+      // take the released register again for r25, then rewrite r25
+      w3 = -1;
+      for (int t = 0; t < 60 && w3 < 0; t++) begin
+        send(grp(mk(25)), f);
+        wait_disp(f);
+        if (i_new[ix(f)] == p) w3 = f;
+      end
+      if (w3 < 0) fail($sformatf("sequence: %s, released early, was not handed out again", rn(p)));
+      send(grp(mk(25)), f);
+      wait_disp(f);
+      $display("  %s (lane 7) released by r24's rewrite and reused for r25, %s (lane 6) rewritten for r%0d", rn(p), rn(q), c);
+
+      // write a register with bit 2 set until the new one has index 17, then once more
+      a2 = (c == 5) ? 13 : 5;
+      y1 = -1;
+      for (int t = 0; t < 120 && y1 < 0; t++) begin
+        send(grp(mk(a2)), f);
+        wait_disp(f);
+        if (i_new[ix(f)][5:0] == 6'd17) y1 = f;
+      end
+      if (y1 < 0) fail("sequence: no register of index 17 was handed out");
+      send(grp(mk(a2)), y2);
+      wait_disp(y2);
+      if (y1 >= 0) $display("  %s (lane 2) rewritten for r%0d", rn(i_new[ix(y1)]), a2);
+      step(4);
+
+      // retire the pair on lanes 6 and 7, then the rewrite of index 17 alone on lane 2
+      commit_before(rd + 1);
+      req_commit_count = 2;
+      req_lane_first = 6;
+      step(3);
+      commit_before(y2);
+      req_commit_count = 1;
+      req_lane_first = 2;
+      step(3);
+    end
+
+    // flush and read the committed map back
+    hold_issue = 1'b0;
+    hold_commit = 1'b0;
+    for (int t = 0; t < 500 && (pres || exp_q.size() > 0 || rob.size() > 0); t++) step(1);
+    req_flush = 1'b1;
+    step(3);
+    probe_map();
+    ready_force = -1;
+    drain();
+  endtask
+
   // ---------------------------------------------------------------------------
   // tests
 
@@ -3179,6 +3378,7 @@ module ren_tb;
     step(300);
     dec_mode = DEC_OFF;
     seq_fill_ckpt0();
+    seq_release_audit();
   endtask
 
   task automatic test_directed_a();
@@ -3194,6 +3394,7 @@ module ren_tb;
 
   task automatic test_directed_b();
     set_base_knobs();
+    seq_lane_lookups();
     seq_r2();
     set_base_knobs();
     seq_r6();
