@@ -42,10 +42,15 @@ early: place
 CI_GATE_LIBS_ren_slice = $(TECH_LIBS_SS) $(TECH_MACRO_LIBS)
 CI_GATE_LIBS_ren_top = $(TECH_LIBS_SS) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib
 
+# The top's final database is its timing ECO's, whose router log and report stand in its results
+CI_GATE_VARIANT_ren_top = eco
+CI_GATE_ROUTE_ren_top = --drc-report $(TOP_ECO_RESULTS)/eco_route_drc.rpt --route-log $(TOP_ECO_RESULTS)/routed_repair.log
+
 ci-gate-%:
-	$(FLOW_PYTHON) flow/scripts/ci_gate.py --level $* --db $(call flow_results,$*)/6_final.odb \
+	$(FLOW_PYTHON) flow/scripts/ci_gate.py --level $* --db $(call flow_results,$*,$(CI_GATE_VARIANT_$*))/6_final.odb \
 	  --libs $(CI_GATE_LIBS_$*) --sdc constraints/$*.func.sdc constraints/$*.shift.sdc \
-	  --reports $(call flow_reports,$*) --logs $(call flow_logs,$*) --run "$(PNR_RUN)" --out build/ci/$*
+	  --reports $(call flow_reports,$*,$(CI_GATE_VARIANT_$*)) --logs $(call flow_logs,$*,$(CI_GATE_VARIANT_$*)) \
+	  $(CI_GATE_ROUTE_$*) --run "$(PNR_RUN)" --out build/ci/$*
 
 # Sign-off groups on the sources at both levels, on CI's cores
 CI_CORES ?= 4

@@ -12,8 +12,8 @@ FLOW_PYTHON ?= python3
 # Scan flops stay sizable; the kit's list bars them only because its flow has no scan
 FLOW_DONT_USE = $(filter-out SDF*,$(TECH_DONT_USE))
 
-flow_results = $(FLOW_BUILD)/$(1)/pnr/results/asap7/$(1)/base
-flow_reports = $(FLOW_BUILD)/$(1)/pnr/reports/asap7/$(1)/base
+flow_results = $(FLOW_BUILD)/$(1)/pnr/results/asap7/$(1)/$(or $(2),base)
+flow_reports = $(FLOW_BUILD)/$(1)/pnr/reports/asap7/$(1)/$(or $(2),base)
 # The layout flow is told that its synthesis outputs are current, so that it never resynthesizes;
 # a new netlist, SDC or floorplan removes the first database instead, and the flow rebuilds from there.
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -38,15 +38,28 @@ FLOORPLAN_SCRIPTS := flow/scripts/layout_data.py rtl/ren_pkg.sv
 
 .PHONY: slice-floorplan slice-place slice-route slice-abstract top-floorplan top-place top-route route pictures route-pictures check-floorplan
 
+# A floorplan folder written anew restarts its level only where the files that the layout flow reads
+# changed, so that an edit that leaves a level's floorplan as it was rebuilds nothing there; the
+# plan's summary is taken over either way
+# $(1) floorplan folder (written to $(1).new), $(2) the level's results folder
+define flow_take_if_changed
+	if cmp -s $(1).new/floorplan.tcl $(1)/floorplan.tcl && cmp -s $(1).new/outline.mk $(1)/outline.mk; then \
+	  cp $(1).new/plan.json $(1)/plan.json; rm -rf $(1).new; echo "floorplan: $(1) unchanged"; \
+	else \
+	  rm -rf $(1) && mv $(1).new $(1) && rm -f $(2)/1_synth.odb; echo "floorplan: $(1) changed"; \
+	fi
+endef
+
 # Slice floorplan
 # The slice's area pins sit under the top's M6 tracks and between its straps, so the top's
 # floorplan script and grid are inputs too.
 $(FLOW_BUILD)/ren_slice/floorplan/floorplan.tcl: flow/scripts/floorplan_slice.py flow/ren_slice/pdn.tcl $(FLOORPLAN_SCRIPTS) $(SLICE_NETLIST) \
   flow/scripts/floorplan_top.py flow/ren_top/pdn.tcl $(TOP_NETLIST)
+	rm -rf $(@D).new
 	$(FLOW_PYTHON) flow/scripts/floorplan_slice.py --netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
-	  --package rtl/ren_pkg.sv --pdn flow/ren_slice/pdn.tcl --top-pdn flow/ren_top/pdn.tcl --out $(@D) \
+	  --package rtl/ren_pkg.sv --pdn flow/ren_slice/pdn.tcl --top-pdn flow/ren_top/pdn.tcl --out $(@D).new \
 	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
-	rm -f $(SLICE_RESULTS)/1_synth.odb
+	$(call flow_take_if_changed,$(@D),$(SLICE_RESULTS))
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(@D)
@@ -86,7 +99,7 @@ $(FLOW_BUILD)/ren_slice/place/ren_slice.def: $(SLICE_RESULTS)/3_place.odb flow/s
 # Clock tree, routing, fill, final report and GDS of a level
 # A change to a clock tree hook reruns the level from its clock tree, and one to a final report hook
 # reruns its final report.
-flow_logs = $(FLOW_BUILD)/$(1)/pnr/logs/asap7/$(1)/base
+flow_logs = $(FLOW_BUILD)/$(1)/pnr/logs/asap7/$(1)/$(or $(2),base)
 CTS_HOOKS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 FINAL_HOOKS := flow/scripts/final_pre.tcl flow/scripts/final_corners.tcl
 
@@ -101,14 +114,19 @@ $(FLOW_BUILD)/%/pnr/final_hooks.stamp: $(FINAL_HOOKS)
 	touch $@
 
 # Routed DEF and GDS where the sign-off configuration names them, with each corner's slack
-# $(1) level
+# $(1) level, $(2) the layout flow's variant that made them (base when empty)
+# The DEF and GDS are copied only where their content changed, so that the slice's views and the top
+# are not redone after a layout run that came out the same
+flow_copy_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
 define flow_final
 	mkdir -p $(FLOW_BUILD)/$(1)/final
-	cp $(call flow_results,$(1))/6_final.def $(FLOW_BUILD)/$(1)/final/$(1).def
-	cp $(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final/$(1).gds
-	cp $(call flow_reports,$(1))/6_corners.rpt $(FLOW_BUILD)/$(1)/final/corners.rpt
+	$(call flow_copy_if_changed,$(call flow_results,$(1),$(2))/6_final.def,$(FLOW_BUILD)/$(1)/final/$(1).def)
+	$(call flow_copy_if_changed,$(call flow_results,$(1),$(2))/6_final.gds,$(FLOW_BUILD)/$(1)/final/$(1).gds)
+	cp $(call flow_reports,$(1),$(2))/6_corners.rpt $(FLOW_BUILD)/$(1)/final/corners.rpt
 	$(FLOW_PYTHON) flow/scripts/route_summary.py --logs $(call flow_logs,$(1)) \
-	  --reports $(call flow_reports,$(1)) > $(FLOW_BUILD)/$(1)/final/summary.txt
+	  --reports $(call flow_reports,$(1),$(2)) $(if $(2),--eco $(call flow_results,$(1),$(2)) --eco-logs $(call flow_logs,$(1),$(2))) \
+	  > $(FLOW_BUILD)/$(1)/final/summary.txt
 	cat $(FLOW_BUILD)/$(1)/final/summary.txt
 endef
 
@@ -199,16 +217,50 @@ $(FLOW_BUILD)/ren_top/place/ren_top.def: $(TOP_RESULTS)/3_place.odb flow/scripts
 
 # Top routing
 top-route: top-place
-	$(MAKE) --no-print-directory $(FLOW_BUILD)/ren_top/final/ren_top.def
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(FLOW_BUILD)/ren_top/pnr/cts_hooks.stamp \
   $(FLOW_BUILD)/ren_top/pnr/final_hooks.stamp $(SLICE_ABSTRACT)/ren_slice.lef
 	$(call flow_make,ren_top) finish TOP_NETLIST=$(abspath $(TOP_NETLIST))
 
-$(FLOW_BUILD)/ren_top/final/ren_top.def: $(TOP_RESULTS)/6_final.gds flow/scripts/route_summary.py
-	$(call flow_final,ren_top)
+# Timing ECO on the routed top, a stage of its own (layout flow variant eco)
+# The top is not repaired on its global route (see config.mk), so its routed wires are repaired
+# here (tools/routed_repair.tcl): cells are sized and buffered on extracted parasitics, only the
+# changed nets are routed again, the wires are extracted again, and a round that loses is undone.
+# The repaired database then takes the layout flow's own fill, final report and GDS steps.
+TOP_ECO_RESULTS := $(call flow_results,ren_top,eco)
+TOP_ECO_ROUNDS ?= 4
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_HOLD_MARGIN ?= 8
+.PHONY: top-eco
+top-eco: top-route
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/ren_top/final/ren_top.def
 
-route: slice-route slice-abstract top-route
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.gds tools/routed_repair.tcl flow/ren_top/fastroute.tcl
+	mkdir -p $(@D)
+	CORNERS="slow fast" \
+	  SLOW_LIB_FILES="$(TECH_LIBS_SS) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib" \
+	  FAST_LIB_FILES="$(TECH_LIBS_FF) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_fast.lib" \
+	  ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(@D) LEVEL_SDC=constraints/ren_top.func.sdc \
+	  LAYER_PARASITICS_FILE=$(TECH_LAYER_RC) RCX_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules \
+	  ROUTING_TCL=flow/ren_top/fastroute.tcl DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" \
+	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(PNR_RUN) tools/routed_repair.tcl > $(@D)/routed_repair.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(@D)/routed_repair.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	grep '^routed_repair:' $(@D)/routed_repair.log
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(FLOW_BUILD)/ren_top/pnr/final_hooks.stamp
+	$(call flow_make,ren_top) FLOW_VARIANT=eco do-finish do-gds TOP_NETLIST=$(abspath $(TOP_NETLIST))
+
+$(FLOW_BUILD)/ren_top/final/ren_top.def: $(TOP_ECO_RESULTS)/6_final.gds flow/scripts/route_summary.py
+	$(call flow_final,ren_top,eco)
+
+route: slice-route slice-abstract top-route top-eco
+
+# Bump feed points of the top's grid, for the sign-off's IR-drop analysis (a committed, generated file)
+signoff/ren_top.power.toml: flow/scripts/bump_sources.py $(FLOW_BUILD)/ren_top/final/ren_top.def
+	$(FLOW_PYTHON) flow/scripts/bump_sources.py --def $(FLOW_BUILD)/ren_top/final/ren_top.def --out $@
 
 # Pictures of both placed and routed levels
 pictures: doc/images/ren_slice_place.png doc/images/ren_top_place.png

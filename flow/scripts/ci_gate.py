@@ -182,15 +182,16 @@ def check_layout(gate, records):
     print(f"ci_gate: {gate.level} routing: {values['routed']} signal nets routed", flush=True)
 
 
-def check_drc(gate, reports, logs):
+def check_drc(gate, drc_report, route_log):
     """Fail on violations left by the router, from its report and the last count in its log."""
-    report = read(reports / "5_route_drc.rpt", "router DRC report")
+    report = read(drc_report, "router DRC report")
     found = len(re.findall(r"^\s*violation type:", report, re.M | re.I))
     if report.strip() and found == 0:
-        sys.exit(f"ci_gate: {reports / '5_route_drc.rpt'} is not empty and holds no violation the gate can read")
-    counts = re.findall(r"Number of violations = (\d+)", read(logs / "5_2_route.log", "detailed route log"))
+        sys.exit(f"ci_gate: {drc_report} is not empty and holds no violation the gate can read")
+    counts = re.findall(r"Number of violations = (\d+)|(\d+) router markers left", read(route_log, "detailed route log"))
     if not counts:
-        sys.exit(f"ci_gate: no violation count in {logs / '5_2_route.log'}")
+        sys.exit(f"ci_gate: no violation count in {route_log}")
+    counts = [first or second for first, second in counts]
     last = int(counts[-1])
     if found or last:
         gate.fail("routing", "drc", f"{found} violations in the router's report, {last} at its last iteration")
@@ -226,6 +227,8 @@ def main():
                         help="one SDC a mode; the layout is checked in the first one's session")
     parser.add_argument("--reports", required=True, type=pathlib.Path)
     parser.add_argument("--logs", required=True, type=pathlib.Path)
+    parser.add_argument("--drc-report", type=pathlib.Path, help="router report; default REPORTS/5_route_drc.rpt")
+    parser.add_argument("--route-log", type=pathlib.Path, help="router log; default LOGS/5_2_route.log")
     parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
     parser.add_argument("--run", required=True, help="command that runs a layout Tcl script")
     parser.add_argument("--out", required=True, type=pathlib.Path)
@@ -250,7 +253,7 @@ def main():
             check_layout(gate, records)
 
     # Router and final timing reports
-    check_drc(gate, args.reports, args.logs)
+    check_drc(gate, args.drc_report or args.reports / "5_route_drc.rpt", args.route_log or args.logs / "5_2_route.log")
     check_slack(gate, args.reports)
 
     summary = args.out / "gate.txt"

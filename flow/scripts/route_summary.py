@@ -17,6 +17,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--logs", required=True, type=pathlib.Path)
     parser.add_argument("--reports", required=True, type=pathlib.Path)
+    parser.add_argument("--eco", type=pathlib.Path, help="folder of a timing ECO on the routed level")
+    parser.add_argument("--eco-logs", type=pathlib.Path, help="the ECO's logs of the fill and final report")
     args = parser.parse_args()
 
     def read(folder, name):
@@ -28,8 +30,9 @@ def main():
     grt = read(args.logs, "5_1_grt.log")
     route = read(args.logs, "5_2_route.log")
     fill = read(args.logs, "5_3_fillcell.log")
-    report = read(args.logs, "6_report.log")
+    report = read(args.eco_logs or args.logs, "6_report.log")
     corners = read(args.reports, "6_corners.rpt")
+    eco = read(args.eco, "routed_repair.log") if args.eco else None
 
     # Global route: overflow against the adjusted capacity after the last incremental route
     overflow_lines = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", grt)
@@ -47,6 +50,12 @@ def main():
     if "Complete detail routing" not in route:
         sys.exit("route_summary: detailed routing did not complete")
 
+    # The ECO's own routing: markers that its last check left
+    if eco is not None:
+        violations = last_match(eco, r"^routed_repair: (\d+) router markers left", "router markers after the ECO")
+        if "routed_repair: wrote" not in eco:
+            sys.exit("route_summary: the timing ECO did not complete")
+
     # Placed cells without fill and taps, and the design area
     area = last_match(fill, r"Design area (\d+) um\^2 (\d+)% utilization", "design area")
     counts = dict(re.findall(r"^\s+(\S[\w ]*?)\s{2,}(\d+)\s+[\d.]+$", report, re.M))
@@ -62,7 +71,7 @@ def main():
     print(f"global route overflow: {overflow} tracks on {edges} gcell edges over the adjusted capacity")
     print(f"global route wirelength: {wire} um")
     print(f"router violations: {violations}")
-    print(f"design area: {area[0]} um2 at {area[1]}% utilization")
+    print(f"design area: {area[0]} um2 at {area[1]}% utilization{' before the ECO' if eco is not None else ''}")
     print(f"cells without fill and taps: {cells}")
     for corner, setup, hold in rows:
         print(f"{corner}: setup {setup} ps, hold {hold} ps")

@@ -9,7 +9,9 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/checks/flat_timing}
 slice_results=$root/build/ren_slice/pnr/results/asap7/ren_slice/base
-top_results=$root/build/ren_top/pnr/results/asap7/ren_top/base
+top_place=$root/build/ren_top/pnr/results/asap7/ren_top/base/3_place.odb
+# The top's final netlist and parasitics come from its routed timing ECO
+top_results=$root/build/ren_top/pnr/results/asap7/ren_top/eco
 export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_results/6_final.v}
 export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-$slice_results/6_final.v}
 export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top_results/6_final.spef}
@@ -29,12 +31,10 @@ for file in "$FLAT_TOP_NETLIST" "$FLAT_SLICE_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_SL
 done
 
 # Refuse a final netlist that a newer placement has outdated
-for results in "$slice_results" "$top_results"; do
-  for file in "$FLAT_TOP_NETLIST" "$FLAT_SLICE_NETLIST"; do
-    case $file in
-      "$results"/*) [ ! "$results/3_place.odb" -nt "$file" ] || fail "$file is older than $results/3_place.odb" ;;
-    esac
-  done
+for pair in "$slice_results/3_place.odb:$FLAT_SLICE_NETLIST" "$top_place:$FLAT_TOP_NETLIST"; do
+  place=${pair%%:*}
+  file=${pair#*:}
+  [ ! "$place" -nt "$file" ] || fail "$file is older than $place"
 done
 tech_list() {
   sed -n "s/^$1 := //p" "$tech"
