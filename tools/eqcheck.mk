@@ -10,7 +10,7 @@ EQUIV_PYTHON ?= python3
 EQUIV_ROOT = $(shell readlink -f build)/equiv
 
 EQUIV_NETLIST_ren_slice ?= $(SLICE_RESULTS)/6_final.v
-EQUIV_NETLIST_ren_top ?= $(TOP_RESULTS)/6_final.v
+EQUIV_NETLIST_ren_top ?= $(TOP_ECO_RESULTS)/6_final.v
 EQUIV_SOURCES_ren_slice := designs/ren_slice.json
 EQUIV_SOURCES_ren_top := design.json
 EQUIV_BOXES_ren_slice := fakeregfile_64x64

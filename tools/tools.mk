@@ -17,16 +17,29 @@ synth_file_list = python3 -c 'import json, sys; \
   print("\n".join(sys.argv[1] if f == "rtl/ren_pkg.sv" else f for f in files if not f.startswith("rtl/macros/")))' \
   $(SYNTH_PACKAGE)
 
+# A level is synthesized again when the content of its own RTL, script, constraints or technology
+# set-up changes (the stamp), and its netlist is replaced only where the new one differs, so that
+# an edit elsewhere leaves its layout as it is.
 define synth_rule
-$$(SYNTH_ROOT)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc $$(SYNTH_SOURCES) $$(SYNTH_PACKAGE) $$(TECH_DIR)/tech.mk
-	@mkdir -p $$(@D)
-	@echo "synthesis: $(1) into $$(@D)"
-	$$(synth_file_list) > $$(@D)/files.f
+$$(SYNTH_ROOT)/$(1)/synth/inputs.sha: FORCE
+	@python3 flow/scripts/level_sources.py --top $(1) --blackbox $$(SYNTH_BLACKBOXES_$(1)) --out $$@ \
+	  --extra design.json tools/synth.tcl constraints/$(1).func.sdc $$(SYNTH_PACKAGE) $$(TECH_DIR)/tech.mk
+
+$$(SYNTH_ROOT)/$(1)/synth/$(1).v: $$(SYNTH_ROOT)/$(1)/synth/inputs.sha
+	@mkdir -p $$(@D).new
+	@echo "synthesis: $(1) into $$(@D).new"
+	$$(synth_file_list) > $$(@D).new/files.f
 	TECH_DIR=$$(TECH_DIR) SYNTH_THREADS=$$(SYNTH_THREADS) SYNTH_SDC_DIR=$$(SYNTH_SDC_DIR) \
 	  SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" \
-	  $$(SYNTH_CMD) tools/synth.tcl $(1) $$(@D)/files.f constraints/$(1).func.sdc $$(@D) \
-	  > $$(@D)/synth.log 2>&1 || { tail -n 40 $$(@D)/synth.log; exit 1; }
-	@grep '^synth:' $$(@D)/synth.log
+	  $$(SYNTH_CMD) tools/synth.tcl $(1) $$(@D).new/files.f constraints/$(1).func.sdc $$(@D).new \
+	  > $$(@D).new/synth.log 2>&1 || { tail -n 40 $$(@D).new/synth.log; exit 1; }
+	@grep '^synth:' $$(@D).new/synth.log
+	@if cmp -s $$(@D).new/$(1).v $$@; then \
+	  echo "synthesis: $(1) netlist unchanged"; rm -rf $$(@D).new; touch -r $$@ $$(@D)/inputs.sha; \
+	else \
+	  cp $$(@D)/inputs.sha $$(@D).new/inputs.sha; rm -rf $$(@D); mv $$(@D).new $$(@D); touch $$@; \
+	  echo "synthesis: $(1) netlist changed"; \
+	fi
 
 .PHONY: synth-$(1)
 synth-$(1): $$(SYNTH_ROOT)/$(1)/synth/$(1).v
@@ -35,7 +48,7 @@ endef
 $(eval $(call synth_rule,ren_slice))
 $(eval $(call synth_rule,ren_top))
 
-.PHONY: synth
+.PHONY: synth FORCE
 synth: synth-ren_slice synth-ren_top
 
 # Place and route
