@@ -229,7 +229,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(FLOW_BUILD)/ren_top/pnr
 # changed nets are routed again, the wires are extracted again, and a round that loses is undone.
 # The repaired database then takes the layout flow's own fill, final report and GDS steps.
 TOP_ECO_RESULTS := $(call flow_results,ren_top,eco)
-TOP_ECO_ROUNDS ?= 4
+TOP_ECO_ROUNDS ?= 6
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 8
 .PHONY: top-eco

@@ -15,7 +15,9 @@ report_tns
 # the first repeater can be 100 um or more away and the port's own driver has to carry that wire.
 if {[info exists ::env(OUTPUT_PORT_BUFFER)] && $::env(OUTPUT_PORT_BUFFER) ne ""} {
   set strong [get_lib_cells */$::env(OUTPUT_PORT_BUFFER)]
+  set block [ord::get_db_block]
   set resized 0
+  set moved 0
   set kept 0
   foreach port [get_ports -filter "direction == output"] {
     foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
@@ -27,7 +29,16 @@ if {[info exists ::env(OUTPUT_PORT_BUFFER)] && $::env(OUTPUT_PORT_BUFFER) ne ""}
       replace_cell $inst $strong
       set_dont_touch $inst
       incr resized
+
+      # Move the buffer onto its pin, so that no slice wire lies between the buffer and the top.
+      # Left where the placer put it, the buffer of a scan output drove up to 100 um of slice
+      # wire to a pin at the slice's north edge, and the top read 329 to 373 ps of slew there.
+      set pin_box [[$block findBTerm [get_property $port name]] getBBox]
+      set buffer [$block findInst [get_property $inst name]]
+      set width [[$buffer getMaster] getWidth]
+      $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - $width) / 2}] [$pin_box yMin]
+      incr moved
     }
   }
-  puts "place_repair: $resized output port drivers set to $::env(OUTPUT_PORT_BUFFER), $kept drivers not buffers left as they are"
+  puts "place_repair: $resized output port drivers set to $::env(OUTPUT_PORT_BUFFER) and $moved moved onto their pins, $kept drivers not buffers left as they are"
 }
