@@ -33,8 +33,9 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_slack before
 
 # Cell area counts for little at the top, whose cells take a tenth of the core: price a point of
-# period at 20 points of area, not the default 1.2, so that repair may size and buffer freely
-set_opt_config -area_per_period 20
+# period at 20 points of area, not the default 1.2, so that repair may size and buffer freely.
+# Keep the input ports' buffers, which a first run took off rst_core_n.
+set_opt_config -area_per_period 20 -keep_port_buffers 1
 
 # First pass: setup repair on the routed wires, with the changed nets on global routes. The routed
 # repair below leaves a clock that misses by over a tenth of its period as it is, and the top's
@@ -50,7 +51,7 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_slack "first pass"
 
 # Then rounds of repair on extracted wires; rounds that lose are undone by the command
-repair_routed_timing -rounds $::env(ECO_ROUNDS) \
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -all_gains \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 0]
