@@ -622,7 +622,19 @@ prints ``FIGURE rename_latency``, the largest number of cycles from a decode
 handshake to the ``dsp_valid`` of the group's last part, and
 ``FIGURE recovery_latency``, the largest number of cycles from
 ``bru_mispredict`` to the first correct-path group on ``dsp_`` with decode
-presenting it from the next cycle. No measured figure exists yet.
+presenting it from the next cycle. The sign-off's bench reads 6.000, 6 and 8
+(runs/signoff.csv).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``0843e6d``, which made the last change to
+``rtl/``: the release counts registered on arrival at the top and the
+allocation buffer's pops selected by the room (runs/top_route3.rst). At that
+commit the bench's twelve runs pass, and the sign-off reads 98.8% of lines and
+97.3% of branches covered in the slice. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit and in
+the run record that it answers.
 
 Reference model
 ===============

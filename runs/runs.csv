@@ -20,3 +20,9 @@ top_route10,ren_top,final,-126.5,-7281.1,-2.7,36,0,67721,44234,909ceae,strong sl
 top_route11,ren_top,route,-124.4,,4.0,36,581,,,909ceae,setup and hold repair on the global route (slack on its estimates); router stopped after 9 rounds; see runs/top_route2.rst
 top_route12,ren_top,final,-153.9,-9411.6,0.0,83,0,68022,47532,909ceae,run 10 with test nets repaired at the tree and a hold margin of 20 ps; SS setup and FF hold from the final report; sign-off setup -143.9 and hold -0.3 ps; see runs/top_route2.rst
 signoff3,ren_slice,signoff,48.1,,13.7,,0,,,909ceae,whole sign-off of route3: 24 passed; failed bench and coverage (stale pending rows) record (wire length); mutants open (80%); see runs/top_route2.rst
+top_route13,ren_top,grt,-66.5,,,12155,,,,0cc0535,allocation loop in an inclusive region at the column's foot; slack after the tree; global route failed (GRT-0116); region taken out; see runs/top_route3.rst
+top_route14,ren_top,final,-110.6,,14.1,1198,0,,,0843e6d,release counts registered on arrival and pops selected by the room; SS setup and FF hold from the final report; see runs/top_route3.rst
+top_eco14,ren_top,final,-6.9,,14.0,,0,,48012,0843e6d,timing ECO on run 14; final report; sign-off setup -7.8 ps (5 endpoints) and 11 slew pins over; see runs/top_route3.rst
+route4,ren_slice,final,31.5,0.0,14.2,248,0,5278,35251,145a8f4,output port buffers moved onto their pins; SS setup and FF hold from the final report (SS hold 33.9); see runs/top_route3.rst
+top_route15,ren_top,final,-103.3,-7433.0,8.1,1508,0,68068,,145a8f4,run 14 on the slice of route4; SS setup and FF hold from the final report; see runs/top_route3.rst
+top_eco15,ren_top,final,13.8,0.0,8.6,,0,,49060,145a8f4,timing ECO on run 15 with port buffers kept and six rounds; final report (SS hold 15.1); see runs/top_route3.rst

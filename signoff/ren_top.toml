@@ -25,6 +25,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "ren_slice"
+report = "build/signoff_slice/report.json"
 lef = "build/ren_slice/abstract/ren_slice.lef"
 gds = "build/ren_slice/abstract/ren_slice.gds"
 lib = { slow = "$slice_views/ren_slice_slow.lib", typical = "$slice_views/ren_slice_typical.lib", fast = "$slice_views/ren_slice_fast.lib" }
@@ -35,13 +36,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each raw reset drives only its own two-flop reset synchronizer, which samples it as data"
-
-# Resets, scan shift
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizer flops are chain members, so the raw reset also meets the scan path"
 
 # Register port handshake, both directions
 [[crossing]]
@@ -61,7 +55,7 @@ from = ["u_regport.core_rdata_hold"]
 reason = "the read data is loaded two core cycles before the acknowledge rises and held until the request falls, and the reg side loads it only on the synchronized acknowledge"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after the floorplan, and scan_out is tied low in the RTL"
+reason = "scan flops are swapped in and the chains stitched after the floorplan, and scan_out is tied low in the RTL; the RTL ties the slices' scan_in low, the stitched chains drive them, and with scan_en at 0 no slice reads them"
