@@ -133,3 +133,41 @@ Left open
 - The global route overflows by 1,508 tracks on the derated capacity, against 83 in run 12,
   and the router needed about 12 rounds to clear the column. Every edge over the derated
   capacity still had free tracks.
+
+Whole sign-off
+--------------
+
+Both levels were signed off whole on the layouts of run 15 (``signoff run ... -j 6 --record``
+for the slice, ``-j 8`` for the top), the slice first.
+
+==========================  ====================================  ====================================
+Figure                      ``ren_slice`` (``build/signoff_slice``)  ``ren_top`` (``build/signoff_top``)
+==========================  ====================================  ====================================
+Verdict                     SIGNOFF PASS, 27 checks                SIGNOFF FAIL, 26 checks passed
+Failed checks               none                                   equiv, rtl, ir
+Setup, worst of all         +41.8 ps (SS)                          +13.8 ps (SS)
+Hold, worst of all          +13.7 ps (FF)                          +4.9 ps (FF)
+Clock skew, slew            28.2 ps, 31.9 ps                       59.3 ps, 35.0 ps
+Power                       24.77 mW                               231.3 mW (slices 198.2 mW)
+Static IR drop              0.87%                                  7.28% (VSS), 6.95% (VDD)
+Mutants, all and control    96.7%, 90%                             93.3%, 100%
+Lines, branches covered     98.8%, 97.3%                           99.4%, 97.8%
+DRC, LVS                    pass                                   pass
+Time                        34 min                                 68 min
+==========================  ====================================  ====================================
+
+The top's equivalence and RTL checks failed on the same cause: the RTL ties each slice's
+``scan_in`` low, and the stitched chains drive those pins in the layout, so 16 macro inputs
+differed and 71 registers fed by the slices were left undecided. With ``scan_en`` at 0 no slice
+reads them, and the ``[[inserted]]`` entry now holds ``u_slice*/scan_in*`` at 0. Both checks
+then passed in a run of their own (``--only rtl,equiv``, ``build/signoff_top_rtl``). A crossing
+entry for the resets in shift mode matched no crossing and was removed before the run.
+
+The IR analysis draws each slice's whole current, about 35 mA, at one node on the middle M5
+strap of the slice's abstract, which is 0.12 um wide at 0.463 ohm a square. That node reads
+48.7 mV on VDD and 51.0 mV on VSS in every slice. Away from those nodes, the drop that the same
+run reads at the top's own cells is 14.95 mV (2.14%) on VDD, at (274.4, 116.4) um, and
+14.27 mV (2.04%) on VSS, at (308.0, 39.4) um, both in the allocation column. Even there the top
+misses its share of 2.0% by a small amount, so the row in signoff/pending is kept open for the
+grid rather than for the analysis: more M8 and M9 metal over the column, and slice straps that
+take the current in more than one place, are the next steps. No layout change was made for it.

@@ -9,10 +9,13 @@ two 64x64 checkpoint macros (16 in all).
 
 ![ren_top routed, eight slices and the allocation column](doc/images/ren_top_route.png)
 
-**Not signed off.** Both levels are routed to GDS with no router violation. The slice passes
-every layout, timing and deck check of its whole sign-off; the top misses setup at SS by
-143.9 ps, so its whole sign-off has not been run (see *Status*). Figures below come from commit
-`e9bbd27` and the runs named beside them.
+**Not signed off.** The slice is signed off: its whole sign-off run gives SIGNOFF PASS. The top
+meets setup and hold at every corner and mode after a scripted timing ECO on its routed wires,
+and its whole sign-off passes 26 checks, DRC, LVS, mutants and coverage among them, but fails
+static IR drop. That run also failed the equivalence and RTL checks on the slices' scan inputs,
+which the configuration now holds at 0 with `scan_en`; both pass in a run of their own (see
+*Status*). Figures below come from commit `b58b417` and the runs named beside them; the records
+are in runs/.
 
 ## Targets and results
 
@@ -21,24 +24,24 @@ every layout, timing and deck check of its whole sign-off; the top misses setup 
 | Rename rate, sustained workload | >= 5.95 a cycle | 6.000 | sign-off bench, `+test=workload` |
 | Rename latency, groups of up to four branches | <= 6 cycles | 6 | sign-off bench, every run |
 | Mispredict to first correct-path group | <= 9 cycles | 8 | sign-off bench, every run |
-| Size, 8 slices and the top | about 275,000 cells | 257,959 after synthesis | runs/first_synthesis.rst |
-| Slice starting utilization | 62% | 61.8% | runs/first_placement.rst |
-| Setup at SS after placement | >= -47 ps | slice +29.9 ps, top +8.8 ps | runs/first_placement.rst |
-| Slice setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +48.1 ps, hold +13.7 ps | slice whole sign-off, runs/top_route2.rst |
-| Slice clock slew at TT | <= 60 ps | 28.0 ps | slice whole sign-off |
+| Size, 8 slices and the top | about 275,000 cells | 252,497 synthesized cells at both levels | top whole sign-off, `levels` |
+| Slice starting utilization | 62% | 61.9% | own check `check-utilization` |
+| Slice setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +41.8 ps, hold +13.7 ps | slice whole sign-off (`build/signoff_slice`) |
+| Slice clock slew | <= 60 ps | 31.9 ps | slice whole sign-off |
 | Slice static IR drop | <= 1.0% | 0.87% | slice whole sign-off |
-| Slice router, DRC and LVS | clean | 0 violations, DRC and LVS pass | slice whole sign-off |
-| Top router violations | 0 | 0 | runs/top_route2.rst |
-| Top setup and hold, extracted | no violation | setup -143.9 ps at SS (161 endpoints), hold -0.3 ps at FF (1 endpoint) | sign-off slack, electrical, clocks; runs/top_route2.rst |
-| Top slew | Liberty's and the SDC's limits | 12 pins over, worst 397 ps | same run |
-| Top static IR drop | <= 2.0% | open: no bump sources given yet | |
-| SLVT share | <= 28% of cells | slice 5.1%; top not yet measured on its routed layout | own check `check-slvt` |
-| Top aspect ratio | about 4:1 | 3.66:1 (585.8 x 160.1 um) | runs/top_route2.rst |
+| Top setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +13.8 ps (SS), hold +4.9 ps (FF) | top whole sign-off (`build/signoff_top`) |
+| Top clock skew and slew | Liberty's and the SDC's limits | 59.3 ps skew, 35.0 ps slew | top whole sign-off |
+| Top static IR drop | <= 2.0% | 6.95% VDD, 7.28% VSS at the slices' current nodes; 2.14% and 2.04% at the top's own cells | top whole sign-off |
+| Power, workload at 937 ps | none set | 231.3 mW (the slices 198.2 mW) | top whole sign-off |
+| Router, DRC and LVS | clean | 0 violations, DRC and LVS pass at both levels | both whole sign-offs |
+| SLVT share | <= 28% of cells | slice 3.31%, top 11.24% | own check `check-slvt-<level>` |
+| Top aspect ratio | about 4:1 | 3.66:1 (586.7 x 160.1 um) | runs/top_route3.rst |
 | Channels between slices | <= 12 um | 10.8 um | own check `check-channels` |
-| R and C before routing against extraction, M2 to M7 | within 5% | open: M2 up to +56% R and -33% C on the slice's nets | own check `check-layer-rc` |
-| Stage WNS against sign-off WNS | within each stage's margin | slice within margin; top open | own check `check-stage-margins` |
-| Mutants caught | 85% of 30, 70% of 20 | top 97% and 95%; slice 80% and 90% | runs/mutant_bench.rst, slice whole sign-off |
-| Lines and branches covered | 90% | 98.8% and 97.3% | slice whole sign-off |
+| R and C before routing against extraction, M2 to M7 | within 5% | open: up to +55.6% R (M2), -12.9% C (M4), +13.2% C (M6) | own check `check-layer-rc` |
+| Stage WNS against sign-off WNS | within each stage's margin | both levels within | own check `check-stage-margins-<level>` |
+| Flat timing across the hierarchy, SS and FF, both modes | no violation | -19.75 ps on one endpoint (func, SS); hold +5.43 ps at FF | own check `flat-timing` |
+| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 100% | both whole sign-offs |
+| Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.4% and 97.8% | both whole sign-offs |
 
 ## Status
 
@@ -47,29 +50,31 @@ Closed:
 - The specification (doc/plan.rst), interface (doc/interface.rst), constraints
   (doc/constraints.rst) and design review (doc/design_review.rst), with a reference model
   (`make model`).
-- The RTL of both levels at full size, `REGS_PER_SLICE = 44`, and the testbench, whose twelve
-  runs pass sign-off's bench, coverage and, at the top, mutants.
-- Both levels placed at 937 ps with scan flops, clock gates, 5% OCV and the specification's
-  uncertainty, with no failure in the early sign-off.
-- Both levels through clock tree, routing, fill and GDS with no router violation. The slice's
-  pins are M5 area pins under the top's M6 trunk (runs/top_route2.rst).
-- The slice's whole sign-off passes every check but mutants.
+- The RTL of both levels at full size, `REGS_PER_SLICE = 44`. **The RTL is frozen at commit
+  `0843e6d`** (doc/plan.rst, *RTL freeze*); a later change needs a reason from a report, a
+  review or a failing test.
+- The testbench: twelve runs that pass the sign-off's bench, coverage and mutants groups.
+- The slice: whole sign-off SIGNOFF PASS (27 checks passed, the rest not applicable).
+- Both levels through clock tree, routing, fill and GDS with no router violation; the top's
+  timing ECO (`make top-eco`, runs/top_route3.rst) closes setup and hold at the top.
+- The top's whole sign-off: every check but IR drop passes, the equivalence and RTL checks in a
+  run of their own after the slices' scan inputs were held at 0 (`build/signoff_top_rtl`).
 - Equivalence of both routed netlists to the RTL (`make equiv`), scan shift through every chain
-  of both levels, and the CI gate on the routed flow.
+  of both levels, utilization, channels, SLVT share and stage margins, and the CI gate on the
+  routed flow.
 
 Open, each with its row in signoff/pending:
 
-- Top setup misses by 143.9 ps at SS, in the allocation column (offer queue counts to the
-  allocation buffer), because no repair runs on the top's routed wires yet; a scripted timing
-  ECO on the routed database is the next step. Hold misses by 0.3 ps on one scan input, and 12
-  repeater pins exceed the slew limit.
-- The top's whole sign-off, its grid and IR drop (bump sources are not given yet), flat timing
-  across the hierarchy, and the own checks on the routed top.
-- Slice-level mutants: 24 of 30 caught against 26 needed.
-- The technology set-up still takes the kit's layer R and C, which miss the values fitted on the
-  slice's routed nets by more than 5%.
-- CI (`.ci/run`) takes about two hours on four cores, over the 30-minute aim, mostly in
-  mutants and routing.
+- Static IR drop at the top (row `ren_top:ir`). The sign-off draws each slice's whole current
+  at one node of the slice's middle M5 strap, which reads 6.95% on VDD and 7.28% on VSS; away
+  from those nodes the top's own cells still read 2.14% and 2.04% against 2.0%, in the
+  allocation column. The top's grid needs more metal over the column and the slices.
+- Flat timing (row `flat_timing`): one endpoint misses by 19.75 ps at SS in `func`, because the
+  port budgets' reference register moves into a slice when the slices' registers are counted.
+- The technology set-up still takes the kit's layer R and C, which miss the values fitted on
+  both levels' routed nets by more than 5% (row `layer_rc`).
+- CI (`.ci/run`) takes over two hours on four cores, over the 30-minute aim, mostly in mutants,
+  routing and the top's ECO.
 
 ## Using the repository
 
@@ -84,7 +89,7 @@ equivalence tools, and which of them runs each step, are described in tools/READ
 | `make fn` | `signoff run` on lock, design and bench at both levels |
 | `make place` | synthesis, floorplan, power grid, scan and placement of the slice, its views, then the top |
 | `make pictures` | the layout pictures in doc/images |
-| `make route` | clock tree, routing, fill, GDS and views of both levels |
+| `make route` | clock tree, routing, fill, GDS and views of both levels, and the top's timing ECO on its routed wires |
 | `make equiv` | equivalence of each level's routed netlist to the RTL |
 | `make own-checks` | the project's own checks of the targets that the sign-off command does not measure (tests/README.rst) |
 | `make -k signoff` | every level from a clean checkout, the whole sign-off of the slice then the top, the reset check and every own check |
