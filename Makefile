@@ -44,7 +44,8 @@ CI_GATE_LIBS_ren_top = $(TECH_LIBS_SS) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_
 
 # The top's final database is its timing ECO's, whose router log and report stand in its results
 CI_GATE_VARIANT_ren_top = eco
-CI_GATE_ROUTE_ren_top = --drc-report $(TOP_ECO_RESULTS)/eco_route_drc.rpt --route-log $(TOP_ECO_RESULTS)/routed_repair.log
+CI_GATE_ROUTE_ren_top = --drc-report $(TOP_ECO_RESULTS)/eco_route_drc.rpt --route-log $(TOP_ECO_RESULTS)/routed_repair.log \
+  --feeds signoff/ren_top.power.toml
 
 ci-gate-%:
 	$(FLOW_PYTHON) flow/scripts/ci_gate.py --level $* --db $(call flow_results,$*,$(CI_GATE_VARIANT_$*))/6_final.odb \

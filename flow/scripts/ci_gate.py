@@ -9,6 +9,7 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 
 SCRIPT = pathlib.Path(__file__).with_name("ci_gate.tcl")
 SHOWN = 20
@@ -77,7 +78,7 @@ def run_session(args, sdc, layout, tag):
     for stale in args.out.glob(f"{tag}.txt*"):
         stale.unlink()
     env = dict(os.environ, GATE_DB=str(args.db), GATE_LIBS=" ".join(args.libs), GATE_SDC=str(sdc),
-               GATE_LAYOUT="1" if layout else "0", GATE_OUT=str(out),
+               GATE_LAYOUT="1" if layout else "0", GATE_OUT=str(out), GATE_FEEDS=read_feeds(args.feeds),
                GATE_EDIT=str(args.edit.resolve()) if args.edit else "")
     command = shlex.split(args.run) + [str(SCRIPT)]
     print(f"ci_gate: {args.level} session on {args.db.name} with {sdc}", flush=True)
@@ -182,6 +183,21 @@ def check_layout(gate, records):
     print(f"ci_gate: {gate.level} routing: {values['routed']} signal nets routed", flush=True)
 
 
+def read_feeds(path):
+    """Feed points of the supply nets as 'NET LAYER X Y' groups for the session, from a [power] table."""
+    if path is None:
+        return ""
+    with open(path, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    if not sources:
+        sys.exit(f"ci_gate: no power.sources in {path}")
+    words = []
+    for net, points in sources.items():
+        for layer, x, y in points:
+            words += [net, layer, f"{float(x):.3f}", f"{float(y):.3f}"]
+    return " ".join(words)
+
+
 def check_drc(gate, drc_report, route_log):
     """Fail on violations left by the router, from its report and the last count in its log."""
     report = read(drc_report, "router DRC report")
@@ -229,6 +245,8 @@ def main():
     parser.add_argument("--logs", required=True, type=pathlib.Path)
     parser.add_argument("--drc-report", type=pathlib.Path, help="router report; default REPORTS/5_route_drc.rpt")
     parser.add_argument("--route-log", type=pathlib.Path, help="router log; default LOGS/5_2_route.log")
+    parser.add_argument("--feeds", type=pathlib.Path,
+                        help="TOML with power.sources, the feed points of a level whose supplies have no pins")
     parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
     parser.add_argument("--run", required=True, help="command that runs a layout Tcl script")
     parser.add_argument("--out", required=True, type=pathlib.Path)

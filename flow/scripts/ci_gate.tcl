@@ -95,6 +95,26 @@ if {$::env(GATE_LAYOUT)} {
   }
   record supply_pins $supply_pins
 
+  # Give a supply net without pins a pin at each of its feed points, so that the grid check has
+  # terminals; a level fed from bumps has no supply pins of its own
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {net_name layer_name x y} $::env(GATE_FEEDS) {
+    set net [$block findNet $net_name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$net eq "NULL" || $layer eq "NULL"} {
+      record grid $net_name "feed point on a missing net or layer $layer_name"
+      continue
+    }
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbBTerm_create $net ${net_name}_feed
+    }
+    set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+    set cx [expr {round($x * $dbu)}]
+    set cy [expr {round($y * $dbu)}]
+    odb::dbBox_create $pin $layer [expr {$cx - 50}] [expr {$cy - 50}] [expr {$cx + 50}] [expr {$cy + 50}]
+    $pin setPlacementStatus FIRM
+  }
+
   # Check that each supply net is in one piece
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} { continue }
