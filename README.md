@@ -14,8 +14,8 @@ meets setup and hold at every corner and mode after a scripted timing ECO on its
 and its whole sign-off passes 26 checks, DRC, LVS, mutants and coverage among them, but fails
 static IR drop. That run also failed the equivalence and RTL checks on the slices' scan inputs,
 which the configuration now holds at 0 with `scan_en`; both pass in a run of their own (see
-*Status*). Figures below come from commit `b58b417` and the runs named beside them; the records
-are in runs/.
+*Status*). Figures below come from the layouts made at commit `145a8f4`, signed off with the
+configuration of commit `b58b417`, and from the runs named beside them; the records are in runs/.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ are in runs/.
 | Slice clock slew | <= 60 ps | 31.9 ps | slice whole sign-off |
 | Slice static IR drop | <= 1.0% | 0.87% | slice whole sign-off |
 | Top setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +13.8 ps (SS), hold +4.9 ps (FF) | top whole sign-off (`build/signoff_top`) |
-| Top clock skew and slew | Liberty's and the SDC's limits | 59.3 ps skew, 35.0 ps slew | top whole sign-off |
+| Top clocks, slew, capacitance and port budgets | the sign-off's limits | pass (clock skew 59.3 ps, clock slew 35.0 ps) | top whole sign-off |
 | Top static IR drop | <= 2.0% | 6.95% VDD, 7.28% VSS at the slices' current nodes; 2.14% and 2.04% at the top's own cells | top whole sign-off |
 | Power, workload at 937 ps | none set | 231.3 mW (the slices 198.2 mW) | top whole sign-off |
 | Router, DRC and LVS | clean | 0 violations, DRC and LVS pass at both levels | both whole sign-offs |
