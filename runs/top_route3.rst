@@ -171,3 +171,9 @@ run reads at the top's own cells is 14.95 mV (2.14%) on VDD, at (274.4, 116.4) u
 misses its share of 2.0% by a small amount, so the row in signoff/pending is kept open for the
 grid rather than for the analysis: more M8 and M9 metal over the column, and slice straps that
 take the current in more than one place, are the next steps. No layout change was made for it.
+
+A second whole run of the top, with the hold of the slices' scan inputs in the configuration
+(``signoff run signoff/ren_top.toml -j 8 --record``, ``build/signoff_top2``, 69 min), gave
+SIGNOFF OPEN: 28 checks passed, equivalence and RTL among them, and only IR drop, which is
+listed in signoff/pending, stayed open with the same figures. Every figure that both runs
+measured came out the same.

@@ -11,11 +11,10 @@ two 64x64 checkpoint macros (16 in all).
 
 **Not signed off.** The slice is signed off: its whole sign-off run gives SIGNOFF PASS. The top
 meets setup and hold at every corner and mode after a scripted timing ECO on its routed wires,
-and its whole sign-off passes 26 checks, DRC, LVS, mutants and coverage among them, but fails
-static IR drop. That run also failed the equivalence and RTL checks on the slices' scan inputs,
-which the configuration now holds at 0 with `scan_en`; both pass in a run of their own (see
+and its last whole sign-off run gives SIGNOFF OPEN: 28 checks pass, DRC, LVS, equivalence,
+mutants and coverage among them, and static IR drop, listed in signoff/pending, is open (see
 *Status*). Figures below come from the layouts made at commit `145a8f4`, signed off with the
-configuration of commit `b58b417`, and from the runs named beside them; the records are in runs/.
+configuration of commit `988b161`, and from the runs named beside them; the records are in runs/.
 
 ## Targets and results
 
@@ -29,7 +28,7 @@ configuration of commit `b58b417`, and from the runs named beside them; the reco
 | Slice setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +41.8 ps, hold +13.7 ps | slice whole sign-off (`build/signoff_slice`) |
 | Slice clock slew | <= 60 ps | 31.9 ps | slice whole sign-off |
 | Slice static IR drop | <= 1.0% | 0.87% | slice whole sign-off |
-| Top setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +13.8 ps (SS), hold +4.9 ps (FF) | top whole sign-off (`build/signoff_top`) |
+| Top setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +13.8 ps (SS), hold +4.9 ps (FF) | top whole sign-off (`build/signoff_top2`) |
 | Top clocks, slew, capacitance and port budgets | the sign-off's limits | pass (clock skew 59.3 ps, clock slew 35.0 ps) | top whole sign-off |
 | Top static IR drop | <= 2.0% | 6.95% VDD, 7.28% VSS at the slices' current nodes; 2.14% and 2.04% at the top's own cells | top whole sign-off |
 | Power, workload at 937 ps | none set | 231.3 mW (the slices 198.2 mW) | top whole sign-off |
@@ -57,8 +56,9 @@ Closed:
 - The slice: whole sign-off SIGNOFF PASS (27 checks passed, the rest not applicable).
 - Both levels through clock tree, routing, fill and GDS with no router violation; the top's
   timing ECO (`make top-eco`, runs/top_route3.rst) closes setup and hold at the top.
-- The top's whole sign-off: every check but IR drop passes, the equivalence and RTL checks in a
-  run of their own after the slices' scan inputs were held at 0 (`build/signoff_top_rtl`).
+- The top's whole sign-off: SIGNOFF OPEN, every check but IR drop passes (`build/signoff_top2`).
+  A first whole run had also failed equivalence and RTL on the slices' scan inputs, which the
+  configuration now holds at 0 with `scan_en`.
 - Equivalence of both routed netlists to the RTL (`make equiv`), scan shift through every chain
   of both levels, utilization, channels, SLVT share and stage margins, and the CI gate on the
   routed flow.
