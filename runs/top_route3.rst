@@ -176,4 +176,4 @@ A second whole run of the top, with the hold of the slices' scan inputs in the c
 (``signoff run signoff/ren_top.toml -j 8 --record``, ``build/signoff_top2``, 69 min), gave
 SIGNOFF OPEN: 28 checks passed, equivalence and RTL among them, and only IR drop, which is
 listed in signoff/pending, stayed open with the same figures. Every figure that both runs
-measured came out the same.
+measured came out the same, but for the bench's simulation time (29.9 s and 30.1 s).
