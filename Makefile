@@ -8,7 +8,6 @@ include flow/tech/tech.mk
 include flow/flow.mk
 include flow/early/early.mk
 include tests/checks.mk
-include tools/eqcheck.mk
 
 LEVELS := ren_slice ren_top
 SIGNOFF ?= signoff

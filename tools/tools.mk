@@ -57,3 +57,6 @@ PNR_CMD ?= laypnr
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR_CMD) -no_splash -threads $(PNR_THREADS) -exit
 PNR_FLOW_VARS = OPENROAD_EXE=$(shell command -v $(PNR_CMD))
+
+# Equivalence of each level's last netlist
+include tools/eqcheck.mk
