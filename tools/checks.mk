@@ -10,3 +10,6 @@ CHECK_PNR_RUN = $(PNR_CMD) -no_splash -threads $(CHECK_THREADS) -exit
 
 # Scan shift simulation of the stitched netlists
 CHECK_SIM = tools/scan_sim.sh
+
+# Extraction for the layer RC fit, by the open extractor that the sign-off runs
+CHECK_EXTRACT_RUN = openroad -no_splash -threads $(CHECK_THREADS) -exit
