@@ -22,7 +22,8 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
 # A change to a hook script reruns the level from its first database
-FLOW_HOOKS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+FLOW_HOOKS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl build/tech/layer_rc.tcl \
+  build/tech/stage_margins.tcl
 
 $(FLOW_BUILD)/%/pnr/hooks.stamp: $(FLOW_HOOKS)
 	mkdir -p $(call flow_results,$*)
@@ -100,8 +101,8 @@ $(FLOW_BUILD)/ren_slice/place/ren_slice.def: $(SLICE_RESULTS)/3_place.odb flow/s
 # A change to a clock tree hook reruns the level from its clock tree, and one to a final report hook
 # reruns its final report.
 flow_logs = $(FLOW_BUILD)/$(1)/pnr/logs/asap7/$(1)/$(or $(2),base)
-CTS_HOOKS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
-FINAL_HOOKS := flow/scripts/final_pre.tcl flow/scripts/final_corners.tcl
+CTS_HOOKS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/grt_pre.tcl flow/scripts/grt_repair.tcl build/tech/stage_margins.tcl
+FINAL_HOOKS := flow/scripts/final_corners.tcl
 
 $(FLOW_BUILD)/%/pnr/cts_hooks.stamp: $(CTS_HOOKS)
 	mkdir -p $(call flow_results,$*)

@@ -8,6 +8,7 @@ include tools/checks.mk
 CHECKS_OUT := build/checks
 CHECK_LEFS = $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
 check_results = build/$(1)/pnr/results/asap7/$(1)/base
+check_reports = build/$(1)/pnr/reports/asap7/$(1)/base
 
 # The newer of the final and the placed DEF, and the sign-off report
 check_def = $(shell ls -t build/$(1)/final/$(1).def build/$(1)/place/$(1).def 2> /dev/null | head -n 1)
@@ -59,18 +60,33 @@ check-slvt-%:
 	python3 tests/targets/slvt_share.py --level $* --def $(call check_def,$*)
 
 # Per-layer R and C fitted on both levels' routed nets
+# The wires are extracted from each level's final DEF by the same open extractor and rules as the
+# sign-off's, since the router's own extraction reads 5 to 8% more capacitance on the same layout.
+RC_LEFS_ren_slice = $(CHECK_LEFS)
+RC_LEFS_ren_top = $(CHECK_LEFS) build/ren_slice/abstract/ren_slice.lef
+
 check-layer-rc:
 	mkdir -p $(CHECKS_OUT)/layer_rc
 	for level in ren_slice ren_top; do \
-	  db=$$(ls -t build/$$level/pnr/results/asap7/$$level/base/{6_final,5_route,3_place}.odb 2> /dev/null | head -n 1); \
-	  case "$$db" in */3_place.odb|"") echo "check-layer-rc: FAIL, no current routed database of $$level"; exit 1 ;; esac; \
-	  echo "check-layer-rc: $$level from $$db"; \
-	  RC_DB=$$db RC_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules RC_OUT=$(CHECKS_OUT)/layer_rc/$$level \
-	    $(CHECK_PNR_RUN) tests/targets/rc_data.tcl > $(CHECKS_OUT)/layer_rc/$$level.log 2>&1 \
+	  def=build/$$level/final/$$level.def; \
+	  [ -f $$def ] || { echo "check-layer-rc: FAIL, no routed DEF of $$level"; exit 1; }; \
+	  echo "check-layer-rc: $$level from $$def"; \
+	  lefs="$(RC_LEFS_ren_slice)"; [ $$level = ren_top ] && lefs="$(RC_LEFS_ren_top)"; \
+	  RC_DEF=$$def RC_LEFS="$$lefs" RC_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules RC_OUT=$(CHECKS_OUT)/layer_rc/$$level \
+	    $(CHECK_EXTRACT_RUN) tests/targets/rc_data.tcl > $(CHECKS_OUT)/layer_rc/$$level.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_OUT)/layer_rc/$$level.log; exit 1; }; \
 	done
 	python3 tests/targets/layer_rc_fit.py --data $(CHECKS_OUT)/layer_rc/ren_slice $(CHECKS_OUT)/layer_rc/ren_top \
 	  --lef $(CHECK_LEFS) --layer-rc $(TECH_LAYER_RC) --out $(CHECKS_OUT)/layer_rc/fit.json
+
+# Take the last fit into the technology set-up's table (a committed, generated file)
+# Run it after check-layer-rc, naming the run whose routes were fitted: make layer-rc-table RC_RUN=...
+.PHONY: layer-rc-table
+layer-rc-table:
+	@test -n "$(RC_RUN)" || { echo "layer-rc-table: name the fitted run with RC_RUN"; exit 1; }
+	python3 tests/targets/layer_rc_fit.py --data $(CHECKS_OUT)/layer_rc/ren_slice $(CHECKS_OUT)/layer_rc/ren_top \
+	  --lef $(CHECK_LEFS) --layer-rc $(TECH_LAYER_RC) --out $(CHECKS_OUT)/layer_rc/fit.json \
+	  --table flow/tech/layer_rc_fit.json --run "$(RC_RUN)" || test -f flow/tech/layer_rc_fit.json
 
 # Slack at placement, clock tree and global route against the sign-off slack
 STAGE_LIBS_ren_slice = $(TECH_LIBS_SS) $(TECH_MACRO_LIBS)
@@ -90,6 +106,16 @@ check-stage-margins-%:
 	  grep '^stage_wns:' $$log; \
 	done
 	python3 tests/targets/stage_margins.py --level $* --signoff $(call check_signoff,$*) \
-	  --margins build/tech/stage_margins.json \
+	  --margins build/tech/stage_margins.json --routed $(call check_reports,$*)/6_corners.rpt \
+	  --record $(CHECKS_OUT)/stages/$*.json \
 	  --stage-logs $(foreach stage,place cts grt,$(CHECKS_OUT)/stages/$*.$(stage).log) \
 	  --flow-logs build/$*/place/report_place.log build/$*/pnr/logs/asap7/$*/base/4_1_cts.log
+
+# Derive the stage margins from both levels' records (a committed, generated file)
+# Run it after both check-stage-margins-<level>, naming the run: make stage-margin-table MARGIN_RUN=...
+STAGE_GUARD_PS ?= 10
+.PHONY: stage-margin-table
+stage-margin-table:
+	@test -n "$(MARGIN_RUN)" || { echo "stage-margin-table: name the measured run with MARGIN_RUN"; exit 1; }
+	python3 tests/targets/stage_margins.py --derive --records $(CHECKS_OUT)/stages/ren_slice.json $(CHECKS_OUT)/stages/ren_top.json \
+	  --guard $(STAGE_GUARD_PS) --run "$(MARGIN_RUN)" --table flow/tech/stage_margins.json

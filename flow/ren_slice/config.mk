@@ -22,6 +22,7 @@ export FAST_LIB_FILES = $(TECH_LIBS_FF) $(TECH_MACRO_LIBS)
 export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(TECH_MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(TECH_LAYER_RC)
+export STAGE_MARGINS_TCL = $(TECH_STAGE_MARGINS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan: outline and placement of macros and pins from the floorplan script
@@ -54,6 +55,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
+# Global routing: the flow's repair, to the stage margin
+export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/grt_pre.tcl
+
 # Final report: each corner read from the extracted parasitics
-export PRE_FINAL_REPORT_TCL = $(REPO)/flow/scripts/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(REPO)/flow/scripts/final_corners.tcl

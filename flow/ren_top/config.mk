@@ -23,6 +23,7 @@ export FAST_LIB_FILES = $(TECH_LIBS_FF) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren
 export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS) $(SLICE_ABSTRACT)/ren_slice.lef
 export ADDITIONAL_LIBS = $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib
 export LAYER_PARASITICS_FILE = $(TECH_LAYER_RC)
+export STAGE_MARGINS_TCL = $(TECH_STAGE_MARGINS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan: outline, slices and pins from the floorplan script
@@ -60,16 +61,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export TEST_PORTS = scan_en scan_mode
 
-# Global routing: no repair on the routed wires
+# Global routing: setup repair only, to the stage margin
 # The flow's design repair after global routing buffers the trunk over the slices, where the top has
 # no rows, and the buffers legalized into the column and the band doubled the wire and overflowed
-# the route. A setup and hold repair alone left a route that the router did not clear, so the top
-# is repaired on placement estimates at the clock tree only.
+# the route, so the flow's repair is skipped and grt_repair.tcl repairs setup alone.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/grt_repair.tcl
 
 # GDS: the routed slice streamed in
 export ADDITIONAL_GDS = $(SLICE_ABSTRACT)/ren_slice.gds
 
 # Final report: each corner read from the extracted parasitics
-export PRE_FINAL_REPORT_TCL = $(REPO)/flow/scripts/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(REPO)/flow/scripts/final_corners.tcl

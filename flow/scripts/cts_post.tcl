@@ -148,7 +148,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold on the built tree, then legalize the new cells
+# Repair setup to the stage margin and hold on the built tree, then legalize the new cells
+source $::env(STAGE_MARGINS_TCL)
+set ::env(SETUP_SLACK_MARGIN) $::stage_margin_ps(cts)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,11 +1,14 @@
 # Setup repair after placement
 
-# Repair only a placement that misses at SS, because the repair also trades met slack for Vt and size.
+# Repair only a placement that misses its stage margin at SS, because the repair also trades met
+# slack for Vt and size
+source $::env(STAGE_MARGINS_TCL)
+set margin $::stage_margin_ps(place)
 estimate_parasitics -placement
 set slack [worst_slack -max]
-puts "place_repair: worst setup slack $slack before repair"
-if {$slack < 0} {
-  repair_timing -setup -repair_tns 100
+puts "place_repair: worst setup slack $slack before repair, stage margin $margin"
+if {$slack < $margin} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100
 }
 report_wns
 report_tns

@@ -24,8 +24,12 @@ NO_SCAN_TWIN = [
     ("DFFASRHQNx1_ASAP7_75t_*", "asynchronous set and reset, which no scan flop has"),
 ]
 
-# Setup margins (ps) by stage, before any correlation run.
-STAGE_MARGINS_PS = {"place": 60, "cts": 40, "grt": 25}
+# Committed tables fitted on routed runs, next to this script
+HERE = os.path.dirname(os.path.abspath(__file__))
+FITTED_RC = os.path.join(HERE, "layer_rc_fit.json")
+STAGE_TABLE = os.path.join(HERE, "stage_margins.json")
+FITTED_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+STAGES = ["place", "cts", "grt"]
 
 
 def fail(message):
@@ -114,6 +118,26 @@ def rules_layer_rc(platform, layer, pitch):
     return {"resistance": resistance, "capacitance": round(capacitance, 6)}
 
 
+def read_table(path):
+    if not os.path.isfile(path):
+        fail(f"missing table {path}")
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def fitted_layer_rc():
+    """Per-layer R and C fitted on routed nets, and the wire length behind each."""
+    table = read_table(FITTED_RC)
+    if table.get("units") != {"resistance": "kohm/um", "capacitance": "fF/um"}:
+        fail(f"{FITTED_RC}: units {table.get('units')}")
+    layers = table.get("layers", {})
+    for layer in FITTED_LAYERS:
+        values = layers.get(layer, {})
+        if not all(values.get(key, 0) > 0 for key in ("resistance", "capacitance", "wire_um", "nets")):
+            fail(f"{FITTED_RC}: no fitted R, C, wire and nets for {layer}")
+    return layers, table.get("run", "")
+
+
 def write_layer_rc(platform, out):
     layers, vias, wires = kit_layer_rc(platform)
     lef_path, lef_layers = lef_routing_layers(platform)
@@ -132,6 +156,18 @@ def write_layer_rc(platform, out):
     for kind in ("signal", "clock"):
         if kind not in wires:
             fail(f"setRC.tcl has no set_wire_rc -{kind}")
+
+    # Take the fitted M2 to M7
+    # Signal wires before routing take the fitted layers weighted by the routed wire on each, and
+    # clock wires the fitted M5, where the tree's trunks run.
+    fitted, run = fitted_layer_rc()
+    for layer in FITTED_LAYERS:
+        layers[layer] = {key: fitted[layer][key] for key in ("resistance", "capacitance")}
+        source[layer] = f"fit on {run}"
+    total = sum(fitted[layer]["wire_um"] for layer in FITTED_LAYERS)
+    wires["signal"] = {key: sum(fitted[layer][key] * fitted[layer]["wire_um"] for layer in FITTED_LAYERS) / total
+                       for key in ("resistance", "capacitance")}
+    wires["clock"] = dict(layers["M5"])
 
     with open(os.path.join(out, "layer_rc.tcl"), "w") as handle:
         handle.write("# Layer RC for ASAP7, written by flow/tech/make_tech.py from the installed kit\n\n")
@@ -154,7 +190,8 @@ def write_layer_rc(platform, out):
         json.dump({"units": {"resistance": "kohm/um", "capacitance": "fF/um"},
                    "layers": table, "vias": {via: vias[via] for via in VIAS}}, handle, indent=2)
     print(f"make_tech: layer RC for {len(LAYERS)} layers and {len(VIAS)} vias "
-          f"({sum(1 for layer in LAYERS if source[layer] != 'setRC.tcl')} from the extraction rules)")
+          f"({sum(1 for layer in LAYERS if source[layer] == 'rcx_patterns.rules')} from the extraction rules, "
+          f"{len(FITTED_LAYERS)} fitted on {run})")
 
 
 def find_one(pattern):
@@ -213,16 +250,20 @@ def write_dont_use(platform, slow_libs, out):
 
 
 def write_margins(out):
+    table = read_table(STAGE_TABLE)
+    margins = table.get("setup_margin", {})
+    if table.get("unit") != "ps" or sorted(margins) != sorted(STAGES):
+        fail(f"{STAGE_TABLE}: expected setup margins in ps for {', '.join(STAGES)}")
     with open(os.path.join(out, "stage_margins.json"), "w") as handle:
-        json.dump({"unit": "ps", "setup_margin": STAGE_MARGINS_PS}, handle, indent=2)
+        json.dump({"unit": "ps", "setup_margin": margins, "run": table.get("run", "")}, handle, indent=2)
     with open(os.path.join(out, "stage_margins.tcl"), "w") as handle:
         handle.write("# Setup margins by stage (ps), written by flow/tech/make_tech.py\n")
-        for stage, margin in STAGE_MARGINS_PS.items():
-            handle.write(f"set ::stage_margin_ps({stage}) {margin}\n")
-    print("make_tech: stage margins " + ", ".join(f"{stage} {margin} ps" for stage, margin in STAGE_MARGINS_PS.items()))
+        for stage in STAGES:
+            handle.write(f"set ::stage_margin_ps({stage}) {margins[stage]}\n")
+    print("make_tech: stage margins " + ", ".join(f"{stage} {margins[stage]} ps" for stage in STAGES))
 
 
-def write_make_include(platform, lists, macros, dont_use, out):
+def write_make_include(platform, lists, macros, dont_use, out, dest):
     lef_dir = os.path.join(platform, "lef")
     gds_dir = os.path.join(platform, "gds")
     cell_lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{VT_TAGS[vt]}_1x_220121a.lef") for vt in VTS]
@@ -245,8 +286,8 @@ def write_make_include(platform, lists, macros, dont_use, out):
             lines.append(f"TECH_LIBS_{corner}_{vt} := {' '.join(lists[corner][vt])}")
         lines.append(f"TECH_LIBS_{corner} := {' '.join(lists[corner]['LVT'] + lists[corner]['SLVT'])}")
     lines.append(f"TECH_DONT_USE := {' '.join(dont_use)}")
-    lines.append(f"TECH_LAYER_RC := {os.path.abspath(os.path.join(out, 'layer_rc.tcl'))}")
-    lines.append(f"TECH_STAGE_MARGINS := {os.path.abspath(os.path.join(out, 'stage_margins.tcl'))}")
+    lines.append(f"TECH_LAYER_RC := {os.path.abspath(os.path.join(dest, 'layer_rc.tcl'))}")
+    lines.append(f"TECH_STAGE_MARGINS := {os.path.abspath(os.path.join(dest, 'stage_margins.tcl'))}")
     with open(os.path.join(out, "tech.mk"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -265,6 +306,7 @@ def main():
     default_platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", default_platform))
     parser.add_argument("--out", default="build/tech")
+    parser.add_argument("--dest", help="folder that the files are copied to, for the paths in tech.mk (default --out)")
     arguments = parser.parse_args()
 
     platform = os.path.abspath(arguments.platform)
@@ -277,7 +319,7 @@ def main():
     lists, macros = liberty_lists(platform)
     dont_use = write_dont_use(platform, lists["SS"]["LVT"] + lists["SS"]["SLVT"], arguments.out)
     write_margins(arguments.out)
-    write_make_include(platform, lists, macros, dont_use, arguments.out)
+    write_make_include(platform, lists, macros, dont_use, arguments.out, arguments.dest or arguments.out)
     print(f"make_tech: done, files in {arguments.out}")
 
 

@@ -145,7 +145,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--layer-rc", required=True, help="layer_rc.tcl of the technology set-up")
     parser.add_argument("--out", required=True, help="JSON of the fit")
+    parser.add_argument("--table", help="write the fit as the technology set-up's committed table")
+    parser.add_argument("--run", help="name of the run whose routes were fitted, for the table")
     args = parser.parse_args()
+    if args.table and not args.run:
+        raise ValueError("--table needs --run")
 
     # Pair each routed net with its extraction
     rows, capacitances, resistances = [], [], []
@@ -169,10 +173,12 @@ def main():
         raise ValueError("no routed net could be paired with its extraction")
 
     # Fit layers with enough wire, and vias with enough cuts
-    totals = {}
+    totals, counts = {}, {}
     for row in rows:
         for column, value in row.items():
             totals[column] = totals.get(column, 0.0) + value
+            if value > 0:
+                counts[column] = counts.get(column, 0) + 1
     layers = sorted(column for column in totals if column.startswith("M") and totals[column] >= LEAST_WIRE_UM)
     cuts = sorted(column for column in totals if column.startswith("V") and totals[column] >= 100)
     print("layer_rc_fit: wire by layer " + ", ".join(f"{column} {totals[column]:.0f} um" for column in sorted(totals) if column.startswith("M")))
@@ -195,7 +201,8 @@ def main():
         c_diff = c_used / c_fit[layer] - 1
         result["layers"][layer] = {"resistance": r_fit[layer], "capacitance": c_fit[layer],
                                    "resistance_error": r_error[layer], "capacitance_error": c_error[layer],
-                                   "resistance_used": r_used, "capacitance_used": c_used}
+                                   "resistance_used": r_used, "capacitance_used": c_used,
+                                   "wire_um": round(totals[layer], 1), "nets": counts.get(layer, 0)}
         print(f"layer_rc_fit: {layer:5} {r_used:10.5f} {r_fit[layer]:10.5f} {r_diff:+7.1%} "
               f"{c_used:8.4f} {c_fit[layer]:8.4f} {c_diff:+7.1%}")
         if r_error[layer] > MOST_ERROR * abs(r_fit[layer]) or c_error[layer] > MOST_ERROR * abs(c_fit[layer]):
@@ -212,6 +219,15 @@ def main():
     for layer, values in result["layers"].items():
         print(f"layer_rc_fit: fitted set_layer_rc -layer {layer} -resistance {values['resistance']:.6g} -capacitance {values['capacitance']:.6g}")
     print(f"layer_rc_fit: fit written to {args.out}")
+    if args.table:
+        table = {"generated_by": "make layer-rc-table (tests/targets/layer_rc_fit.py)", "run": args.run,
+                 "units": {"resistance": "kohm/um", "capacitance": "fF/um"},
+                 "layers": {layer: {key: values[key] for key in ("resistance", "capacitance", "wire_um", "nets")}
+                            for layer, values in result["layers"].items()}}
+        if sorted(table["layers"]) != JUDGED:
+            raise ValueError(f"the table needs every layer of {JUDGED}, the fit has {sorted(table['layers'])}")
+        Path(args.table).write_text(json.dumps(table, indent=2) + "\n")
+        print(f"layer_rc_fit: table for the technology set-up written to {args.table}")
     if failed:
         print("layer_rc_fit: FAIL, " + "; ".join(failed))
         return 1
