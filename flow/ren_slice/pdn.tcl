@@ -7,10 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 brought out as the slice's supply pins
+# The straps are the slice's supply interface, so they are wide enough for the top's M6 to land
+# several cuts on each and for a strap to carry its share of the slice's current to the nearest M6
+# crossing. VDD and VSS alternate every 2.7 um, and take 15% of M5.
 define_pdn_grid -name slice -voltage_domains CORE -pins M5
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid slice -layer M5 -width 0.408 -spacing 2.292 -pitch 5.4 -offset 1.056
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 

@@ -90,14 +90,15 @@ def strap_zones(pdn, core_x0, core_x1):
     if stripe is None:
         raise SystemExit(f"error: no M5 straps in {pdn}")
 
-    # The grid moves each strap pair up to 0.14 um east of its nominal offset to snap it to the
-    # tracks (2.412 um for 2.28 in the routed slice), so the zone is taken wide.
+    # The grid moves each strap up to 0.14 um east of its nominal offset to snap it to the tracks
+    # (2.412 um for 2.28 in the routed slice), so each zone reaches that far past the strap.
     clearance = 0.2
+    snap = 0.14
     zones = []
     x = core_x0 + stripe["offset"]
-    pair = 2 * stripe["width"] + stripe["spacing"]
     while x < core_x1:
-        zones.append((x - clearance, x + pair + clearance))
+        for start in (x, x + stripe["width"] + stripe["spacing"]):
+            zones.append((start - clearance, start + stripe["width"] + snap + clearance))
         x += stripe["pitch"]
     return zones
 
@@ -107,14 +108,17 @@ def top_strap_bands(top_pdn, height):
     stripe = data.read_stripes(top_pdn, "M6")
     if stripe is None:
         raise SystemExit(f"error: no M6 straps in {top_pdn}")
-    half = stripe["width"] / 2 + TOP_STRAP_CLEARANCE
-    pair = stripe["width"] + stripe["spacing"]
+
+    # The grid snaps each pair up to 0.24 um north of its nominal offset (4.40 um for 4.16 in the
+    # routed top), so each band reaches that far past the pair.
+    snap = 0.24
+    pair = 2 * stripe["width"] + stripe["spacing"]
     first = TOP_MARGIN + stripe["offset"] - SLICE_Y_IN_TOP
-    first -= stripe["pitch"] * ((first + pair + half) // stripe["pitch"])
+    first -= stripe["pitch"] * ((first + pair + snap + TOP_STRAP_CLEARANCE) // stripe["pitch"])
     bands = []
     y = first
-    while y - half < height:
-        bands.append((y - half, y + pair + half))
+    while y - TOP_STRAP_CLEARANCE < height:
+        bands.append((y - TOP_STRAP_CLEARANCE, y + pair + snap + TOP_STRAP_CLEARANCE))
         y += stripe["pitch"]
     return bands
 

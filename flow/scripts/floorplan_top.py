@@ -26,6 +26,11 @@ TRUNK_BAND = 25.92
 # crosses, while the column reaches them along M6 over the slices' full height.
 BAND_CELL_ROWS = 16
 
+# The column is sized below the level's target utilization. At 62% the global route ran 146% of
+# what detailed routing can fill at the column's east edge (run 15), and the grid now takes a
+# fifth of M6 and M7 there.
+COLUMN_UTILIZATION = 0.44
+
 
 def spread(order, layers, start, end):
     """Place pins evenly from start to end, taking the layers in turn, each on a free track."""
@@ -80,7 +85,7 @@ def main():
     band = TRUNK_BAND
     for _ in range(20):
         height = band + slice_height
-        column = data.snap_up((logic_area - band_area) / data.TARGET_UTILIZATION / height, SLICE_GRID)
+        column = data.snap_up((logic_area - band_area) / COLUMN_UTILIZATION / height, SLICE_GRID)
         width = SLICES * slice_width + (SLICES - 2) * channel + column
         needed = data.snap_up(band_area / data.TARGET_UTILIZATION / (width - column), 4 * data.ROW_HEIGHT)
         if needed <= band:
@@ -91,7 +96,7 @@ def main():
     core_y1 = round(core_y0 + height, 3)
     die_width = round(core_x1 + TOP_MARGIN, 3)
     die_height = round(core_y1 + TOP_MARGIN, 3)
-    print(f"floorplan_top: die {die_width} x {die_height} um ({die_width / die_height:.2f}:1), "
+    print(f"floorplan_top: die {die_width} x {die_height} um, {die_width * die_height:.0f} um2 ({die_width / die_height:.2f}:1), "
           f"column {column:.2f} um, band {band:.2f} um, channels {channel} um")
 
     # Slices in one row above the band, four each side of the column, all R0 so their pins stay on track

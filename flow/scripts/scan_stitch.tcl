@@ -199,21 +199,13 @@ foreach clock [lsort -unique $chain_clocks] {
     error "scan_stitch: clock $clock has too few elements for [llength $chains] chains"
   }
 
-  # Keep the level's own flops nearest the scan ports as the ends of each chain that takes in a
-  # hardened block's chain. A block's chain pins keep only their part of the port budget, so the long
-  # wire between a port and the far end of the die must end on one of the level's own flops.
+  # Keep the level's own flops nearest the scan ports as the ends of every chain
+  # A block's chain pins keep only their part of the port budget, and flat timing counts the port
+  # budgets from a mean clock arrival that can fall inside a block, so each port path must be short
+  # whichever reference it is timed from. Chain 3 ended 264 um from its port and missed flat timing.
   set reserved {}
   set taken {}
   foreach group [dict keys $groups] chain $chains {
-    set has_block 0
-    foreach element [dict get $groups $group] {
-      if {[dict get $element length] > 1} {
-        set has_block 1
-      }
-    }
-    if {!$has_block} {
-      continue
-    }
     foreach end {first last} port_name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
       lassign [centre [[$block findBTerm $port_name] getBBox]] port_x port_y
       set best ""
