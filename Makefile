@@ -52,12 +52,13 @@ ci-gate-%:
 	  --reports $(call flow_reports,$*,$(CI_GATE_VARIANT_$*)) --logs $(call flow_logs,$*,$(CI_GATE_VARIANT_$*)) \
 	  $(CI_GATE_ROUTE_$*) --run "$(PNR_RUN)" --out build/ci/$*
 
-# Sign-off groups on the sources at both levels, on CI's cores
+# Sign-off groups on the sources of each level, on CI_CORES cores a level
 CI_CORES ?= 4
 
-ci-fn:
-	$(SIGNOFF) run signoff/ren_slice.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/ci/signoff_fn_ren_slice
-	$(SIGNOFF) run signoff/ren_top.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/ci/signoff_fn_ren_top
+ci-fn: ci-fn-ren_slice ci-fn-ren_top
+
+ci-fn-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/ci/signoff_fn_$*
 
 ci-gate: ci-gate-bad ci-gate-ren_slice ci-gate-ren_top
 
@@ -78,8 +79,72 @@ ci-gate-bad:
 	@echo "ci-gate-bad: the gate failed on every doctored fault and honoured the listed one"
 
 # What continuous integration runs
-# Every level is routed before the gate and the equivalence check read its final database and netlist.
-ci: model ci-fn xcheck place early check-floorplan route ci-gate equiv
+# Each target runs as a step (ci-step-<target>) in a make of its own, on a fixed number of threads and
+# in one of three lanes whose threads add up to the machine's 15 cores. The layout lane runs on the
+# 8 threads of the recorded layout runs, which repeat exactly only at the same thread count. A step waits for the step before
+# it in its lane and for the steps whose results it reads, and is skipped where one of those failed.
+CI_STEPS := place route ci-gate-ren_top equiv-ren_top ci-fn-ren_top early \
+  model xcheck ci-fn-ren_slice ci-gate-bad ci-gate-ren_slice check-floorplan equiv-ren_slice
+CI_LAYOUT_THREADS ?= 8
+CI_TOP_LANE_THREADS ?= 4
+CI_SLICE_LANE_THREADS ?= 3
+CI_RECORD := build/ci/times.tsv
+CI_MAKE = $(MAKE) --no-print-directory -j1
+
+# Layout lane
+CI_VARS_place = FLOW_THREADS=$(CI_LAYOUT_THREADS) PNR_THREADS=$(CI_LAYOUT_THREADS) SYNTH_THREADS=$(CI_LAYOUT_THREADS)
+CI_VARS_route = $(CI_VARS_place)
+CI_NEEDS_route = place
+CI_VARS_ci-gate-ren_top = PNR_THREADS=$(CI_LAYOUT_THREADS)
+CI_NEEDS_ci-gate-ren_top = route
+CI_VARS_equiv-ren_top = EQUIV_THREADS=$(CI_LAYOUT_THREADS)
+CI_AFTER_equiv-ren_top = ci-gate-ren_top
+CI_NEEDS_equiv-ren_top = route
+
+# Top lane
+# The early sign-off takes as many cores as its CPU set holds, so it runs on the lane's share of the
+# CPUs. With -o place its make leaves the layout alone, since only the layout lane may run the flow.
+ci_cpus = $(shell $(FLOW_PYTHON) -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[-int(sys.argv[1]):])))' $(1))
+CI_VARS_ci-fn-ren_top = CI_CORES=$(CI_TOP_LANE_THREADS)
+CI_PREFIX_early = taskset --cpu-list $(call ci_cpus,$(CI_TOP_LANE_THREADS))
+CI_VARS_early = -o place
+CI_AFTER_early = ci-fn-ren_top
+CI_NEEDS_early = place
+
+# Slice lane
+# The reset check runs on two threads of its own (tools/xcheck.sh), so the lane needs at least two.
+CI_AFTER_xcheck = model
+CI_VARS_ci-fn-ren_slice = CI_CORES=$(CI_SLICE_LANE_THREADS)
+CI_AFTER_ci-fn-ren_slice = xcheck
+CI_VARS_ci-gate-bad = PNR_THREADS=$(CI_SLICE_LANE_THREADS)
+CI_AFTER_ci-gate-bad = ci-fn-ren_slice
+CI_NEEDS_ci-gate-bad = place
+CI_VARS_ci-gate-ren_slice = PNR_THREADS=$(CI_SLICE_LANE_THREADS)
+CI_AFTER_ci-gate-ren_slice = ci-gate-bad
+CI_NEEDS_ci-gate-ren_slice = place
+CI_AFTER_check-floorplan = ci-gate-ren_slice
+CI_NEEDS_check-floorplan = place
+CI_VARS_equiv-ren_slice = EQUIV_THREADS=$(CI_SLICE_LANE_THREADS)
+CI_AFTER_equiv-ren_slice = check-floorplan
+CI_NEEDS_equiv-ren_slice = place
+
+# Step of one target
+# A step returns success even where its target failed, so that no lane stops. The record then fails ci.
+# $(1) target
+define ci_step_rule
+ci-step-$(1): ci-start $$(addprefix ci-step-,$$(CI_AFTER_$(1)) $$(CI_NEEDS_$(1)))
+	@+$$(FLOW_PYTHON) flow/scripts/ci_step.py $(1) --record $$(CI_RECORD) --logs build/ci/logs --needs $$(CI_NEEDS_$(1)) -- \
+	  $$(CI_PREFIX_$(1)) $$(CI_MAKE) $(1) $$(CI_VARS_$(1))
+endef
+$(foreach step,$(CI_STEPS),$(eval $(call ci_step_rule,$(step))))
+
+.PHONY: ci-start $(addprefix ci-step-,$(CI_STEPS))
+ci-start:
+	rm -rf $(CI_RECORD) build/ci/logs
+	mkdir -p build/ci/logs
+
+ci: $(addprefix ci-step-,$(CI_STEPS))
+	$(FLOW_PYTHON) flow/scripts/ci_times.py --record $(CI_RECORD) --out build/ci/times.txt $(CI_STEPS)
 
 # Whole sign-off of every level, slice first, then the project's own checks
 # Run it with make -k, so that every failure is seen in one pass.

@@ -84,7 +84,7 @@ equivalence tools, and which of them runs each step, are described in tools/READ
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command (`make -k ci`): model, sign-off groups on the sources with coverage and mutants, reset check, both levels through placement, early sign-off, floorplan check, both levels through detailed routing, the CI gate on the routed flow, and equivalence of the routed netlists |
+| `.ci/run` | the test command (`make -k -j 8 ci`): model, sign-off groups on the sources with coverage and mutants, reset check, both levels through placement, early sign-off, floorplan check, both levels through detailed routing, the CI gate on the routed flow, and equivalence of the routed netlists, in three lanes on 15 threads, with the start and end of each target in build/ci/times.txt |
 | `make model` | the reference model's own tests |
 | `make fn` | `signoff run` on lock, design and bench at both levels |
 | `make place` | synthesis, floorplan, power grid, scan and placement of the slice, its views, then the top |
