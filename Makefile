@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/tech/tech.mk
 include flow/flow.mk
 include flow/early/early.mk
+include flow/handoff.mk
 include tests/checks.mk
 
 LEVELS := ren_slice ren_top
