@@ -30,6 +30,13 @@ lef = "build/ren_slice/abstract/ren_slice.lef"
 gds = "build/ren_slice/abstract/ren_slice.gds"
 lib = { slow = "$slice_views/ren_slice_slow.lib", typical = "$slice_views/ren_slice_typical.lib", fast = "$slice_views/ren_slice_fast.lib" }
 
+# Reset cases that the twelve runs of design.json leave out, which are a reset of either domain
+# during a register access and stale transfers after the core reset. Coverage and mutants run it.
+[[extra_bench]]
+top = "ren_tb"
+files = ["tb/ren_tb.sv"]
+plusargs = ["+test=reset_ports"]
+
 # Resets, functional mode
 [[crossing]]
 scheme = "reset"

@@ -250,6 +250,7 @@ module ren_tb;
 
   // core reset tracking
   bit in_reset = 1'b0;
+  bit reset_done = 1'b0;
   int rst_cycles = 0;
   int since_reset = 0;
 
@@ -1422,6 +1423,7 @@ module ren_tb;
   function automatic void reset_step();
     if (!in_reset) begin
       in_reset = 1'b1;
+      reset_done = 1'b0;
       rst_cycles = 0;
       model_reset();
     end
@@ -1478,10 +1480,14 @@ module ren_tb;
     dsp_wait_prev = (dsp_valid === 1'b1) && !dsp_hs;
     dsp_prev_bits = dsp_group;
 
-    apply_tags();
-    apply_commits();
-    if (cur_flush) apply_flush();
-    else if (cur_bru_id != NO_ID) apply_bru();
+    // tags, lanes, resolutions and flushes are ignored until dec_ready first rises after reset
+    if (!reset_done && dec_ready === 1'b1) reset_done = 1'b1;
+    if (reset_done) begin
+      apply_tags();
+      apply_commits();
+      if (cur_flush) apply_flush();
+      else if (cur_bru_id != NO_ID) apply_bru();
+    end
     if (dec_hs) accept_group();
 
     if (br_q.size() > ckpt_limit_m)
@@ -3381,6 +3387,234 @@ module ren_tb;
     seq_release_audit();
   endtask
 
+  // Stale transfers on iss_, cmt_ and bru_ after a core reset. Each is driven onto the pins for
+  // one cycle, over the engine's own values, and never reaches the model. Cycle 1 is the cycle
+  // whose closing edge is the first to sample rst_core_n high.
+  localparam int STALE_NONE = 0;
+  localparam int STALE_FIRST = 1;
+  localparam int STALE_FLUSH = 2;
+  localparam int STALE_ALL = 3;
+
+  function automatic void stale_cycle(int mode, int k);
+    logic [ISS_W-1:0] tags;
+    logic [CMT_W-1:0] lanes;
+    bit lanes_on;
+    bit mis;
+    bit flush;
+    if (mode == STALE_NONE) return;
+    lanes_on = (mode == STALE_FIRST && k == 1) || mode == STALE_ALL;
+    mis = (mode == STALE_FIRST && k == 1) || (mode == STALE_ALL && k <= 6);
+    flush = (mode == STALE_FIRST && k == 1) || (mode == STALE_FLUSH && k == 6);
+
+    // name registers of the committed map at reset, one commit lane a slice
+    tags = '0;
+    lanes = '0;
+    if (lanes_on) begin
+      for (int l = 0; l < ISSUE_LANES; l++) tags[TAG_W*l +: TAG_W] = {init_map(2 * l), 1'b1};
+      for (int l = 0; l < COMMIT_LANES; l++) lanes[TAG_W*l +: TAG_W] = {init_map(4 * l), 1'b1};
+    end
+    iss_tag <= tags;
+    cmt_prev <= lanes;
+    bru_valid <= lanes_on;
+    bru_mispredict <= mis;
+    bru_ckpt <= '0;
+    cmt_flush <= flush;
+
+    // the unit takes its inputs from cycle 4, and counts every mispredict it takes
+    if (mis && k >= 4) cnt_mis++;
+  endfunction
+
+  // Release the core reset just after a rising edge, drive the stale transfers of the mode,
+  // and return the first cycle in which dec_ready is high.
+  task automatic release_core(int mode, output int ready);
+    int k;
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    rst_core_n = 1'b1;
+    ready = -1;
+    k = 1;
+    stale_cycle(mode, k);
+    @(negedge core_clk);
+    while (ready < 0 && k < 80) begin
+      k++;
+      @(negedge core_clk);
+      if (dec_ready === 1'b1) ready = k;
+      else stale_cycle(mode, k);
+    end
+
+    // the unit takes transfers again from the cycle in which dec_ready rises
+    iss_tag <= '0;
+    cmt_prev <= '0;
+    bru_valid <= 1'b0;
+    bru_mispredict <= 1'b0;
+    cmt_flush <= 1'b0;
+    if (ready < 0) fail("dec_ready still low 80 cycles after the core reset was released");
+  endtask
+
+  // Reset the core domain in the middle of a register access to CKPT_LIMIT, and keep rp_req
+  // high until the unit acknowledges again after the reset. An acknowledge before the reset
+  // takes effect must show the old value. Returns the cycle of the release in which dec_ready rose.
+  task automatic reset_in_access(input bit wr, input bit held, input logic [31:0] old_value, input logic [31:0] new_value,
+                                 output int ready);
+    int n;
+    int fall;
+    bit acked;
+    logic [31:0] v;
+
+    // start the access
+    @(posedge reg_clk);
+    rp_write <= wr;
+    rp_addr <= 4'(A_LIMIT);
+    rp_wdata <= wr ? new_value : '0;
+    rp_req <= 1'b1;
+    n = 0;
+    if (held) begin
+      do begin
+        @(negedge reg_clk);
+        n++;
+      end while (rp_ack !== 1'b1 && n < RP_TIMEOUT);
+      if (rp_ack !== 1'b1) fail("register port: no acknowledge before the core reset");
+      else if (!wr && rp_rdata !== old_value) fail($sformatf("CKPT_LIMIT reads %0d before the core reset, expected %0d", rp_rdata, old_value));
+    end else begin
+      repeat (2) @(negedge reg_clk);
+    end
+
+    // assert the core reset with rp_req still high
+    #0.9;
+    rst_core_n = 1'b0;
+    fall = -1;
+    acked = 1'b0;
+    for (int e = 1; e <= 9; e++) begin
+      @(negedge reg_clk);
+      if (rp_ack === 1'b1 && !acked && !held && e <= 5) begin
+        acked = 1'b1;
+        if (!wr && rp_rdata !== old_value) fail($sformatf("CKPT_LIMIT reads %0d when acknowledged in the core reset's window, expected %0d", rp_rdata, old_value));
+      end
+      if (rp_ack === 1'b0 && fall < 0) fall = e;
+      if (e >= 5 && rp_ack !== 1'b0) fail($sformatf("rp_ack high %0d reg_clk cycles into a core reset", e));
+    end
+    $display("  rp_ack low after %0d reg_clk edges of the core reset%s", fall, acked ? ", after an acknowledge in the window" : "");
+
+    // release the reset, and wait for the access to be performed again
+    fork
+      release_core(STALE_NONE, ready);
+      begin
+        n = 0;
+        while (rst_core_n !== 1'b1) begin
+          @(negedge reg_clk);
+          if (rp_ack !== 1'b0) fail("rp_ack high while the core domain is in reset");
+        end
+        do begin
+          @(negedge reg_clk);
+          n++;
+        end while (rp_ack !== 1'b1 && n < RP_TIMEOUT);
+        if (rp_ack !== 1'b1) fail("register port: the access held through a core reset was not performed again");
+        v = rp_rdata;
+        rp_req <= 1'b0;
+        @(negedge reg_clk);
+        if (rp_ack !== 1'b0) fail("rp_ack still high a reg_clk cycle after rp_req fell");
+      end
+    join
+    if (wr) begin
+      ckpt_limit_m = int'(new_value);
+      expect_reg(A_LIMIT, new_value, "CKPT_LIMIT after a write held through a core reset");
+    end else if (v !== new_value) begin
+      fail($sformatf("CKPT_LIMIT reads %0d when performed again after a core reset, expected %0d", v, new_value));
+    end
+  endtask
+
+  // Reset the register domain once the core side has taken a write of CKPT_LIMIT, before the
+  // acknowledge comes back. The write completes, and rp_ack never rises for it.
+  task automatic reg_reset_in_write(input logic [31:0] value);
+    @(posedge reg_clk);
+    rp_write <= 1'b1;
+    rp_addr <= 4'(A_LIMIT);
+    rp_wdata <= value;
+    rp_req <= 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #2.0;
+    rst_reg_n = 1'b0;
+    rp_req <= 1'b0;
+    repeat (10) begin
+      @(negedge reg_clk);
+      if (rp_ack !== 1'b0) fail("rp_ack high for a write cut by a register-domain reset");
+    end
+    #1.1;
+    rst_reg_n = 1'b1;
+    expect_reg(A_LIMIT, value, "CKPT_LIMIT after a write cut by a register-domain reset");
+  endtask
+
+  // read the whole map, then the committed map through an idle flush
+  task automatic check_maps();
+    probe_map();
+    drain();
+    req_flush = 1'b1;
+    step(3);
+    probe_map();
+    drain();
+  endtask
+
+  task automatic test_reset_ports();
+    int base;
+    int ready;
+
+    $display("PHASE register-domain reset in mid-traffic, after the core side took a write of CKPT_LIMIT");
+    set_base_knobs();
+    rp_write_reg(A_LIMIT, 32'd21);
+    ckpt_limit_m = 21;
+    dec_mode = DEC_RANDOM;
+    step(300);
+    ckpt_limit_m = 40;
+    reg_reset_in_write(32'd40);
+    step(200);
+
+    $display("PHASE core reset in mid-traffic with a read of CKPT_LIMIT acknowledged and held");
+    reset_in_access(1'b0, 1'b1, 32'd40, 32'd64, base);
+    $display("  dec_ready first high in cycle %0d after the release", base);
+    step(300);
+
+    $display("PHASE core reset in mid-traffic with a write of CKPT_LIMIT in flight");
+    rp_write_reg(A_LIMIT, 32'd21);
+    ckpt_limit_m = 21;
+    step(200);
+    reset_in_access(1'b1, 1'b0, 32'd21, 32'd33, ready);
+    if (ready != base) fail($sformatf("dec_ready first high in cycle %0d after a core reset, %0d before", ready, base));
+    step(300);
+    dec_mode = DEC_OFF;
+    drain();
+    set_limit(64);
+    check_counters();
+
+    $display("PHASE stale issue tags, commit lanes, mispredict and flush in the first cycle after a core reset");
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    step(20);
+    release_core(STALE_FIRST, ready);
+    if (ready != base) fail($sformatf("dec_ready first high in cycle %0d after a core reset with stale transfers in cycle 1, %0d without", ready, base));
+    check_counters();
+    check_maps();
+    leak_check();
+
+    $display("PHASE stale cmt_flush in cycle 6 of the reset sequence");
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    step(20);
+    release_core(STALE_FLUSH, ready);
+    if (ready != base) fail($sformatf("dec_ready first high in cycle %0d after a core reset with a stale cmt_flush in cycle 6, %0d without", ready, base));
+    check_counters();
+    rp_write_reg(A_FLUSHES, 32'h0);
+    check_maps();
+
+    $display("PHASE stale issue tags, commit lanes and resolutions in every cycle of the reset sequence");
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    step(20);
+    release_core(STALE_ALL, ready);
+    if (ready != base) fail($sformatf("dec_ready first high in cycle %0d after a core reset with stale transfers throughout, %0d without", ready, base));
+    check_counters();
+    check_maps();
+  endtask
+
   task automatic test_directed_a();
     set_base_knobs();
     seq_r1();
@@ -3442,6 +3676,7 @@ module ren_tb;
       "random": test_random();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
+      "reset_ports": test_reset_ports();
       "regport": test_regport();
       "backpressure": test_backpressure();
       "ckpt_limit": test_ckpt_limit();
