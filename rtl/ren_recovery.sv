@@ -21,6 +21,7 @@ module ren_recovery
   output logic [CKPT_W-1:0]    event_ckpt,
 
   // pipeline control
+  output logic                 starting,
   output logic                 busy,
   output logic                 decode_hold,
 
@@ -54,19 +55,32 @@ module ren_recovery
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
 
   // register the pins
+  // Resolutions and flushes are ignored until dec_ready first rises after reset, and only the
+  // mispredict counter sees the ignored ones. dec_ready follows the decode hold by a cycle, and so
+  // does accepting.
   logic              bru_valid_q;
   logic              bru_mispredict_q;
+  logic              bru_accept_q;
   logic              cmt_flush_q;
+  logic              accepting;
+  logic              init;
+  logic              ends_next;
+
+  assign starting = ~accepting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bru_valid_q      <= 1'b0;
       bru_mispredict_q <= 1'b0;
+      bru_accept_q     <= 1'b0;
       cmt_flush_q      <= 1'b0;
+      accepting        <= 1'b0;
     end else begin
       bru_valid_q      <= bru_valid;
       bru_mispredict_q <= bru_mispredict;
-      cmt_flush_q      <= cmt_flush;
+      bru_accept_q     <= accepting;
+      cmt_flush_q      <= cmt_flush & accepting;
+      accepting        <= ~init | ends_next;
     end
   end
 
@@ -79,16 +93,15 @@ module ren_recovery
   state_t     state_next;
   logic [2:0] counter;
   logic [2:0] counter_next;
-  logic       init;
   logic       init_next;
   logic       in_flush;
   logic       held;
 
   assign in_flush   = (state == FLUSH_WAIT) | (state == KEEP) | (state == SETTLE);
-  assign kill       = (bru_valid_q & bru_mispredict_q) | cmt_flush_q;
+  assign kill       = (bru_valid_q & bru_accept_q & bru_mispredict_q) | cmt_flush_q;
   assign flush      = cmt_flush_q;
-  assign mispredict = bru_valid_q & bru_mispredict_q & ~cmt_flush_q & ~in_flush;
-  assign resolve    = bru_valid_q & ~bru_mispredict_q & ~cmt_flush_q & ~in_flush;
+  assign mispredict = bru_valid_q & bru_accept_q & bru_mispredict_q & ~cmt_flush_q & ~in_flush;
+  assign resolve    = bru_valid_q & bru_accept_q & ~bru_mispredict_q & ~cmt_flush_q & ~in_flush;
   assign squash     = flush | mispredict;
 
   // step the sequence
@@ -170,7 +183,6 @@ module ren_recovery
 
   // Hold decode until the last busy cycle, so that the group taken then goes
   // straight into R1. An event at the pins holds it from the next cycle on.
-  logic ends_next;
 
   always_comb begin
     case (state_next)
@@ -182,7 +194,7 @@ module ren_recovery
     endcase
   end
 
-  assign decode_hold = (bru_valid & bru_mispredict) | cmt_flush | ~ends_next;
+  assign decode_hold = (((bru_valid & bru_mispredict) | cmt_flush) & accepting) | ~ends_next;
   assign launch_restore = mispredict;
   assign launch_keep    = (state == KEEP) & ~flush;
   assign keep_beat      = counter;

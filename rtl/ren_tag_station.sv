@@ -7,6 +7,7 @@ module ren_tag_station
   input  logic               rst_n,
   input  logic               scan_en,
 
+  input  logic               accept,
   input  logic [ISS_W-1:0]   iss_in,
   input  logic [CMT_W-1:0]   cmt_in,
   output logic [ISS_W-1:0]   iss_out,
@@ -23,11 +24,11 @@ module ren_tag_station
 
   always_comb begin
     for (int l = 0; l < ISSUE_LANES; l++) begin
-      valid_in[l]                   = iss_in[TAG_W*l];
+      valid_in[l]                   = iss_in[TAG_W*l] & accept;
       reg_in[PREG_W*l +: PREG_W]    = iss_in[TAG_W*l+1 +: PREG_W];
     end
     for (int l = 0; l < COMMIT_LANES; l++) begin
-      valid_in[ISSUE_LANES+l]                = cmt_in[TAG_W*l];
+      valid_in[ISSUE_LANES+l]                = cmt_in[TAG_W*l] & accept;
       reg_in[PREG_W*(ISSUE_LANES+l) +: PREG_W] = cmt_in[TAG_W*l+1 +: PREG_W];
     end
   end

@@ -93,6 +93,7 @@ module ren_top
   logic              resolve;
   logic [CKPT_W-1:0] event_ckpt;
   logic              recovery_busy;
+  logic              recovery_starting;
   logic              decode_hold;
   logic              launch_restore;
   logic              launch_flush;
@@ -115,6 +116,7 @@ module ren_top
     .flush            (flush),
     .resolve          (resolve),
     .event_ckpt       (event_ckpt),
+    .starting         (recovery_starting),
     .busy             (recovery_busy),
     .decode_hold      (decode_hold),
     .launch_restore   (launch_restore),
@@ -425,10 +427,12 @@ module ren_top
   logic [ISS_W-1:0] iss_east;
   logic [CMT_W-1:0] cmt_east;
 
+  // Tags and lanes are ignored until the reset's flush sequence has ended
   ren_tag_station u_tag_pins (
     .clk     (core_clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
+    .accept  (~recovery_starting),
     .iss_in  (iss_tag),
     .cmt_in  (cmt_prev),
     .iss_out (iss_pin),
@@ -439,6 +443,7 @@ module ren_top
     .clk     (core_clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
+    .accept  (1'b1),
     .iss_in  (iss_pin),
     .cmt_in  (cmt_pin),
     .iss_out (iss_west),
@@ -449,6 +454,7 @@ module ren_top
     .clk     (core_clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
+    .accept  (1'b1),
     .iss_in  (iss_pin),
     .cmt_in  (cmt_pin),
     .iss_out (iss_east),
