@@ -2,24 +2,35 @@
 Piombino-REN Interface Specification
 =========================================
 
-This specification gives every port of ``ren_top`` and ``ren_slice``, the bit
-allocation of every bus, the register map, and the outcome wherever two
-requests can meet on one register or resource in one cycle. The behaviour
-behind the ports is given in the *Piombino-REN Rename Unit Plan*.
+Piombino-REN renames up to six instructions a cycle for the server core. Its top
+level, ``ren_top``, holds the rename pipeline, the map tables, the register
+port and eight copies of the hardened slice ``ren_slice``, each of which owns
+44 of the 352 physical registers. This specification gives what you see at
+every port of both levels and at every register of the register port, and the
+outcome wherever two requests meet on one register or resource. The behaviour
+behind the ports and the pipeline timing are given in the *Piombino-REN Rename
+Unit Plan*.
 
 Conventions
 ===========
 
 Buses are listed LSB first. A physical register is 9 bits,
-``{slice[2:0], index[5:0]}``, with ``index < REGS_PER_SLICE`` (44).
-The code ``9'h1FF`` means no register. An architectural register is 5 bits.
-A valid tag, lane or broadcast entry that names an index at or above
-``REGS_PER_SLICE`` is ignored by every slice and is a protocol error, which the
-testbench asserts on.
+``{slice[2:0], index[5:0]}``, with ``index < REGS_PER_SLICE`` (44). The code
+``9'h1FF`` means no register. An architectural register is 5 bits.
 
 Every transfer on ``core_clk`` is sampled at the rising edge. A cycle number
-*x* in this document is the ``core_clk`` cycle in which a signal is at the
-unit's pins.
+*x* is the ``core_clk`` cycle in which a signal is at the unit's pins. In the
+slice sections, *t* is the cycle in which a signal is at the slice's pins.
+
+A protocol error is a use of a port that this specification forbids. The
+testbench asserts on every protocol error in its own stimulus, and the unit's
+behaviour after one is not specified unless a rule says otherwise. A valid tag,
+lane or broadcast entry that names an index at or above ``REGS_PER_SLICE`` is a
+protocol error, and every slice ignores it.
+
+Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. ``scan_en``
+is also the test enable of every clock gate, so at 1 it clocks every gated
+register in every cycle.
 
 Top ports
 =========
@@ -30,7 +41,7 @@ Top ports
 | ``core_clk``       | in  | 1     |           | Core clock, 937 ps                |
 +--------------------+-----+-------+-----------+-----------------------------------+
 | ``reg_clk``        | in  | 1     |           | Register port clock, 4.0 ns,      |
-|                    |     |       |           | asynchronous                      |
+|                    |     |       |           | asynchronous to ``core_clk``      |
 +--------------------+-----+-------+-----------+-----------------------------------+
 | ``rst_core_n``     | in  | 1     | async     | Core domain reset, active low     |
 +--------------------+-----+-------+-----------+-----------------------------------+
@@ -79,7 +90,7 @@ Top ports
 +--------------------+-----+-------+-----------+-----------------------------------+
 | ``scan_mode``      | in  | 1     |           | Scan mode                         |
 +--------------------+-----+-------+-----------+-----------------------------------+
-| ``scan_in``        | in  | 8     |           | Chain inputs                      |
+| ``scan_in``        | in  | 8     |           | Chain inputs, not read by the RTL |
 +--------------------+-----+-------+-----------+-----------------------------------+
 | ``scan_out``       | out | 8     |           | Chain outputs, tied low in the RTL|
 +--------------------+-----+-------+-----------+-----------------------------------+
@@ -117,27 +128,34 @@ Slot *s* (0 to 5) occupies ``dec_group[27*s +: 27]``.
 
 Bits ``dec_group[183:162]`` are parity. Parity bit *i* (``dec_group[162+i]``,
 *i* = 0 to 21) is even parity over every bit *j* < 162 with *j* mod 22 = *i*,
-so the XOR of those bits and the parity bit is 0. A group with any parity error
-is counted once in ``PARITY_ERRORS`` and is still renamed.
+so the XOR of those bits and the parity bit is 0. A taken group with any parity
+error is counted once in ``PARITY_ERRORS`` and is still renamed.
 
-An invalid slot is ignored entirely, and its other bits only matter for
-parity. Valid slots need not be contiguous. A slot with ``valid`` = 0 and
-``branch`` = 1 is not a branch. A group with more than one valid branch is cut
-before its second and every later branch, and the parts are renamed in
-successive cycles with their slot positions kept. A group with one branch is
-not cut.
+An invalid slot is ignored, and its other bits only count for parity. Valid
+slots need not be contiguous, and a slot with ``valid`` = 0 and ``branch`` = 1
+is not a branch. A group with no valid slot is still taken, and it reaches
+``dsp_`` with every slot invalid. A group with more than one valid branch is
+cut before its second and every later branch. The parts keep their slot
+positions and are renamed in successive cycles. A group with one branch is not
+cut.
 
-``dec_valid`` and ``dec_ready`` follow the usual valid and ready rules. A group
-is taken in a cycle where both are high, and ``dec_group`` must stay stable
-while ``dec_valid`` is high and ``dec_ready`` low. ``dec_ready`` is a flop
-output. It is low in the following cases:
+A group is taken in a cycle in which ``dec_valid`` and ``dec_ready`` are both
+high. Keep ``dec_group`` stable while ``dec_valid`` is high and ``dec_ready`` is
+low, except that you withdraw a wrong-path group from the cycle after a
+mispredict or flush at the pins. ``dec_ready`` is a flop output, and it is low
+in the following cases:
 
-- while the group in D0 still has parts left to rename, so a cut group is
-  taken whole before the next one
-- from the cycle after ``bru_valid & bru_mispredict`` or ``cmt_flush`` at the
-  pins until the recovery or flush sequence ends
-- in reset and during the reset sequence that follows, which is a flush beat
-  and then keep beats carrying the committed map at its reset value
+- while the group in the decode stage still has parts left to rename, so a cut
+  group is taken whole before the next one
+- while a taken group waits in the skid register behind a group that cannot
+  move on, because the allocation buffer holds too few registers for its
+  destinations, a branch group has reached the checkpoint limit, or dispatch
+  is holding renamed groups back
+- in the cycle after every cycle with ``bru_valid & bru_mispredict`` or
+  ``cmt_flush`` at the pins, ignored ones included but for those before
+  ``dec_ready`` first rises after reset, and then until the recovery or flush
+  sequence ends
+- from the reset until the reset sequence ends, as given under Resets
 
 Dispatch group
 --------------
@@ -165,74 +183,80 @@ decode slot.
 | 46      | ``released_at_rename`` | Always 0 in this version                 |
 +---------+------------------------+------------------------------------------+
 
-An invalid slot is all zeros. ``dsp_valid`` and ``dsp_ready`` follow the usual
-rules, with one exception. From the cycle after ``bru_valid & bru_mispredict``
-or ``cmt_flush`` at the pins, ``dsp_valid`` is low for every squashed group,
-and a squashed group that is waiting with ``dsp_ready`` low is withdrawn. A
-group handshaken in the cycle of the mispredict or flush counts as dispatched.
-``RENAMED`` counts the valid slots of dispatched groups.
+An invalid slot is all zeros, and ``dsp_group`` carries meaning only while
+``dsp_valid`` is high. A renamed group is handed over in a cycle in which
+``dsp_valid`` and ``dsp_ready`` are both high. Until then it stays on ``dsp_``
+with ``dsp_group`` stable, unless a mispredict or flush squashes it.
+``RENAMED`` counts the valid slots of every group handed over. The cycles from
+a decode handshake to ``dsp_`` are given in the plan, section Pipeline.
 
 Issue tags
 ----------
 
 Lane *l* (0 to 15) occupies ``iss_tag[10*l +: 10]``, with bit 0 valid and bits
-9:1 the register. Each valid lane lowers one consumer count by one. Several
-lanes may name one register in a cycle, and each counts. A lane must only name
-a source of an instruction that was dispatched, and at most once for each
-source. From the cycle after ``bru_valid & bru_mispredict`` or ``cmt_flush``,
-no lane carries a squashed instruction. A tag that would take a count below
-zero is a protocol error.
+9:1 the register. Each valid lane lowers one consumer count by one, and several
+lanes may name one register in a cycle. You send at most one tag for each
+physical source of a handed-over instruction, from the cycle after its group's
+handshake on ``dsp_`` and no later than the cycle in which the instruction
+commits. From the cycle after a mispredict or flush at the pins, no lane
+carries a squashed instruction. A tag that would take a count below zero is a
+protocol error, and the slice then holds the count at 0.
 
-Commit lanes
-------------
+Commit lanes and exception flush
+--------------------------------
 
-Lane *l* (0 to 7) occupies ``cmt_prev[10*l +: 10]``, with the same layout. The
-lanes carry the previous mapping of every committed destination, in program
-order with lane 0 the oldest. Valid lanes need not be contiguous, but they are
-in order. Instructions without a destination have no lane.
-
-The core sends a lane for a mapping that was released early, as for any other,
-because the committed map must learn every committed redefinition. The unit
-skips the free for such a mapping. A branch must be resolved on ``bru_`` before
+Lane *l* (0 to 7) occupies ``cmt_prev[10*l +: 10]``, with the layout of an
+issue lane. Each valid lane carries the ``prev`` field of one committed
+instruction's ``dsp_`` slot. The lanes of a cycle are in program order with
+lane 0 the oldest, and valid lanes need not be contiguous. Instructions without
+a destination have no lane. An instruction commits from the cycle after its
+group's handshake on ``dsp_``, and a branch must be resolved on ``bru_`` before
 any younger instruction commits.
 
-``cmt_flush`` squashes all in-flight work after the same cycle's lanes. It is
-legal only when nothing is in flight, or when the oldest uncommitted
-instruction is a branch or may-except slot. The testbench asserts this rule on
-its stimulus.
+You send a lane for a mapping that was released early too, because the
+committed map must learn every committed redefinition. The unit then skips the
+free.
+
+``cmt_flush`` squashes all in-flight work after the same cycle's lanes, and
+the unit rebuilds the speculative map from the committed map. It is legal only
+when nothing is in flight, or when the oldest uncommitted instruction is a
+branch or may-except slot. The testbench asserts this rule on its stimulus.
+``FLUSHES`` counts each flush.
 
 Branch resolution
 -----------------
 
 ``bru_valid`` resolves one branch a cycle by its checkpoint index
 ``bru_ckpt``. With ``bru_mispredict`` = 1 the unit restores checkpoint *k* and
-squashes every younger instruction. With ``bru_mispredict`` = 0 the checkpoint
-is marked resolved. Indices are given out in order, one for each dispatched
+squashes every younger instruction, and with ``bru_mispredict`` = 0 it marks
+the checkpoint resolved. Indices are given out in order, one for each renamed
 group that holds a branch, from 0 after reset or an exception flush and from
-*k* + 1 after a mispredict of *k*. ``bru_valid`` must name an active checkpoint
-that has not been resolved. ``bru_mispredict`` is ignored while ``bru_valid``
-is low.
+*k* + 1 after a mispredict of *k*. You learn a branch's index by counting the
+branch groups handed over on ``dsp_``, and you resolve it from the cycle after
+that handshake. ``bru_valid`` must name an active checkpoint that has not been
+resolved. ``bru_mispredict`` and ``bru_ckpt`` are ignored while ``bru_valid``
+is low. ``MISPREDICTS`` counts every cycle with ``bru_valid`` and
+``bru_mispredict`` high, including mispredicts that are ignored.
 
 Register port
 =============
 
 The port uses a four-phase handshake on ``reg_clk``.
 
-1. The requester raises ``rp_req`` with ``rp_write``, ``rp_addr`` and
-   ``rp_wdata`` stable.
+1. You raise ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata``
+   stable.
 2. The unit performs the access in the ``core_clk`` domain and raises
    ``rp_ack``, with ``rp_rdata`` valid for a read.
-3. The requester drops ``rp_req``.
-4. The unit drops ``rp_ack`` in the next ``reg_clk`` cycle. The requester may
+3. You drop ``rp_req``.
+4. The unit drops ``rp_ack`` at the next rising edge of ``reg_clk``. You may
    then raise the next request.
 
-``rp_wdata``, ``rp_addr`` and ``rp_write`` must stay stable from the rise of
+Keep ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable from the rise of
 ``rp_req`` until ``rp_ack`` rises. ``rp_rdata`` stays valid while ``rp_ack`` is
 high, and a write returns the register's value from before the write. An
 access takes at least five ``reg_clk`` cycles from ``rp_req`` to ``rp_ack``,
-and its latency is otherwise not fixed. A new request is started once the core
-side has seen the previous one drop, so the requester needs no gap between
-accesses.
+and its latency is otherwise not fixed. The unit starts a new request once the
+core side has seen the previous one drop, so you need no gap between accesses.
 
 +------+-------------------+--------+-------+---------------------------------------+
 | Addr | Name              | Access | Reset | Meaning                               |
@@ -245,64 +269,156 @@ accesses.
 |      |                   |        |       | 0 or above 64 is ignored              |
 +------+-------------------+--------+-------+---------------------------------------+
 | 2    | ``STATUS``        | RO     |       | Bits [6:0] active checkpoints, bit 8  |
-|      |                   |        |       | recovery in progress                  |
+|      |                   |        |       | a recovery, flush or reset sequence   |
+|      |                   |        |       | under way                             |
 +------+-------------------+--------+-------+---------------------------------------+
-| 3    | ``RELEASES``      | RW     | 0     | Early releases applied, wraps. A      |
-|      |                   |        |       | write clears it                       |
+| 3    | ``RELEASES``      | RW     | 0     | Early releases applied                |
 +------+-------------------+--------+-------+---------------------------------------+
-| 4    | ``PARITY_ERRORS`` | RW     | 0     | Decode groups with a parity error. A  |
-|      |                   |        |       | write clears it                       |
+| 4    | ``PARITY_ERRORS`` | RW     | 0     | Taken decode groups with a parity     |
+|      |                   |        |       | error                                 |
 +------+-------------------+--------+-------+---------------------------------------+
-| 5    | ``RENAMED``       | RW     | 0     | Instructions renamed (valid slots     |
-|      |                   |        |       | dispatched). A write clears it        |
+| 5    | ``RENAMED``       | RW     | 0     | Valid slots handed over on ``dsp_``   |
 +------+-------------------+--------+-------+---------------------------------------+
-| 6    | ``MISPREDICTS``   | RW     | 0     | Mispredicts at the pins, including    |
-|      |                   |        |       | ones that are ignored. A write clears |
-|      |                   |        |       | it                                    |
+| 6    | ``MISPREDICTS``   | RW     | 0     | Mispredicts at the pins               |
 +------+-------------------+--------+-------+---------------------------------------+
-| 7    | ``FLUSHES``       | RW     | 0     | Exception flushes. A write clears it  |
+| 7    | ``FLUSHES``       | RW     | 0     | Exception flushes                     |
 +------+-------------------+--------+-------+---------------------------------------+
 | 8-15 |                   |        |       | Read 0, writes ignored                |
 +------+-------------------+--------+-------+---------------------------------------+
 
-Counters are 32 bits and wrap. A write of any value clears a counter. A change
-of ``CONTROL`` applies to the groups broadcast after the write is performed.
+An active checkpoint is one that a renamed group has taken and that has neither
+retired nor been discarded by a mispredict or flush. The counters at addresses 3 to 7 are
+32 bits and wrap, and a write of any value clears one.
+
+The unit performs each access in one ``core_clk`` cycle. A change of
+``CONTROL`` applies to the groups broadcast after that cycle, squashed groups
+included, and the slices go on releasing under the old value until the first
+such group reaches them. A new ``CKPT_LIMIT`` applies to the branch groups
+renamed after that cycle. Lowering it below the active count discards nothing,
+and branch groups then stall until enough checkpoints retire.
 
 Resets
 ======
 
-A reset of the core domain alone resets the rename state, the control
-registers and the counters. ``dec_ready`` and ``dsp_valid`` are low, and
-transfers on ``iss_``, ``cmt_`` and ``bru_`` are ignored, during the reset and
-the flush sequence after it. After that sequence every architectural register
-*a* maps to ``{slice a/4, index a%4}`` in both maps, and the first checkpoint
-index is 0. The environment must start afresh, with no instruction in flight.
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low and independent.
+Each raw reset goes through two flops of its own domain that sample it as data,
+so the clock must run during reset, and you hold a raw reset low for at least
+two cycles of its own clock. Each side of the register port sends an up flag to
+the other and raises it only after the other side has reported seeing it down,
+so a reset of any length on one side is seen by the other.
 
-Each raw reset goes through two flops of its own domain that sample it as
-data. Assertion and release both take two edges of that domain's clock, so the
-clock must run during reset, and a raw reset must be held low for at least two
-cycles of its own clock.
+Core domain
+-----------
 
-``rp_ack`` is low while either domain is in reset. Each side of the port sends
-an up flag to the other and raises it only after the other side has reported
-seeing it down, so a reset of any length on one side is seen by the other.
+A reset of the core domain alone resets the rename state, ``CONTROL``,
+``CKPT_LIMIT`` and the counters. ``dec_ready`` and ``dsp_valid`` are low from
+the fourth rising edge of ``core_clk`` at which ``rst_core_n`` is low. Cycle 1
+after the reset is the cycle whose closing edge is the first to sample
+``rst_core_n`` high. Transfers at ``iss_``, ``cmt_`` and ``bru_`` before cycle
+4 are dropped and counted nowhere.
 
-A reset of the register domain alone resets the handshake. The core domain
-keeps every register and counter, and renaming goes on. A write that the core
-side has already taken is completed.
+The unit then runs the reset sequence, which is a flush beat and keep beats
+carrying the committed map at its reset value. ``dec_ready`` rises once the
+speculative map is loaded. From then on architectural register *a* maps to
+``{slice a/4, index a%4}`` in both maps, those 32 registers are
+never-release-early, and every other register is free. Transfers at ``iss_``,
+``cmt_`` and ``bru_`` are ignored until the cycle in which ``dec_ready`` first
+rises, and only ``MISPREDICTS`` counts the ignored mispredicts, from cycle 4.
+From that cycle on every transfer is taken. You start afresh, with no
+instruction in flight.
 
-A reset of the core domain drops the access in flight, and ``rp_ack`` falls
-within four ``reg_clk`` cycles of the synchronized core reset. An access whose
-``rp_ack`` rose inside that window may have been performed before the reset.
-If ``rp_req`` is still high once the core side is out of reset, the access is
-performed again against the reset values.
+A core reset drops the register access in flight. ``rp_ack`` falls within
+five ``reg_clk`` cycles of ``rst_core_n`` falling and stays low until the core
+side is out of reset. An access whose ``rp_ack`` rose in that window may have
+been performed before the reset. If ``rp_req`` is still high once the core side
+is out of reset, the unit performs the access again against the reset values,
+so a write held through the reset takes effect after it.
+
+Register domain
+---------------
+
+A reset of the register domain alone resets the port's handshake and
+``rp_rdata``. ``rp_ack`` is low from the third rising edge of ``reg_clk`` at
+which ``rst_reg_n`` is low. The core domain keeps every register and counter,
+and renaming goes on. A write that the core side has already taken completes,
+even when its acknowledge is lost. A request raised in the first ``reg_clk``
+cycle after the reset waits until the port is up again and is then performed.
+
+Bench runs
+----------
+
+Each reset case is covered by the bench runs below, named by their plusargs.
+Every run starts with a reset of both domains, and the testbench checks the
+register rules, the maps and the leak invariant in every cycle of every run.
+``+test=reset_ports`` is listed as an extra bench in the top's sign-off
+configuration, because ``design.json`` holds the twelve runs that the bench
+allows. The sign-off runs an extra bench in its coverage and mutant checks, but
+not in its bench check.
+
++--------------------------------------+-------------------------+--------------------------------------+
+| Case                                 | Run                     | Checked                              |
++======================================+=========================+======================================+
+| Both domains at power-on             | Every run               | ``dec_ready`` and ``dsp_valid`` low  |
+|                                      |                         | from the sixth edge in reset, first  |
+|                                      |                         | groups against the reset map         |
++--------------------------------------+-------------------------+--------------------------------------+
+| Core reset alone, just after eight   | ``+test=reset_core``    | ``rp_ack`` low in reset,             |
+| commit lanes, with a register read   |                         | ``CKPT_LIMIT`` reads 64 and          |
+| raised during it                     |                         | ``CONTROL`` 1, map probed            |
++--------------------------------------+-------------------------+--------------------------------------+
+| Core reset alone in mid-traffic      | ``+test=reset_core``,   | Traffic resumes against the reset    |
+|                                      | ``+test=reset_ports``   | map, counters, leak check            |
++--------------------------------------+-------------------------+--------------------------------------+
+| Core reset with a read acknowledged  | ``+test=reset_ports``   | ``rp_ack`` low by the fifth          |
+| and ``rp_req`` held high             |                         | ``reg_clk`` edge, read performed     |
+|                                      |                         | again and returns 64                 |
++--------------------------------------+-------------------------+--------------------------------------+
+| Core reset with a write in flight    | ``+test=reset_ports``   | Write performed again after the      |
+| and ``rp_req`` held high             |                         | reset and read back                  |
++--------------------------------------+-------------------------+--------------------------------------+
+| Register access in the first         | ``+test=reset_core``    | ``CONTROL`` reads 1                  |
+| ``reg_clk`` cycle after a core reset |                         |                                      |
++--------------------------------------+-------------------------+--------------------------------------+
+| Decode group at the pins in cycle 1  | Every run               | Not taken, ``dec_ready`` low in      |
+| after a core reset                   |                         | cycles 1 and 2                       |
++--------------------------------------+-------------------------+--------------------------------------+
+| Issue tags, commit lanes, a          | ``+test=reset_ports``   | ``dec_ready`` rises in the same      |
+| mispredict and ``cmt_flush`` in      |                         | cycle as without them, counters 0,   |
+| cycle 1 after a core reset           |                         | both maps probed, leak check         |
++--------------------------------------+-------------------------+--------------------------------------+
+| ``cmt_flush`` in cycle 6 of the      | ``+test=reset_ports``   | ``dec_ready`` rises in the same      |
+| reset sequence                       |                         | cycle as without it, ``FLUSHES`` 0   |
++--------------------------------------+-------------------------+--------------------------------------+
+| Issue tags and commit lanes in every | ``+test=reset_ports``   | ``MISPREDICTS`` counts cycles 4 to   |
+| cycle of the reset sequence,         |                         | 6, both maps probed, leak check      |
+| mispredicts in cycles 1 to 6 and     |                         |                                      |
+| resolutions after                    |                         |                                      |
++--------------------------------------+-------------------------+--------------------------------------+
+| Register-domain reset alone, in      | ``+test=reset_reg``     | ``rp_ack`` low from the fourth edge, |
+| mid-traffic, with a read in flight   |                         | renaming goes on, counters kept      |
++--------------------------------------+-------------------------+--------------------------------------+
+| Register-domain reset after the core | ``+test=reset_ports``   | ``rp_ack`` stays low, the write      |
+| side took a write                    |                         | completes                            |
++--------------------------------------+-------------------------+--------------------------------------+
+| Register access in the first         | ``+test=reset_reg``,    | Performed, ``CKPT_LIMIT`` keeps its  |
+| ``reg_clk`` cycle after a            | ``+test=reset_ports``   | value                                |
+| register-domain reset                |                         |                                      |
++--------------------------------------+-------------------------+--------------------------------------+
+
+On the RTL at commit ``0843e6d``, ``+test=reset_ports`` failed in its last two
+phases: a ``cmt_flush`` in the reset sequence restarted the sequence and was
+counted in ``FLUSHES``, and commit lanes from cycle 4 on freed registers of the
+committed map. The RTL now ignores these transfers until ``dec_ready`` first
+rises, and the run passes.
 
 Slice ports
 ===========
 
-``clk`` is ``core_clk`` and ``rst_n`` is the top's synchronized core reset,
-synchronous and active low. Every input is registered at the slice edge, and
-every output is driven from a register.
+``clk`` is ``core_clk``, and ``rst_n`` is a registered copy of the top's
+synchronized core reset, synchronous and active low. Every input is registered
+at the slice edge, ``rst_n`` included, so the slice resets at the second rising
+edge of ``clk`` at which ``rst_n`` is low. Every output is driven from a
+register and is low in reset.
 
 +---------------------+-----+-------+-------------------------------------------+
 | Port                | Dir | Width | Function                                  |
@@ -315,11 +431,11 @@ every output is driven from a register.
 +---------------------+-----+-------+-------------------------------------------+
 | ``scan_en``         | in  | 1     | Scan shift enable                         |
 +---------------------+-----+-------+-------------------------------------------+
-| ``scan_mode``       | in  | 1     | Scan mode                                 |
+| ``scan_mode``       | in  | 1     | Scan mode, not read by the RTL            |
 +---------------------+-----+-------+-------------------------------------------+
-| ``scan_in``         | in  | 2     | Chain inputs                              |
+| ``scan_in``         | in  | 2     | Chain inputs, not read by the RTL         |
 +---------------------+-----+-------+-------------------------------------------+
-| ``scan_out``        | out | 2     | Chain outputs                             |
+| ``scan_out``        | out | 2     | Chain outputs, tied low in the RTL        |
 +---------------------+-----+-------+-------------------------------------------+
 | ``bc_group``        | in  | 1     | Beat carries a renamed group              |
 +---------------------+-----+-------+-------------------------------------------+
@@ -390,7 +506,8 @@ every output is driven from a register.
 | ``restore_map``     | out | 36    | Restored mapping of architectural         |
 |                     |     |       | register 4s + a at ``[9*a +: 9]``         |
 +---------------------+-----+-------+-------------------------------------------+
-| ``release_count``   | out | 6     | Early releases applied in the cycle       |
+| ``release_count``   | out | 6     | Early releases applied in the previous    |
+|                     |     |       | cycle                                     |
 +---------------------+-----+-------+-------------------------------------------+
 
 Broadcast beats
@@ -399,10 +516,9 @@ Broadcast beats
 A beat is the set of ``bc_`` inputs in one cycle. A slice acts on a register
 only when the register's slice field equals ``slice_id``. The slice counts
 every entry of ``bc_src`` alike, so the order of the 18 entries carries no
-meaning for it. In ``bc_new``,
-``bc_prev`` and ``bc_src`` the code ``9'h1FF`` means none. The kinds of beat
-are listed below, and a beat with all of ``bc_group``, ``bc_restore``,
-``bc_flush``, ``bc_keep`` and ``bc_retire`` low is idle.
+meaning for it. In ``bc_new``, ``bc_prev`` and ``bc_src`` the code ``9'h1FF``
+means none. A beat with all of ``bc_group``, ``bc_restore``, ``bc_flush``,
+``bc_keep`` and ``bc_retire`` low is idle.
 
 +-------------------+----------------------------------------------------------+
 | Beat              | Fields used and effect                                   |
@@ -415,8 +531,7 @@ are listed below, and a beat with all of ``bc_group``, ``bc_restore``,
 |                   | squashed group carries only ``bc_new`` and               |
 |                   | ``bc_rel_enable``, and writes no checkpoint              |
 +-------------------+----------------------------------------------------------+
-| Restore           | ``bc_ckpt`` = *k*. May share the beat with a squashed    |
-|                   | group, which is applied first                            |
+| Restore           | ``bc_ckpt`` = *k*                                        |
 +-------------------+----------------------------------------------------------+
 | Flush             | Clears the rename state. No other beat kind shares it    |
 +-------------------+----------------------------------------------------------+
@@ -424,8 +539,8 @@ are listed below, and a beat with all of ``bc_group``, ``bc_restore``,
 |                   | count 7. The keep beats follow the flush beat with no    |
 |                   | gap                                                      |
 +-------------------+----------------------------------------------------------+
-| Retire            | ``bc_retire_ckpt``. May share any beat, one a beat at    |
-|                   | most, in order                                           |
+| Retire            | ``bc_retire_ckpt``. May share any other beat, one a beat |
+|                   | at most, in order                                        |
 +-------------------+----------------------------------------------------------+
 
 A slot's destination may be the previous mapping of a later slot of the same
@@ -436,13 +551,11 @@ slot, and its marking follows ``bc_new_mark``.
 The checkpoint word of macro A holds the free bits at
 ``[REGS_PER_SLICE-1:0]`` and mappings 0 and 1 at
 ``[REGS_PER_SLICE+17:REGS_PER_SLICE]``. Macro B holds the NRE bits and
-mappings 2 and 3 in the same places.
+mappings 2 and 3 in the same places. The slice writes the word into the macros
+one cycle after it updates its state.
 
-The slice writes a checkpoint word into the macros one cycle after it updates
-its state, so a restore of *k* must come at least two beats after the beat
-that writes *k*. Normal operation gives three or more. The top sends no group
-beat for four cycles after a restore beat, other than the squashed group that
-shares it, and no retire beat until the recovery ends.
+The top sends no group beat for four cycles after a restore beat, other than
+the squashed group that shares it, and no retire beat until the recovery ends.
 
 Offers and credits
 ------------------
@@ -465,11 +578,10 @@ Lookups
 -------
 
 For each commit lane that names a register of this slice, the slice drives
-``lookup_valid``, ``lookup_arch`` and ``lookup_succ`` in *t* + 2, where *t* is
-the cycle in which the lane is at the slice pins. The pair is ``arch_old`` and
-``succ_old`` if the register is released as that lane sees it, otherwise
-``arch`` and ``succ``. Lanes naming other slices give zeros, so the top can OR
-the eight slices.
+``lookup_valid``, ``lookup_arch`` and ``lookup_succ`` in *t* + 2. The pair is
+``arch_old`` and ``succ_old`` if the register is released as that lane sees
+it, otherwise ``arch`` and ``succ``. Lanes naming other slices give zeros, so
+the top can OR the eight slices.
 
 Restore return
 --------------
@@ -481,14 +593,95 @@ Release count
 -------------
 
 ``release_count`` gives the number of early releases applied in the previous
-cycle, from a register. The top registers each slice's count where it arrives,
-adds the eight and registers the sum before it reaches ``RELEASES``.
+cycle. The top registers each slice's count where it arrives, adds the eight
+and registers the sum before it reaches ``RELEASES``, so the counter takes a
+release three cycles after the slice applies it.
 
 Requests that meet
 ==================
 
+The tables give the outcome wherever two requests can meet on one register or
+resource in one cycle, or over the cycles of a sequence. Requests that meet a
+reset are given under Resets. Cycles are those at the unit's pins in the first
+table and at the slice's pins in the second.
+
+At the unit's pins
+------------------
+
 +-------------------------------+--------------------------------------------+
-| Requests in one cycle         | Outcome                                    |
+| Requests                      | Outcome                                    |
++===============================+============================================+
+| Mispredict or flush, and a    | The group is squashed with every group     |
+| decode handshake in the same  | not yet handed over, and never reaches     |
+| cycle                         | ``dsp_``                                   |
++-------------------------------+--------------------------------------------+
+| Mispredict or flush, and a    | The group counts as handed over and in     |
+| ``dsp_`` handshake in the     | ``RENAMED``                                |
+| same cycle                    |                                            |
++-------------------------------+--------------------------------------------+
+| Mispredict or flush, and a    | From the next cycle ``dsp_valid`` is low   |
+| squashed group waiting on     | for it, so the group is withdrawn          |
+| ``dsp_`` with ``dsp_ready``   |                                            |
+| low                           |                                            |
++-------------------------------+--------------------------------------------+
+| Flush and mispredict in one   | The flush alone acts, and the mispredict   |
+| cycle                         | is ignored                                 |
++-------------------------------+--------------------------------------------+
+| Flush and a correct           | The flush alone acts, and the resolution   |
+| resolution in one cycle       | is ignored                                 |
++-------------------------------+--------------------------------------------+
+| Mispredict or resolution      | Ignored                                    |
+| during a flush sequence       |                                            |
++-------------------------------+--------------------------------------------+
+| Mispredict of an older        | The new mispredict is accepted and         |
+| checkpoint during a recovery  | restarts the recovery. Its latency counts  |
+|                               | from its own cycle                         |
++-------------------------------+--------------------------------------------+
+| Correct resolution during a   | Accepted for a checkpoint that the         |
+| recovery                      | recovery keeps. It retires once the        |
+|                               | recovery ends                              |
++-------------------------------+--------------------------------------------+
+| Flush during a recovery       | The flush takes over. The restore already  |
+|                               | sent completes in the slices first, and    |
+|                               | ``dec_ready`` stays low until the flush    |
+|                               | sequence ends                              |
++-------------------------------+--------------------------------------------+
+| Flush during a flush sequence | The sequence starts again                  |
++-------------------------------+--------------------------------------------+
+| Checkpoint limit reached with | The branch group waiting in R1 is squashed |
+| a mispredict                  | by the mispredict. The mispredicted        |
+|                               | checkpoint counts as active until it       |
+|                               | retires, and then branch groups go on      |
++-------------------------------+--------------------------------------------+
+| Issue tag and commit lane     | Both act. The lane frees the register, and |
+| naming one register in one    | the decrement lands on the free register   |
+| cycle                         | with no effect, because allocation clears  |
+|                               | the count                                  |
++-------------------------------+--------------------------------------------+
+| Two commit lanes with the     | Lane order. The older lane writes the      |
+| same previous mapping         | committed map from the ``_old`` pair and   |
+|                               | clears ``released``. The younger lane then |
+|                               | sees the register as not released, writes  |
+|                               | ``succ`` and ``arch`` and frees it         |
++-------------------------------+--------------------------------------------+
+| Two commit lanes of one cycle | The younger lane's successor stands        |
+| writing one architectural     |                                            |
+| register                      |                                            |
++-------------------------------+--------------------------------------------+
+| Register access and core      | A read returns the value at the start of   |
+| activity in the cycle it is   | the access cycle and misses that cycle's   |
+| performed                     | events. A write takes effect at the end of |
+|                               | the cycle                                  |
++-------------------------------+--------------------------------------------+
+| Counter event and a clearing  | The write wins, and the events of that     |
+| write                         | cycle are lost                             |
++-------------------------------+--------------------------------------------+
+
+In a slice
+----------
+
++-------------------------------+--------------------------------------------+
+| Requests                      | Outcome                                    |
 +===============================+============================================+
 | Allocation and early release  | Cannot meet. A release needs a register    |
 | of one register               | that is not free, and allocation takes an  |
@@ -500,15 +693,17 @@ Requests that meet
 | of one register               | dropped, and the lane frees the register   |
 |                               | or clears ``released``                     |
 +-------------------------------+--------------------------------------------+
-| Two commit lanes with the     | Lane order. The older lane returns the     |
-| same previous mapping         | ``_old`` pair and clears ``released``. The |
-|                               | younger lane then sees the register as not |
-|                               | released, returns ``succ`` and ``arch``    |
-|                               | and frees it                               |
+| Commit lane that owes a skip, | Both act. The lane clears ``released`` and |
+| and the allocation or         | looks up the ``_old`` pair, and the beat   |
+| redefinition of the           | allocates or redefines the register        |
+| register's next life          |                                            |
 +-------------------------------+--------------------------------------------+
 | Release decision and a        | No decision is taken for the register in   |
 | pending increment of one      | that cycle                                 |
 | register                      |                                            |
++-------------------------------+--------------------------------------------+
+| Early release and a flush     | The release is dropped                     |
+| beat                          |                                            |
 +-------------------------------+--------------------------------------------+
 | Increment and decrement of    | Summed exactly, then saturated as the      |
 | one count                     | count rule gives                           |
@@ -534,41 +729,17 @@ Requests that meet
 |                               | no checkpoint, because ``bc_ckpt`` carries |
 |                               | *k*                                        |
 +-------------------------------+--------------------------------------------+
+| Restore and a register        | The register stays free and offered, so    |
+| waiting in an offer queue     | the queues are never flushed               |
++-------------------------------+--------------------------------------------+
 | Restore of *k* and retire of  | The retire is held and applied after the   |
 | *k* in the restore beat or    | restore                                    |
 | the next                      |                                            |
 +-------------------------------+--------------------------------------------+
-| Restore of *k* and the beat   | Not allowed closer than two beats apart    |
-| that writes *k*               |                                            |
-+-------------------------------+--------------------------------------------+
-| Flush and mispredict at the   | The flush alone acts. The mispredict is    |
-| pins                          | ignored and counted in ``MISPREDICTS``     |
-+-------------------------------+--------------------------------------------+
-| Mispredict during the flush   | Ignored and counted in ``MISPREDICTS``     |
-| or reset sequence             |                                            |
-+-------------------------------+--------------------------------------------+
-| Mispredict of an older        | The new mispredict is accepted and         |
-| checkpoint during a recovery  | restarts the recovery                      |
-+-------------------------------+--------------------------------------------+
-| Checkpoint limit reached with | The branch group waiting in R1 is squashed |
-| a mispredict                  | by the mispredict. The mispredicted        |
-|                               | checkpoint counts as active until it       |
-|                               | retires, and then branch groups go on      |
+| Restore of *k* and the beat   | The restore must come at least two beats   |
+| that writes *k*               | after the write. Normal operation gives    |
+|                               | three or more                              |
 +-------------------------------+--------------------------------------------+
 | Tag or lane for a register of | Ignored by this slice. Its lookup lane     |
 | another slice                 | gives zeros                                |
-+-------------------------------+--------------------------------------------+
-| Register-port access and a    | The access in flight is dropped and        |
-| core reset                    | ``rp_ack`` falls within four ``reg_clk``   |
-|                               | cycles. An access acknowledged in that     |
-|                               | time may have been performed before the    |
-|                               | reset. A request still high after the      |
-|                               | reset is performed again against the reset |
-|                               | values                                     |
-+-------------------------------+--------------------------------------------+
-| Register-port access and a    | The handshake is reset. A write that the   |
-| register reset                | core side has already taken is completed   |
-+-------------------------------+--------------------------------------------+
-| Counter event and a clearing  | The write wins and the events of that      |
-| write                         | cycle are dropped                          |
 +-------------------------------+--------------------------------------------+
