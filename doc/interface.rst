@@ -26,7 +26,8 @@ A protocol error is a use of a port that this specification forbids. The
 testbench asserts on every protocol error in its own stimulus, and the unit's
 behaviour after one is not specified unless a rule says otherwise. A valid tag,
 lane or broadcast entry that names an index at or above ``REGS_PER_SLICE`` is a
-protocol error, and every slice ignores it.
+protocol error. Slices ignore such tags and broadcast entries, and the outcome
+of such a commit lane is not specified.
 
 Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. ``scan_en``
 is also the test enable of every clock gate, so at 1 it clocks every gated
