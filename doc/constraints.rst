@@ -110,7 +110,8 @@ Technology set-up
 
 ``flow/tech/make_tech.py`` reads the installed ASAP7 platform and writes the set-up into
 ``build/tech`` at build time (``make tech``). No file of the kit is copied into the repository.
-The set-up only removes cells and tightens margins, so the kit's decks apply unchanged.
+The set-up removes cells and sets the wire values and stage margins of the flow, and the kit's
+decks apply unchanged.
 
 =======================  =====================================================================
 File                     Contents
@@ -128,12 +129,15 @@ File                     Contents
 Layer RC
 ~~~~~~~~
 
-M1 to M7, the vias and the pre-route wire values are the platform's own correlation values
-(``setRC.tcl``). The platform gives M8 and M9 none, so their resistance is taken from the
-extraction rules at minimum width, and their capacitance from the same rules for a wire over
-the layer below with one free track each side. That method gives M3 to M6 within 4% of the
-platform's values, and M8 and M9 carry power only. The values are the kit's for now. They will
-be refitted on this block's routed nets, to within 5% of extraction on M2 to M7.
+M2 to M7 and the wire values before routing come from a fit on this block's routed nets,
+committed as ``flow/tech/layer_rc_fit.json``. Signal wires take the fitted layers weighted by the
+routed wire on each, and clock wires the fitted M5. M1 and the vias are the platform's own
+correlation values (``setRC.tcl``). The platform gives M8 and M9 none, so their resistance is
+taken from the extraction rules at minimum width, and their capacitance from the same rules for
+a wire over the layer below with one free track each side. M8 and M9 carry power only. The
+target is that the values match the sign-off's extraction to within 5% on M2 to M7. The fitted
+values, the run they come from and the steps to fit again are given in the *Piombino-REN
+Technology Set-up*, section Layer R and C.
 
 Libraries and dont-use cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,21 +160,9 @@ gates of the RTL are instantiated through the ``clock_gate`` wrapper and are kep
 Stage margins
 ~~~~~~~~~~~~~
 
-At placement, clock tree synthesis and global routing, the reported WNS on ``core_clk`` must
-not be more optimistic than the extracted sign-off WNS by more than that stage's margin. The
-flow closes each stage to this setup margin. The starting values are generous:
-
-=========  =======  ===================================================================
-Stage      Margin   What is still to come
-=========  =======  ===================================================================
-placement  60 ps    the clock tree's skew at the registers (up to 30 ps at sign-off on
-                    ASAP7), and the error of estimated wires against extraction (5% of
-                    a path with up to 450 ps of wire and repeater delay, about 25 ps)
-CTS        40 ps    the wire error (25 ps) and the delay that hold repair adds to
-                    setup paths (15 ps)
-global     25 ps    the per-layer RC against extraction and the detours of detailed
-route               routing, about 5% of the wire and repeater delay
-=========  =======  ===================================================================
-
-The margins will be replaced by the measured differences between each stage and the extracted
-sign-off on the first routed run of each level, with those runs named in ``runs/``.
+At placement, clock tree synthesis and global routing, the reported slack on ``core_clk`` must
+not be more optimistic than the extracted sign-off slack by more than that stage's margin. The
+flow closes each stage's setup repair to this margin. Each margin is the worst optimism of that
+stage over both levels against their sign-off, plus a guard of 10 ps, and the set-up takes it
+from ``flow/tech/stage_margins.json``. The margins in force, the slack behind them and the run
+they were measured on are given in the *Piombino-REN Technology Set-up*, section Stage margins.
