@@ -72,7 +72,8 @@ check-layer-rc:
 	  [ -f $$def ] || { echo "check-layer-rc: FAIL, no routed DEF of $$level"; exit 1; }; \
 	  echo "check-layer-rc: $$level from $$def"; \
 	  lefs="$(RC_LEFS_ren_slice)"; [ $$level = ren_top ] && lefs="$(RC_LEFS_ren_top)"; \
-	  RC_DEF=$$def RC_LEFS="$$lefs" RC_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules RC_OUT=$(CHECKS_OUT)/layer_rc/$$level \
+	  RC_DEF=$$def RC_LEFS="$$lefs" RC_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules RC_LAYER_RC=$(TECH_LAYER_RC) \
+	    RC_OUT=$(CHECKS_OUT)/layer_rc/$$level \
 	    $(CHECK_EXTRACT_RUN) tests/targets/rc_data.tcl > $(CHECKS_OUT)/layer_rc/$$level.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_OUT)/layer_rc/$$level.log; exit 1; }; \
 	done
@@ -86,7 +87,7 @@ layer-rc-table:
 	@test -n "$(RC_RUN)" || { echo "layer-rc-table: name the fitted run with RC_RUN"; exit 1; }
 	python3 tests/targets/layer_rc_fit.py --data $(CHECKS_OUT)/layer_rc/ren_slice $(CHECKS_OUT)/layer_rc/ren_top \
 	  --lef $(CHECK_LEFS) --layer-rc $(TECH_LAYER_RC) --out $(CHECKS_OUT)/layer_rc/fit.json \
-	  --table flow/tech/layer_rc_fit.json --run "$(RC_RUN)" || test -f flow/tech/layer_rc_fit.json
+	  --table flow/tech/layer_rc_fit.json --run "$(RC_RUN)"
 
 # Slack at placement, clock tree and global route against the sign-off slack
 STAGE_LIBS_ren_slice = $(TECH_LIBS_SS) $(TECH_MACRO_LIBS)

@@ -15,7 +15,7 @@ add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.408 -spacing 2.292 -pitch 5.4 -offset 1.056
 add_pdn_connect -grid slice -layers {M1 M2}
-add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M2 M5} -max_columns 2
 
 # Checkpoint macros: their M4 rails reached from the M5 straps
 define_pdn_grid -name ckpt -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo 1.08

@@ -90,15 +90,15 @@ def strap_zones(pdn, core_x0, core_x1):
     if stripe is None:
         raise SystemExit(f"error: no M5 straps in {pdn}")
 
-    # The grid moves each strap up to 0.14 um east of its nominal offset to snap it to the tracks
-    # (2.412 um for 2.28 in the routed slice), so each zone reaches that far past the strap.
+    # The grid centres each VDD strap on its offset and each VSS strap a width and a spacing
+    # further on, and a wire next to a strap keeps the wide-metal spacing of 0.072 um.
     clearance = 0.2
-    snap = 0.14
+    half = stripe["width"] / 2
     zones = []
     x = core_x0 + stripe["offset"]
     while x < core_x1:
-        for start in (x, x + stripe["width"] + stripe["spacing"]):
-            zones.append((start - clearance, start + stripe["width"] + snap + clearance))
+        for centre in (x, x + stripe["width"] + stripe["spacing"]):
+            zones.append((centre - half - clearance, centre + half + clearance))
         x += stripe["pitch"]
     return zones
 
@@ -108,17 +108,14 @@ def top_strap_bands(top_pdn, height):
     stripe = data.read_stripes(top_pdn, "M6")
     if stripe is None:
         raise SystemExit(f"error: no M6 straps in {top_pdn}")
-
-    # The grid snaps each pair up to 0.24 um north of its nominal offset (4.40 um for 4.16 in the
-    # routed top), so each band reaches that far past the pair.
-    snap = 0.24
-    pair = 2 * stripe["width"] + stripe["spacing"]
+    half = stripe["width"] / 2 + TOP_STRAP_CLEARANCE
+    pair = stripe["width"] + stripe["spacing"]
     first = TOP_MARGIN + stripe["offset"] - SLICE_Y_IN_TOP
-    first -= stripe["pitch"] * ((first + pair + snap + TOP_STRAP_CLEARANCE) // stripe["pitch"])
+    first -= stripe["pitch"] * ((first + pair + half) // stripe["pitch"])
     bands = []
     y = first
-    while y - TOP_STRAP_CLEARANCE < height:
-        bands.append((y - TOP_STRAP_CLEARANCE, y + pair + snap + TOP_STRAP_CLEARANCE))
+    while y - half < height:
+        bands.append((y - half, y + pair + half))
         y += stripe["pitch"]
     return bands
 
