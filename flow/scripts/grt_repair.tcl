@@ -1,9 +1,19 @@
-# Setup repair on the global routes
+# Design and setup repair on the global routes
 
-# Size and buffer the failing paths on the global routes' parasitics, to the stage margin, then
-# legalize and route again only the nets that changed. Design repair is left out, because it buffers
-# the trunks over the slices, where the level has no rows.
+# Repair slew and load on the global routes' parasitics, which know each net's layers
+# Placement estimates take one value for every layer, and band nets of 200 um that the router put
+# on M2 and M4 reached 660 ps of slew against the 320 ps limit (route 16). The nets of the slices'
+# pins are held, because their wires run over the slices, where no buffer can stand.
 source $::env(STAGE_MARGINS_TCL)
+estimate_parasitics -global_routing
+set slice_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == ren_slice"]]]
+puts "grt_repair: [llength $slice_nets] nets of the slices' pins held"
+set_dont_touch $slice_nets
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_touch $slice_nets
+
+# Size and buffer the failing paths to the stage margin
+# The flow's own repair is skipped, because its design repair buffers the trunks over the slices.
 set margin $::stage_margin_ps(grt)
 estimate_parasitics -global_routing
 puts "grt_repair: worst setup slack [worst_slack -max] before repair, stage margin $margin"
@@ -19,3 +29,4 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 puts "grt_repair: worst setup slack [worst_slack -max] after repair"
 report_tns
+report_check_types -max_slew -max_capacitance -violators
