@@ -10,10 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The straps are the slice's supply interface, so they are wide enough for the top's M6 to land
 # several cuts on each and for a strap to carry its share of the slice's current to the nearest M6
 # crossing. VDD and VSS alternate every 2.7 um, and take 15% of M5.
+# The offset keeps every strap out of the checkpoint macros' halos. A strap in the west macro's
+# halo reached none of the row ends beside the macro, and those rows drew VDD over 5 um of M1 and
+# M2 rail from the next strap (1.25% of drop against the slice's 1.0%).
 define_pdn_grid -name slice -voltage_domains CORE -pins M5
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.408 -spacing 2.292 -pitch 5.4 -offset 1.056
+add_pdn_stripe -grid slice -layer M5 -width 0.408 -spacing 2.292 -pitch 5.4 -offset 1.556
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5} -max_columns 2
 

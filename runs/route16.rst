@@ -1,0 +1,60 @@
+Route 16 to 18: fitted RC, stage margins, a wider supply interface and column
+============================================================================
+
+Route 15 closed the top's timing only by a large ECO (-103.3 ps before it), with 1,508 tracks
+of global-route overflow, an IR drop of 7.28%, and the kit's layer R and C in every estimate.
+Routes 16 to 18 took these changes together (commits d1daaf4 to 8f59cfd):
+
+- The technology set-up takes the layer R and C fitted on route 15's routed nets for M2 to M7,
+  and the wire values before routing from them (doc/technology.rst, *Layer R and C*).
+- Each stage's setup repair closes to a margin derived from route 15 (placement 10, CTS 18,
+  global route 10 ps), and the top now repairs on its global routes (``grt_repair.tcl``).
+- The supply interface of runs/top_ir.rst: slice straps of 0.408 um, the top's M6 and M7 every
+  5.4 um, M8 of 2 um every 10.8 um.
+- The allocation column at 44% utilization, 56.6 um wide (die 602.64 x 160.11 um, 96,489 um2).
+- Every scan chain ends on the level's own flop nearest its port.
+- The RTL change of 8f59cfd (transfers ignored until ``dec_ready`` first rises after reset).
+
+The top
+-------
+
+======================================  ============  ============  ============
+Figure                                  Route 15      Route 16      Route 17
+======================================  ============  ============  ============
+Placement, SS setup (estimate)          -184.0 ps     +54.6 ps      +54.6 ps
+After CTS repair, SS setup (estimate)   +21.6 ps      +18.9 ps      +18.9 ps
+Global route overflow (derated)         1,508         0             0 (10 after
+                                                                    its repair)
+Global route repair: setup before,      none          -124.5,       -168.6,
+after (estimate)                                      +22.3 ps      -0.1 ps
+Design repair on the global routes      none          none          4,400 buffers,
+                                                                    2,925 resized
+Routed, SS setup before the ECO         -103.3 ps     -2.3 ps       -42.9 ps
+Routed, slew over 320 ps before ECO     0             110 pins      48 pins
+After the ECO: SS setup, FF hold        +13.8, +8.6   +0.7, +6.9    +1.3, +8.0
+After the ECO: slew over 320 ps         0             111 pins      0
+Router violations                       0             0             0
+======================================  ============  ============  ============
+
+Route 16 predicted its routing to 2.3 ps, but left 111 pins over the slew limit, up to 661 ps,
+all on band and column nets of about 200 um between buffers. Placement estimates take one wire
+value for every layer (19.06 ohm/um, the fitted layers weighted by their routed wire), and the
+router put these nets on M2 (29.7 ohm/um) and M4. Route 17 therefore repairs slew and load on
+the global routes, where each net's layers are known, before the setup repair, holding the nets
+of the slices' pins, whose wires run over the slices where no buffer can stand. That repair
+added 4,400 buffers and cost the global route's estimate 190 ps, which its setup repair took back
+to -0.1 ps, but the routed top then read -42.9 ps, and its ECO needed more rounds to end at
++1.3 ps with no slew violation.
+
+The slice
+---------
+
+The slice's runs are given in runs/top_ir.rst (route 16a to 16c). Its whole sign-off on route
+16c (``build/signoff_slice`` of that run, kept as ``signoff_slice_r16``) failed IR drop alone
+among the checks of the layout: 1.2527% on VDD against the slice's 1.0%, at
+``clkbuf_leaf_86_clk`` (11.07, 102.87 um). The VDD strap at 10.236 um stood in the halo of the
+west checkpoint macro (1.08 to 10.52 um), short of the row ends beside the macro at 10.584 um,
+and those rows drew VDD over 5 um of M1 and M2 rail from the strap at 15.636 um. Route 18
+moves the straps 0.5 um east, so that no strap stands in either macro's halo. Its ``record``
+check also failed, since the figures had moved from runs/signoff.csv; the record is written
+again by the final whole run.
