@@ -9,8 +9,18 @@ estimate_parasitics -global_routing
 set slice_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == ren_slice"]]]
 puts "grt_repair: [llength $slice_nets] nets of the slices' pins held"
 set_dont_touch $slice_nets
+
+# Lift the test ports' case analysis, since sign-off limits their nets' slew in every mode
+if {[info exists ::env(TEST_PORTS)] && $::env(TEST_PORTS) ne ""} {
+  unset_case_analysis [get_ports $::env(TEST_PORTS)]
+}
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_touch $slice_nets
+
+# Read the constraints again, with the tree built, to put the case analysis back
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 
 # Size and buffer the failing paths to the stage margin
 # The flow's own repair is skipped, because its design repair buffers the trunks over the slices.

@@ -212,7 +212,8 @@ foreach clock [lsort -unique $chain_clocks] {
       set best_distance 0
       foreach member $members {
         set element [lindex $member 0]
-        if {[dict get $element length] != 1 || [dict get $element sync] || [dict get $element name] in $taken} {
+        if {[dict get $element length] != 1 || [dict get $element sync] || [string match *sync_q* [dict get $element name]] ||
+            [dict get $element name] in $taken} {
           continue
         }
         set distance [expr {abs([dict get $element x] - $port_x) + abs([dict get $element y] - $port_y)}]
@@ -260,6 +261,23 @@ foreach clock [lsort -unique $chain_clocks] {
     if {[dict exists $reserved $chain]} {
       set order [linsert $order 0 [dict get $reserved $chain first]]
       lappend order [dict get $reserved $chain last]
+    }
+
+    # Follow each synchronizer's first stage with its second stage
+    # The first stage may feed no flop but its own second stage, so its scan output goes there too.
+    foreach element $order {
+      if {![dict get $element sync]} {
+        continue
+      }
+      set partner [string map {sync_meta sync_q} [dict get $element name]]
+      set at [lsearch -exact [lmap entry $order {dict get $entry name}] $partner]
+      if {$at < 0} {
+        error "scan_stitch: chain $chain holds [dict get $element name] but not $partner"
+      }
+      set moved [lindex $order $at]
+      set order [lreplace $order $at $at]
+      set index [lsearch -exact [lmap entry $order {dict get $entry name}] [dict get $element name]]
+      set order [linsert $order [expr {$index + 1}] $moved]
     }
 
     # Never end on a synchronizer's first stage
