@@ -26,3 +26,13 @@ top_eco14,ren_top,final,-6.9,,14.0,,0,,48012,0843e6d,timing ECO on run 14; final
 route4,ren_slice,final,31.5,0.0,14.2,248,0,5278,35251,145a8f4,output port buffers moved onto their pins; SS setup and FF hold from the final report (SS hold 33.9); see runs/top_route3.rst
 top_route15,ren_top,final,-103.3,-7433.0,8.1,1508,0,68068,,145a8f4,run 14 on the slice of route4; SS setup and FF hold from the final report; see runs/top_route3.rst
 top_eco15,ren_top,final,13.8,0.0,8.6,,0,,49060,145a8f4,timing ECO on run 15 with port buffers kept and six rounds; final report (SS hold 15.1); see runs/top_route3.rst
+route16a,ren_slice,final,18.1,,13.6,2617,18,5204,34704,734b410,fitted RC and stage margins; 0.408 um straps with full-width via arrays; pin keep-out taken from the strap edge; see runs/top_ir.rst
+route16b,ren_slice,final,35.6,,9.7,744,18,5227,34764,60ca946,via arrays two cuts wide; synthesized again with the fitted RC; see runs/top_ir.rst
+route16c,ren_slice,final,26.0,,13.9,725,0,5198,34244,25b7108,pin keep-out centred on each strap; whole sign-off failed IR drop (1.25% VDD) and record; see runs/route16.rst
+top_route16,ren_top,final,-2.3,-2.3,6.9,0,0,67948,,25b7108,column at 44%; setup repair on global routes (-124.5 to +22.3 ps estimate); 110 slew pins over 320 ps; see runs/route16.rst
+top_eco16,ren_top,final,0.7,0.0,6.9,,0,,45012,25b7108,ECO on run 16; 111 slew pins over 320 ps left; see runs/route16.rst
+top_route17,ren_top,final,-42.9,,6.2,0,0,68308,,565e80b,design repair on global routes as well (4400 buffers); see runs/route16.rst
+top_eco17,ren_top,final,1.3,0.0,8.0,,0,,51863,565e80b,ECO on run 17; no slew violation; see runs/route16.rst
+route18,ren_slice,final,15.1,,14.0,1124,0,5210,34648,3a9aad9,straps moved 0.5 um east out of the macro halos; see runs/route16.rst
+top_route18,ren_top,final,-5.3,,10.9,3,0,68066,,3a9aad9,run 17 on the slice of route18; global route repair to -28.3 ps estimate; see runs/route16.rst
+top_eco18,ren_top,final,11.8,0.0,10.9,,0,,49819,3a9aad9,ECO on run 18; no slew violation; see runs/route16.rst

@@ -16,7 +16,7 @@ check_signoff = $(firstword $(wildcard build/signoff_$(1)/report.json build/sign
   build/signoff/$(1)/report.json) build/signoff/$(1)/report.json)
 
 OWN_CHECKS := scan-shift flat-timing check-utilization check-channels check-slvt-ren_slice check-slvt-ren_top \
-  check-layer-rc check-stage-margins-ren_slice check-stage-margins-ren_top
+  check-layer-rc check-stage-margins-ren_slice check-stage-margins-ren_top check-ir-share
 
 .PHONY: own-checks scan-shift flat-timing check-utilization check-channels check-slvt check-layer-rc check-stage-margins
 
@@ -58,6 +58,12 @@ check-slvt: check-slvt-ren_slice check-slvt-ren_top
 
 check-slvt-%:
 	python3 tests/targets/slvt_share.py --level $* --def $(call check_def,$*)
+
+# Top's own cells against its IR-drop share, from the sign-off's node voltages
+# It stands in for the sign-off's drop figure, which takes each slice's whole current at one node.
+check-ir-share:
+	python3 tests/targets/ir_share.py --ir $(dir $(call check_signoff,ren_top))ir --def build/ren_top/final/ren_top.def \
+	  --limits signoff/ren_top.limits.toml --blocks ren_slice
 
 # Per-layer R and C fitted on both levels' routed nets
 # The wires are extracted from each level's final DEF by the same open extractor and rules as the
