@@ -1,9 +1,9 @@
-Route 16 to 18: fitted RC, stage margins, a wider supply interface and column
+Route 16 to 19: fitted RC, stage margins, a wider supply interface and column
 ============================================================================
 
 Route 15 closed the top's timing only by a large ECO (-103.3 ps before it), with 1,508 tracks
 of global-route overflow, an IR drop of 7.28%, and the kit's layer R and C in every estimate.
-Routes 16 to 18 took these changes together (commits d1daaf4 to 8f59cfd):
+Routes 16 to 19 took these changes together (commits d1daaf4 to 8f59cfd):
 
 - The technology set-up takes the layer R and C fitted on route 15's routed nets for M2 to M7,
   and the wire values before routing from them (doc/technology.rst, *Layer R and C*).
@@ -58,3 +58,48 @@ and those rows drew VDD over 5 um of M1 and M2 rail from the strap at 15.636 um.
 moves the straps 0.5 um east, so that no strap stands in either macro's halo. Its ``record``
 check also failed, since the figures had moved from runs/signoff.csv; the record is written
 again by the final whole run.
+
+Route 18 and 19
+---------------
+
+Route 18 took the slice with its straps moved, and the top's flow of route 17. The slice's whole
+sign-off passed (SIGNOFF PASS, 28 checks; setup +32.4 ps, hold +13.5 ps, IR drop 0.65%). The
+top's whole sign-off (``build/signoff_top18``, stopped in its DRC) failed two checks besides the
+open IR drop:
+
+- crossings: the first stage of the register port's request synchronizer fed ``u_slice0``'s scan
+  input besides its second stage, since its chain ran on into the slice's segment;
+- electrical: 23 scan-enable pins of the register port's counters read 344 ps of slew at SS
+  against 320 ps, because the design repair on the global routes left the test ports' nets
+  alone under their case analysis.
+
+Route 19 follows each synchronizer's first stage in its chain by its second stage, and lifts the
+test ports' case analysis for the repair on the global routes. Flat timing failed hold on route
+18 (-6.32 ps at FF on ``release_count_q[5][5]`` to ``inc_releases[7]``) and passes on route 19.
+
+======================================  ============  ============
+Top figure (final report)               Route 18      Route 19
+======================================  ============  ============
+Global route overflow (derated)         3             171
+Global route repair, setup after        -28.3 ps      -4.9 ps
+Routed, SS setup before the ECO         -5.3 ps       -13.9 ps
+After the ECO: SS setup, FF hold        +11.8, +10.9  +2.1, +8.5
+Slew over 320 ps after the ECO          0             0
+Router violations                       0             0
+======================================  ============  ============
+
+Flat timing (``make flat-timing``) on route 19:
+
+======  ======  ==============  =============
+Mode    Corner  Setup WNS (ps)  Hold WNS (ps)
+======  ======  ==============  =============
+func    SS      +10.58          +20.39
+func    FF      +202.69         +7.14
+shift   SS      +5468.34        +20.39
+shift   FF      +5680.54        +7.14
+======  ======  ==============  =============
+
+Layer R and C on route 19 (``make check-layer-rc``), against the values fitted on route 15 that
+the set-up took: R is within 0.1% on every layer, C misses by -11.6% on M2 and -11.7% on M7
+(M3 -1.5%, M4 -2.0%, M5 +1.7%, M6 -4.3%). The capacitance fit follows the routing density (rms
+residual 22% of the mean C), and route 15's top was routed with 1,508 tracks of overflow.

@@ -36,3 +36,5 @@ top_eco17,ren_top,final,1.3,0.0,8.0,,0,,51863,565e80b,ECO on run 17; no slew vio
 route18,ren_slice,final,15.1,,14.0,1124,0,5210,34648,3a9aad9,straps moved 0.5 um east out of the macro halos; see runs/route16.rst
 top_route18,ren_top,final,-5.3,,10.9,3,0,68066,,3a9aad9,run 17 on the slice of route18; global route repair to -28.3 ps estimate; see runs/route16.rst
 top_eco18,ren_top,final,11.8,0.0,10.9,,0,,49819,3a9aad9,ECO on run 18; no slew violation; see runs/route16.rst
+top_route19,ren_top,final,-13.9,,4.5,171,0,68298,,f490158,synchronizer stages kept together in their chains; test nets repaired on global routes; see runs/route16.rst
+top_eco19,ren_top,final,2.1,0.0,8.5,,0,,51819,f490158,ECO on run 19; no slew violation; flat timing passes; see runs/route16.rst
