@@ -103,3 +103,35 @@ Layer R and C on route 19 (``make check-layer-rc``), against the values fitted o
 the set-up took: R is within 0.1% on every layer, C misses by -11.6% on M2 and -11.7% on M7
 (M3 -1.5%, M4 -2.0%, M5 +1.7%, M6 -4.3%). The capacitance fit follows the routing density (rms
 residual 22% of the mean C), and route 15's top was routed with 1,508 tracks of overflow.
+
+Whole sign-off
+--------------
+
+The slice of route 18 and the top of route 19 were signed off whole, the slice first
+(``signoff run ... --record``, ``-j 12`` and ``-j 15``).
+
+==========================  ===================================  ===================================
+Figure                      ``ren_slice``, route 18              ``ren_top``, route 19
+==========================  ===================================  ===================================
+Verdict                     SIGNOFF PASS, 28 checks              SIGNOFF FAIL, 27 checks passed
+Failed or open checks       none                                 drc (failed), ir (open, 'tool:')
+Setup, worst of all         +32.4 ps (SS)                        +6.6 ps (SS)
+Hold, worst of all          +13.5 ps (FF)                        +7.9 ps (FF)
+Clock skew, slew            31.0 ps, 45.0 ps                     61.8 ps, 35.2 ps
+Static IR drop              0.65% (VDD)                          1.958% VDD, 2.073% VSS at the slices'
+                                                                 terminal nodes; own cells 0.92%, 0.94%
+Power                       24.7 mW                              230.6 mW
+Mutants caught              96.7%, 90.0%                         93.3%, 95.0%
+Lines, branches covered     98.8%, 97.3%                         99.5%, 98.1%
+DRC                         pass (36 of 78 windows)              108 markers of M4.W.3 (208 of 1,037
+                                                                 windows)
+==========================  ===================================  ===================================
+
+The DRC markers lie at the vias that join the checkpoint macros' M4 rails to the slices' 0.408
+um M5 straps (``VIA45_1_7``, an M4 pad of 0.408 x 0.096 um), at the pad's 96 nm vertical edges.
+The top's check reads the slice's GDS, in which the macros are empty cells, while the slice's own
+check takes the macros as their LEF pins, whose 0.096 um rails cover the pads. The stage
+margins against these sign-off figures are in signoff/pending: placement reads 33.5 ps (slice)
+and 32.5 ps (top) more optimistic than the sign-off, against 10 ps.
+
+Not run: ``make signoff`` from a clean checkout and ``signoff run --release``.
