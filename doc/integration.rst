@@ -2,28 +2,32 @@
 Piombino-REN Integration Guide
 ================================
 
-``ren_top`` is the rename unit as one hard block in the ASAP7 kit, 586.656 x 160.11 um on route
-15. It holds the rename pipeline, the map tables, the allocation and recovery logic, the
-register port, and eight copies of the hardened partition ``ren_slice``, each with two
-``fakeregfile_64x64`` checkpoint macros. The block routes signals on M2 to M7, carries its
-supply grid up to M9, and has two clocks (``core_clk`` at 937 ps and ``reg_clk`` at 4.0 ns), two
-asynchronous resets and eight scan chains. Behaviour and ports are given in the *Piombino-REN
+``ren_top`` is the rename unit as one hard block in the ASAP7 kit, 602.64 x 160.11 um. It holds
+the rename pipeline, the map tables, the allocation and recovery logic, the register port, and
+eight copies of the hardened partition ``ren_slice``, each with two ``fakeregfile_64x64``
+checkpoint macros. The block routes signals on M2 to M7, carries its supply grid up to M9, and
+has two clocks (``core_clk`` at 937 ps and ``reg_clk`` at 4.0 ns), two asynchronous resets and
+eight scan chains. Behaviour and ports are given in the *Piombino-REN
 Rename Unit Plan* and the *Piombino-REN Interface Specification*. This guide gives what you need
 to place the block in a parent, connect it, time it and feed it.
 
-The measured figures in this guide come from route 15, the layouts of run ``route4`` (slice) and
-run ``top_eco15`` (top, the timing ECO on run 15), made at commit ``145a8f4``, and each section
-names route 15 where its figures come from it. The slice's whole sign-off
-(``build/signoff_slice``) gives SIGNOFF PASS, and the top's second whole sign-off
-(``build/signoff_top2``) gives SIGNOFF OPEN, with every check passing but static IR drop. Both
-runs are recorded in *Top timing closure on the routed wires*, section Whole sign-off. Each
-figure below names the report it comes from. Figures marked *estimate* rest on the checkpoint
-macro, whose only view in the kit is typical.
+The measured figures in this guide come from the final layouts: the slice of run ``route18``
+(layout inputs at commit ``3a9aad9``) and the top of run ``top_eco19``, the timing ECO on run 19
+(inputs at commit ``f490158``). They are recorded in *Route 16 to 19: fitted RC, stage margins, a
+wider supply interface and column*, sections Route 18 and 19 and Whole sign-off. Each figure
+below names its run and the report it comes from. Figures marked *estimate* rest on the
+checkpoint macro, whose only view in the kit is typical.
 
-Route 16 is being made now with a new power grid, a wider allocation column, scan chains that
-end next to their ports, the fitted wire values and the stage margins of the *Piombino-REN
-Technology Set-up*. Its figures will replace every figure of route 15. The grid and the
-column below are already given as route 16 builds them.
+The slice's whole sign-off (``build/signoff_slice``) gives SIGNOFF PASS with 28 checks. The top's
+whole sign-off (``build/signoff_top``) gives SIGNOFF FAIL, with 27 checks passing, static IR drop
+open (see IR drop) and DRC failed. The DRC deck ran on 208 of the die's 1,037 windows and found
+108 markers of one rule, M4.W.3 (M4 vertical width may not be an even integer multiple of its
+minimum width), inside ``u_slice0``, ``u_slice2``, ``u_slice3``, ``u_slice4`` and ``u_slice7``.
+They lie on the 0.096 um edges of the 0.408 x 0.096 um M4 pads of the vias that join the slice's
+M5 straps to the checkpoint macros' M4 rails, 112 such vias in each slice. The slice's own DRC
+takes the macros as their LEF pins, whose rails cover these pads, while the top's DRC reads the
+slice's GDS, in which the macros are empty cells. Until this is repaired the block is not signed
+off, so treat its views as preliminary.
 
 Hand-off views
 ==============
@@ -78,19 +82,15 @@ Note the following about the views.
   (``build/<level>/final/<level>.def``) by the sign-off's open extractor with the kit's rules,
   and with the kit's via resistance set as the sign-off sets it. The rules hold one model, so
   the SS, TT and FF files are the same extraction, as in the sign-off. The same extraction of
-  route 15's DEFs (``check-layer-rc``) gave each level's total wire capacitance exactly as the
-  sign-off's SPEF, 58.03 pF for the slice and 326.61 pF for the top. The hand-off has not yet
-  been built with this extraction. The hand-off built on route 15 took its SPEF from the
-  router's own extractor, which read 5 to 8% more capacitance than the sign-off's.
+  the final DEFs (``check-layer-rc``) gives each level's total wire capacitance exactly as the
+  sign-off's SPEF, 57.54 pF for the slice and 318.62 pF for the top on route 19. The views of
+  route 18 (slice) and route 19 (top) were built with ``make handoff`` and each was read back.
 - The SDC files are the committed constraints as read on the built tree, written out whole, so
   they need no helper script. Each port budget counts from a reference register, the one
-  nearest the mean clock arrival at SS on the hand-off SPEF. In route 15's hand-off, on the
-  router's extraction, these were ``u_broadcast.bc_new_mark[3]`` for ``core_clk`` and
-  ``u_regport.reg_rdata[7]`` for ``reg_clk``, while the sign-off picked others on its own
-  extraction (for ``core_clk`` at SS, ``u_spec_map.g_entry[28].value[5]``). Because the SDC
-  names these registers, it serves to time the block from its netlist, not from its Liberty
-  view. The written reason for each timing exception is in the committed constraints,
-  described in *Constraints and technology set-up*.
+  nearest the mean clock arrival at SS on the hand-off SPEF. The sign-off picks its own on its
+  extraction, so the two can differ. Because the SDC names these registers, it serves to time
+  the block from its netlist, not from its Liberty view. The written reason for each timing
+  exception is in the committed constraints, described in *Constraints and technology set-up*.
 - The netlists leave out taps, fill and decap cells.
 - The top's database has no supply pins, since its grid is fed from bumps. The top's LEF marks
   its M9 straps as the pins ``VDD`` and ``VSS`` (see Supply).
@@ -100,51 +100,50 @@ Note the following about the views.
 Outline and placement
 =====================
 
-Every value below is from route 15.
+The top's figures are from route 19 and the slice's from route 18. "Top DEF" is
+``build/ren_top/final/ren_top.def``.
 
-============================  =========================================================  ====================
+============================  =========================================================  ========================
 Item                          Value                                                      Source
-============================  =========================================================  ====================
-Top die                       586.656 x 160.11 um (93,929.5 um\ :sup:`2`)                ``build/signoff_top2``
-Top core                      582.336 x 155.79 um, 75.1% used                            ``build/signoff_top2``
+============================  =========================================================  ========================
+Top die                       602.64 x 160.11 um (96,488.7 um\ :sup:`2`)                 ``build/signoff_top``
+Top core                      598.32 x 155.79 um, 73.3% used                             ``build/signoff_top``
 Slice die                     59.616 x 129.87 um (7,742.3 um\ :sup:`2`)                  ``build/signoff_slice``
-Slices                        ``u_slice0`` to ``u_slice7`` at y = 28.08 um, R0, at       top database
-                              x = 2.160, 72.576, 142.992, 213.408, 313.632, 384.048,
-                              454.464 and 524.880 um
-Channels between slices       10.8 um                                                    top database
-Allocation column             273.024 to 313.632 um, between ``u_slice3`` and            top database
-                              ``u_slice4``
-Band under the slices         up to y = 28.08 um                                         top database
-Placed cells                  49,052 at the top (taps, fill and decap aside), 35,249     both sign-offs
+Slices                        ``u_slice0`` to ``u_slice7`` at y = 28.08 um, R0, at       top DEF
+                              x = 2.160, 72.576, 142.992, 213.408, 329.616, 400.032,
+                              470.448 and 540.864 um
+Channels between slices       10.8 um                                                    top DEF
+Allocation column             273.024 to 329.616 um (56.592 um), between ``u_slice3``    top DEF
+                              and ``u_slice4``
+Band under the slices         up to y = 28.08 um                                         top DEF
+Placed cells                  51,811 at the top (taps, fill and decap aside), 34,646     both sign-offs
                               a slice
-============================  =========================================================  ====================
+============================  =========================================================  ========================
 
-From route 16 the allocation column is sized for 44% utilization of the logic it holds
-(``flow/scripts/floorplan_top.py``), about 57 um wide against 40.6 um on route 15, because route
-15's global route asked for 146% of what detailed routing could fill at the column's east edge.
-The top die widens by as much, and ``u_slice4`` to ``u_slice7`` move east with it. The die must
-stay within the outline goal of 96,800 um\ :sup:`2`.
+The allocation column is sized for 44% utilization of the logic it holds
+(``flow/scripts/floorplan_top.py``), so that its global routes fit. The die stays within the
+outline goal of 96,800 um\ :sup:`2`.
 
 Pins
 ====
 
 Every signal pin lies on the south or west edge, on the edge itself, on two layers along each
 edge. M3 pins are 0.018 x 0.038 um, M5 pins 0.024 x 0.084 um, M4 pins 0.084 x 0.024 um and M6
-pins 0.07 x 0.032 um. The table is read from the top's hand-off LEF of route 15. The south pins
-move with the wider column from route 16.
+pins 0.07 x 0.032 um. The table is read from the top DEF of route 19, with each span between
+pin centres.
 
 =======================================================  =====  =====  =====  ==========  ======================
 Ports                                                    Dir    Bits   Edge   Layers      Span along the edge
 =======================================================  =====  =====  =====  ==========  ======================
-``dec_valid``, ``dec_group``                             in     185    south  M3, M5      x = 273.07 to 310.96 um
-``dec_ready``                                            out    1      south  M5          x = 285.61 um
-``dsp_valid``, ``dsp_group``                             out    283    south  M3, M5      x = 274.57 to 313.61 um
-``dsp_ready``                                            in     1      south  M3          x = 301.11 um
-``iss_tag``                                              in     160    south  M3, M5      x = 287.36 to 296.32 um
-``cmt_prev``, ``cmt_flush``                              in     81     south  M3, M5      x = 296.47 to 301.01 um
-``bru_valid``, ``bru_mispredict``, ``bru_ckpt``          in     8      south  M3, M5      x = 286.89 to 287.29 um
-``core_clk``                                             in     1      south  M3          x = 296.36 um
-``rst_core_n``                                           in     1      south  M5          x = 296.41 um
+``dec_valid``, ``dec_group``                             in     185    south  M3, M5      x = 273.07 to 325.88 um
+``dec_ready``                                            out    1      south  M5          x = 290.56 um
+``dsp_valid``, ``dsp_group``                             out    283    south  M3, M5      x = 275.20 to 329.59 um
+``dsp_ready``                                            in     1      south  M3          x = 312.17 um
+``iss_tag``                                              in     160    south  M3, M5      x = 293.01 to 305.48 um
+``cmt_prev``, ``cmt_flush``                              in     81     south  M3, M5      x = 305.72 to 311.99 um
+``bru_valid``, ``bru_mispredict``, ``bru_ckpt``          in     8      south  M3, M5      x = 292.37 to 292.91 um
+``core_clk``                                             in     1      south  M3          x = 305.54 um
+``rst_core_n``                                           in     1      south  M5          x = 305.63 um
 ``reg_clk``                                              in     1      west   M4          y = 2.27 um
 ``rst_reg_n``                                            in     1      west   M6          y = 2.51 um
 ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``      in     38     west   M4, M6      y = 2.70 to 10.91 um
@@ -154,8 +153,9 @@ Ports                                                    Dir    Bits   Edge   La
 =======================================================  =====  =====  =====  ==========  ======================
 
 The south pins lie under the allocation column, with the issue and commit tags in the middle,
-as the plan gives. The 812 signal pins of the LEF match the netlist's ports and each Liberty
-view (hand-off read-back of route 15).
+as the plan gives. The top DEF holds 812 signal pins, and the top's sign-off of route 19 found
+every one labelled on its pin in the GDS. The hand-off read-back on route 19 found the 812 pins
+of the LEF, the netlist and each Liberty view alike.
 
 Routing over the block
 ======================
@@ -171,14 +171,14 @@ The slice's abstract
 ====================
 
 The slice is placed only inside ``ren_top``, and its layout is part of the top's GDS. Its views
-serve a parent that times the top flat or checks it again. The LEF is described as route 15
-wrote it.
+serve a parent that times the top flat or checks it again. The views are described as route 18
+wrote them (``build/ren_slice/abstract``).
 
 ========================  ===========================================================================
 View                      Contents
 ========================  ===========================================================================
-LEF                       59.616 x 129.87 um, 803 signal pins, all area pins on M5, and ``VDD`` and
-                          ``VSS`` as 11 M5 straps each, 0.12 um wide (0.408 um from route 16).
+LEF                       59.616 x 129.87 um, 803 signal pins, all area pins on M5, and ``VDD`` as
+                          10 and ``VSS`` as 11 M5 straps, 0.408 um wide.
                           M1 to M5 are blocked over the whole slice but for a window around each
                           signal pin, where the top lands a V5 from its M6 trunk.
 Liberty                   one cell at SS, TT and FF, written from the routed slice on its extracted
@@ -187,8 +187,8 @@ GDS                       the routed slice, with the two checkpoint macros as em
 ========================  ===========================================================================
 
 Every slice input is captured by a register at the slice edge and every output is driven from
-one. The slice's own clock tree reaches its registers at a mean of 194.4 ps at SS, 144.2 ps at
-TT and 115.8 ps at FF, with 12.3 ps of port skew at SS (route 15, ``build/signoff_slice``). The
+one. The slice's own clock tree reaches its registers at a mean of 200.1 ps at SS, 147.7 ps at
+TT and 118.1 ps at FF, with 11.9 ps of port skew at SS (route 18, ``build/signoff_slice``). The
 slice's Liberty views carry that latency in their arcs.
 
 Clocks
@@ -197,22 +197,22 @@ Clocks
 Both clocks enter at their pins with no source latency in the views. The insertion delay below
 is the mean clock arrival at the top's own registers, the point from which every port budget
 counts. The port skew is the largest distance of a register on a port path from that mean, which
-the sign-off holds to 5% of the period or 30 ps, whichever is larger. The figures are from route
-15.
+the sign-off holds to 5% of the period or 30 ps, whichever is larger. The figures are from the
+top's sign-off of route 19 (``build/signoff_top``), in the ``func`` mode.
 
-==========  ======  =========================  ============================  =========================
-Clock       Corner  Insertion delay (mean)     Port skew                     Source
-==========  ======  =========================  ============================  =========================
-core_clk    SS      387.7 ps                   17.9 ps (limit 46.85 ps)      ``build/signoff_top2``
-core_clk    TT      283.5 ps                   15.0 ps                       ``build/signoff_top2``
-core_clk    FF      224.4 ps                   16.6 ps                       ``build/signoff_top2``
-reg_clk     SS      76.5 ps                    1.5 ps (limit 200 ps)         ``build/signoff_top2``
-reg_clk     TT      55.2 ps                    0.9 ps                        ``build/signoff_top2``
-reg_clk     FF      43.2 ps                    0.9 ps                        ``build/signoff_top2``
-==========  ======  =========================  ============================  =========================
+==========  ======  =========================  ============================
+Clock       Corner  Insertion delay (mean)     Port skew
+==========  ======  =========================  ============================
+core_clk    SS      393.6 ps                   16.9 ps (limit 46.85 ps)
+core_clk    TT      292.3 ps                   12.0 ps
+core_clk    FF      235.5 ps                   8.8 ps
+reg_clk     SS      84.2 ps                    2.6 ps (limit 200 ps)
+reg_clk     TT      60.1 ps                    2.3 ps
+reg_clk     FF      46.7 ps                    2.1 ps
+==========  ======  =========================  ============================
 
-On route 15 the top's clock skew is 59.3 ps and its worst clock slew 35.0 ps at TT, against a
-limit of 60 ps. The two clocks are asynchronous. Every path between them ends on a synchronizer
+On route 19 the top's clock skew is 61.8 ps, and its worst clock slew is 35.2 ps at TT against
+a limit of 60 ps. The two clocks are asynchronous. Every path between them ends on a synchronizer
 or on a register loaded under the register port's handshake, and it is bounded to one
 ``core_clk`` period. In the ``shift`` mode both clocks run at 10 ns.
 
@@ -265,24 +265,32 @@ Ports                                                Clock     Input (outside)  
 ``scan_out[7]``                                      reg_clk                       40%, 1600 ps
 ===================================================  ========  ==================  ==================
 
-In ``shift`` every port has 40% of the 10 ns period each way. The top's sign-off of route 15
-meets every budget (``build/signoff_top2``):
+In ``shift`` every port has 40% of the 10 ns period each way. The top's sign-off of route 19
+meets every budget in ``func`` (``build/signoff_top``):
 
-=======================================  ========  ======  =============================================================
-Figure                                   Slack     Corner  Path
-=======================================  ========  ======  =============================================================
-Worst setup, all paths (an input path)   +13.8 ps  SS      ``dsp_ready`` to ``u_dispatch.main_slot_body[3][41]``
-Worst output setup                       +66.9 ps  SS      ``u_dispatch.main_slot_body[0][10]`` to ``scan_out[3]``
-Worst output hold                        +37.8 ps  FF      ``u_dispatch.main_slot_body[2][0]`` to ``dsp_group[95]``
-Worst hold, all paths                    +4.9 ps   FF      inside the top
-=======================================  ========  ======  =============================================================
+=======================================  =========  ======  ==============================================================
+Figure                                   Slack      Corner  Path
+=======================================  =========  ======  ==============================================================
+Worst setup, all paths (an input path)   +6.6 ps    SS      ``dec_group[148]`` to ``u_decode.parity_error``
+Worst output setup                       +131.2 ps  SS      ``u_recovery.cmt_flush_q`` to ``dsp_valid``
+Worst output hold                        +35.1 ps   FF      ``u_regport.core_wdata[13]`` to ``scan_out[2]``
+Worst hold, all paths                    +7.9 ps    FF      inside the top, ``u_dispatch.skid_group[281]`` to
+                                                            ``u_station_east.reg_q[50]``
+=======================================  =========  ======  ==============================================================
 
 Note that the mean arrival counts the top's registers only. Timed flat, with the slices'
-registers counted, the reference moves into a slice. On route 15 ``scan_out[3]`` then missed its
-budget by 19.75 ps at SS in ``func`` (own check ``flat-timing``, listed as open), because chain
-3 ended on a flop 264 um from its port. From route 16 every chain begins and ends on the top's
-own flops nearest its ports. Until route 16's flat timing is in, allow that output 19.75 ps more
-than its budget gives if you time the block flat.
+registers counted, the reference moves into a slice. The own check ``flat-timing`` times the
+top of route 19 flat with the slice of route 18 (``build/checks/flat_timing/summary.txt``), and
+every path meets in both modes:
+
+======  ======  ==================  ==================
+Mode    Corner  Worst setup         Worst hold
+======  ======  ==================  ==================
+func    SS      +10.58 ps           +20.39 ps
+func    FF      +202.69 ps          +7.14 ps
+shift   SS      +5,468.34 ps        +20.39 ps
+shift   FF      +5,680.54 ps        +7.14 ps
+======  ======  ==================  ==================
 
 Scan
 ====
@@ -291,63 +299,79 @@ Every flop is a scan flop, and the chains were stitched by location after the fi
 placement. You shift with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns.
 ``scan_en`` is also the test enable of every clock gate. The scan flops have only a QN output,
 so a chain of odd length returns its pattern inverted. Chain *n* runs from ``scan_in[n]`` to
-``scan_out[n]``. The table is from route 15, and the chains' ends change from route 16 (see Port
-budgets). Lengths come from the top's placement report (``build/ren_top/place/scan_chains.rpt``)
-and the counts of segments from its scan stitch log (run ``top_route15``); each slice segment is
-one of the slice's own two chains of 1,822 flops.
+``scan_out[n]``. Every chain begins and ends on a flop of the register port next to the west
+edge (``u_regport.core_wdata`` for ``core_clk``, ``u_regport.reg_hold_wdata`` for ``reg_clk``),
+and each synchronizer's first stage is followed in its chain by its own second stage. The table
+is from run ``top_route19``. Lengths come from the top's placement report
+(``build/ren_top/place/scan_chains.rpt``) and the counts of segments from its scan stitch log
+(``3_1_place_gp_skip_io.log``). Each slice segment is one of the slice's own two chains of 1,822
+flops.
 
 =====  ========  =======  ===============  ==========  =========
 Chain  Clock     Flops    Slice segments   Top flops   Odd length
 =====  ========  =======  ===============  ==========  =========
-0      core_clk  3,898    2                254         no
-1      core_clk  5,618    3                152         no
-2      core_clk  5,655    3                189         yes
-3      core_clk  3,185    0                3,185       yes
-4      core_clk  5,798    3                332         no
-5      core_clk  3,832    2                188         no
-6      core_clk  5,553    3                87          yes
+0      core_clk  5,650    3                184         no
+1      core_clk  3,732    2                88          no
+2      core_clk  5,588    3                122         no
+3      core_clk  3,790    0                3,790       no
+4      core_clk  5,595    3                129         yes
+5      core_clk  3,693    2                49          yes
+6      core_clk  5,493    3                27          yes
 7      reg_clk   82       0                82          no
 =====  ========  =======  ===============  ==========  =========
 
 The scan ports are declared in the RTL, where ``scan_out`` is tied low until the flow stitches
 the chains. The own check ``scan-shift`` shifts a pattern through every chain of both levels.
+It passed on the slice of route 18 and the routed top of run 19 before its ECO, with no error on
+any chain (``build/checks/own_run19.log``).
 
 Supply
 ======
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V typical. The top's grid is fed from an
-area array of bumps on its M9 straps. On route 15 the sign-off took 56 VDD and 52 VSS bumps, 16
-um pads with five feed points each on the strap of their rail (``signoff/ren_top.power.toml``,
-written from the routed DEF by ``flow/scripts/bump_sources.py``). The top's hand-off LEF gives
-each rail's M9 straps as its pin. On route 15 these were 27 straps of 1.6 um a rail, every 21.6
-um, ``VDD`` from x = 8.76 um and ``VSS`` from x = 6.16 um (centres), 2.6 um apart. The M9 grid
-is the same from route 16, but the number of straps and bumps follows the wider die.
+area array of bumps on its M9 straps. The sign-off of route 19 takes 56 ``VDD`` and 56 ``VSS``
+bumps, 16 um pads with five feed points each on the strap of their rail, on every other strap
+of the rail in four rows (``signoff/ren_top.power.toml``, written from the routed DEF by
+``flow/scripts/bump_sources.py``). The top's hand-off LEF gives each rail's M9 straps as its
+pin. The top DEF of route 19 holds 28 straps of 1.6 um a rail, every 21.6 um, ``VDD`` from x =
+8.76 um and ``VSS`` from x = 6.16 um (centres), 2.6 um apart.
 
 Grid
 ----
 
-The table follows the power grid script ``flow/ren_top/pdn.tcl`` as route 16 builds it. When that
-script changes, update the table from it, and ``make handoff`` writes the LEF's supply pins from
-the new top layer's straps. Widths, spacings, pitches and offsets are in um.
+The tables follow the committed power grid scripts, ``flow/ren_top/pdn.tcl`` and
+``flow/ren_slice/pdn.tcl``, which built routes 18 and 19. When a script changes, update its
+table from it, and ``make handoff`` writes the LEF's supply pins from the new top layer's
+straps. Widths, spacings, pitches and offsets are in um, and the share is each layer's metal
+share.
 
-======  ==========================  =======  ========  =======  =======  ================================
-Layer   Grid                        Width    Spacing   Pitch    Offset   Connected to
-======  ==========================  =======  ========  =======  =======  ================================
-M1      rails, following the rows   0.018                                M2
-M2      rails, following the rows   0.018                                M1, M5
-M5      straps over the top's       0.216    0.072     5.4      1.2      M2, M6
+======  ==========================  =======  ========  =======  =======  ======  ================================
+Layer   Top grid                    Width    Spacing   Pitch    Offset   Share   Connected to
+======  ==========================  =======  ========  =======  =======  ======  ================================
+M1      rails, following the rows   0.018                                        M2
+M2      rails, following the rows   0.018                                        M1, M5
+M5      straps over the top's       0.216    0.072     5.4      1.2      8%      M2, M6
         own logic
-M6      mesh over everything        0.288    0.096     5.4      2.0      M5, M7 (cut pitch 0.078)
-M7      mesh over everything        0.544    0.096     5.4      2.0      M6, M8
-M8      supply only                 2.0      1.0       10.8     4.0      M7, M9 (cut pitch 0.114)
-M9      supply only, bump layer     1.6      1.0       21.6     4.0      M8
-======  ==========================  =======  ========  =======  =======  ================================
+M6      mesh over everything        0.288    0.096     5.4      2.0      11%     M5, M7 (cut pitch 0.078),
+                                                                                 the slices' M5 straps
+M7      mesh over everything        0.544    0.096     5.4      2.0      20%     M6, M8
+M8      supply only                 2.0      1.0       10.8     4.0      37%     M7, M9 (cut pitch 0.114)
+M9      supply only, bump layer     1.6      1.0       21.6     4.0      15%     M8
+======  ==========================  =======  ========  =======  =======  ======  ================================
 
-Route 15 was built with M5 straps of 0.12 um, M6 and M7 every 10.8 um and M8 straps of 1.6 um
-every 21.6 um. The slices' M5 straps are joined from the top's M6 mesh. The slice's own grid
-(``flow/ren_slice/pdn.tcl``) has M1 and M2 rails and M5 straps of 0.408 um, brought out as its
-pins, with ``VDD`` and ``VSS`` 2.7 um apart and each pair every 5.4 um (offset 1.056 um). It
-reaches the checkpoint macros' M4 rails from M5. Route 15's slice had straps of 0.12 um.
+======  ==========================  =======  ========  =======  =======  ======  ================================
+Layer   Slice grid                  Width    Spacing   Pitch    Offset   Share   Connected to
+======  ==========================  =======  ========  =======  =======  ======  ================================
+M1      rails, following the rows   0.018                                        M2
+M2      rails, following the rows   0.018                                        M1, M5 (arrays two cuts wide)
+M4      the checkpoint macros'                                                   M5
+        own rails
+M5      straps, brought out as      0.408    2.292     5.4      1.556    15%     M2, M4 of the macros, the
+        the slice's pins                                                         top's M6
+======  ==========================  =======  ========  =======  =======  ======  ================================
+
+In the slice, ``VDD`` and ``VSS`` alternate every 2.7 um. The offset keeps every strap out of
+the checkpoint macros' halos (1.08 um), so that the rows beside each macro reach a strap.
 
 IR drop
 -------
@@ -359,25 +383,26 @@ draw 2 mW, so every power and drop figure here is an estimate.
 ==============================  =========================  =========================  ====================================
 Figure                          VDD                        VSS                        Source
 ==============================  =========================  =========================  ====================================
-Slice, limit 1.0%               0.87%, 6.12 mV (estimate)  0.82%, 5.77 mV (estimate)  route 15, ``build/signoff_slice``
-Top, limit 2.0%                 6.95%, 48.7 mV (estimate)  7.28%, 51.0 mV (estimate)  route 15, ``build/signoff_top2``
-Top, away from the slices'      2.14%, 14.95 mV            2.04%, 14.27 mV            route 15, ``build/signoff_top2``,
-current nodes                   (estimate)                 (estimate)                 read in the run record
-Top with the route 16 grid,     1.83% (estimate)           1.84% (estimate)           the sign-off's drop analysis on
-limit 2.0%                                                                            route 15's routed top
+Slice, limit 1.0%               0.34%, 2.38 mV (estimate)  0.65%, 4.55 mV (estimate)  route 18, ``build/signoff_slice``
+Top at the slices' terminal     1.958%, 13.7 mV            2.073%, 14.5 mV            route 19, ``build/signoff_top``
+nodes, limit 2.0%               (estimate)                 (estimate, open)
+Top's own cells, limit 2.0%     0.92% (estimate)           0.94% (estimate)           route 19, own check
+                                                                                      ``check-ir-share`` on
+                                                                                      ``build/signoff_top``
 ==============================  =========================  =========================  ====================================
 
-The third row is read from route 15 in *Top timing closure on the routed wires*, section Whole
-sign-off. The analysis draws each slice's whole current, about 35 mA, at one node of the slice's
-middle M5 strap. On route 15 most of the top's drop lay along the slice's 0.12 um straps to the
-nearest M6 crossing, 10.8 um away, and through few cuts, so the top's drop was open. The grid of
-the table above widens those straps and crosses them every 5.4 um. Analysed on route 15's routed
-top, it read 1.83% and 1.84%, within the limit. Route 16's sign-off will replace these figures.
+The analysis draws each slice's whole current (24.7 mW) at one terminal node in the slice's
+middle row, at y = 93.0 um. The worst ``VDD`` node is that of ``u_slice7``, and the worst ``VSS``
+node that of ``u_slice0``, whose 2.073% is over the limit. A slice draws its current over the
+whole length of its straps, not at one row, so the top's drop is listed as open in the sign-off,
+as a fault of the analysis (``signoff/pending``). The own check ``check-ir-share`` stands in for
+it. It reads the sign-off's own node voltages and holds the top's own cells to the top's 2.0%.
+The grid was chosen by the probes of *Top static IR drop and the slice's supply interface*.
 
 Power
 -----
 
-On route 15 the sign-off's workload at 937 ps and TT draws 231.3 mW, of which the eight slices
-take 198.2 mW (24.77 mW each) and the clock network 2.9 mW (``build/signoff_top2``). Both
-figures are estimates, since they hold the checkpoint macros' assumed 2 mW each. Leakage is 0.14
-mW at TT.
+On route 19 the sign-off's workload at 937 ps and TT draws 230.6 mW, of which the eight slices
+take 197.6 mW (24.70 mW each, from the slice's sign-off of route 18) and the top's clock network
+3.0 mW (``build/signoff_top``). Both figures are estimates, since they hold the checkpoint
+macros' assumed 2 mW each. Leakage is 0.17 mW at TT.

@@ -14,8 +14,9 @@ You build the set-up with ``make tech``. The rule (``flow/tech/tech.mk``) runs
 into ``build/tech``. Unchanged files keep their dates, so no stage runs again for them. The
 Makefile includes ``build/tech/tech.mk``, so any make runs the rule first whenever the script or
 one of the two tables is newer than that file. A changed ``layer_rc.tcl`` or ``stage_margins.tcl`` sends each level's
-layout back to its first database. Synthesis runs again only for a level whose ``tech.mk``
-content changed, so a new fit or new margins alone leave the netlists as they are.
+layout back to its first database. Synthesis times with the layer RC, so it runs again for a
+level whose ``tech.mk`` or ``layer_rc.tcl`` content changed. New margins alone leave the
+netlists as they are.
 
 The script reads the platform in ``$FLOW_HOME/platforms/asap7``, or the folder that
 ``PLATFORM_DIR`` names. It stops with ``make_tech: error:`` when a kit file is missing, when a
@@ -132,8 +133,9 @@ to ``build/checks/layer_rc/fit.json`` and is printed as ``set_layer_rc`` lines, 
 or not the check passed, because the check judges the values that the fitted run was made with.
 
 The router's own extraction read 5 to 8% more capacitance than the sign-off's on the same
-layout, so the fit no longer uses it. On route 15 the check's extraction gave each level's total
-wire capacitance exactly as the sign-off's SPEF (58.03 pF for the slice, 326.61 pF for the top).
+layout, so the fit no longer uses it. On route 19 the nets of the check's extraction
+(``build/checks/layer_rc/<level>.spef``) add up to each level's total wire capacitance exactly
+as the sign-off reports it, 57.54 pF for the slice and 318.62 pF for the top.
 Note that the check extracts without via resistance, so the via values that it prints (about
 1 ohm a cut) are not used. The set-up keeps the kit's, which the sign-off and the hand-off also
 set.
@@ -163,8 +165,39 @@ the mean net capacitance and 0.1% of the mean net resistance, while the standard
 layer's value is at most 0.65% (C of M3). The kit's values missed the 5% target on M2, M3, M4 and
 M6, so the check failed on route 15.
 
-**Route 16:** the check on route 16, the first layout made with these values, is not in yet.
-Its fit and each layer's miss against the values above are entered here after that run.
+Check on route 19
+-----------------
+
+Routes 16 to 19 were made with these values. The check on the final layouts reads the slice of
+run ``route18`` (layout inputs at commit ``3a9aad9``) and the top after its timing ECO,
+``top_eco19`` (commit ``f490158``). The figures are from ``build/checks/own_run19.log`` and
+``build/checks/layer_rc/fit.json``. The miss is now the value used relative to the new fit, and
+wire and nets are counted as above.
+
+=======  ======  ======  =======  ======  ======  =======  ==========  ======
+Layer    R used  R fit   Miss     C used  C fit   Miss     Wire (um)   Nets
+=======  ======  ======  =======  ======  ======  =======  ==========  ======
+M2       29.71   29.71   +0.0%    0.1538  0.1740  -11.6%   244,145     59,001
+M3       31.28   31.28   -0.0%    0.1364  0.1386  -1.5%    303,545     59,398
+M4       18.03   18.03   +0.0%    0.2069  0.2112  -2.0%    344,023     38,139
+M5       18.99   18.99   -0.0%    0.1704  0.1676  +1.7%    285,893     24,681
+M6       11.87   11.88   -0.0%    0.1517  0.1585  -4.3%    375,105     13,656
+M7       12.51   12.51   -0.0%    0.1416  0.1603  -11.7%   356,048     10,454
+=======  ======  ======  =======  ======  ======  =======  ==========  ======
+
+The fit covers 60,166 nets (21,605 of the slice, 38,561 of the top). R is within 0.1% on every
+layer. C misses the 5% target on M2 and M7, so the check failed on route 19. The rms residual is
+22.1% of the mean net capacitance and the standard error of each layer's value at most 0.66% (C
+of M3), so the misses are shifts of the fit itself. The capacitance per um follows the routing
+density, and route 15's top, on which the values used were fitted, was routed with 1,508 tracks
+of global-route overflow against 171 on route 19. On route 18 the same check read -13.4% on M2
+and -13.1% on M7 (``build/checks/layer_rc_run18.log``).
+
+The fit of route 19 is not yet taken into the set-up, and ``flow/tech/layer_rc_fit.json`` still
+holds route 15's (``signoff/pending``, row ``layer_rc``). A new table changes ``layer_rc.tcl``,
+which synthesizes both levels again and sends each layout back to its first database. Both
+layouts and both whole sign-offs would then have to be made again before the figures here and
+in the *Piombino-REN Integration Guide* describe them.
 
 The other values that the set-up writes follow from the fit or from the rules:
 
@@ -243,9 +276,9 @@ the ECO's gain is part of the top's optimism.
 Derived margins
 ---------------
 
-The set-up takes these margins, derived on route 15 (``flow/tech/stage_margins.json``, from
-``build/checks/stages/ren_slice.json`` and ``ren_top.json``). The sign-off reports are
-``build/signoff_slice`` and ``build/signoff_top2``. Slack is at SS, in ps.
+The set-up takes these margins, derived on route 15. ``flow/tech/stage_margins.json`` keeps
+both levels' records of that run, which were timed against the slice's sign-off of run ``route4``
+and the top's second sign-off of route 15 (``build/signoff_top2``). Slack is at SS, in ps.
 
 ========================  =========  =========  ========
 Slack                     Slice      Top        Margin
@@ -275,9 +308,48 @@ guard. The other two margins are the guard alone. Note the following about these
 - Against its routed slack before the ECO, the top's CTS stage reads 124.9 ps better. The ECO
   recovered that difference, so the 18 ps margin holds only with the ECO behind it.
 
-**Route 16:** the stages of route 16, made with these margins and the fitted layer values,
-have not been measured yet. Their slack and the margins derived from them are entered here after
-that run.
+Stages of route 18 and 19
+-------------------------
+
+The slice of run ``route18`` (commit ``3a9aad9``) and the top of run ``top_route19`` (commit
+``f490158``) were made with these margins and the fitted layer values. Their records
+(``build/checks/stages/ren_slice.json`` and ``ren_top.json``) are timed against the whole
+sign-offs ``build/signoff_slice`` (SIGNOFF PASS) and ``build/signoff_top`` (SIGNOFF FAIL on DRC,
+with setup met). Slack is at SS, in ps.
+
+========================  =========  =========  ==========  ==========
+Slack                     Slice      Top        Margin in   Derived
+                          route 18   route 19   force       again
+========================  =========  =========  ==========  ==========
+placement                 65.9       39.1       10 ps       44 ps
+CTS                       28.9       18.0       18 ps       21 ps
+global route              25.6       -4.85      10 ps       10 ps
+routed, before any ECO    15.1       -13.9
+sign-off                  32.4       6.6
+========================  =========  =========  ==========  ==========
+
+==============  ===========  ===========  ===========  ===========
+Optimism        Slice, vs    Top, vs      Slice, vs    Top, vs
+                sign-off     sign-off     routed       routed
+==============  ===========  ===========  ===========  ===========
+placement       +33.5        +32.5        +50.8        +53.0
+CTS             -3.6         +11.4        +13.8        +31.9
+global route    -6.9         -11.4        +10.5        +9.1
+==============  ===========  ===========  ===========  ===========
+
+Placement reads better than the sign-off at both levels, by 33.5 ps (slice) and 32.5 ps (top),
+beyond its 10 ps margin. The top's CTS stage reads 11.4 ps better, within its 18 ps, and global
+route reads worse than the sign-off at both levels. On route 15, timed with the kit's layer
+values, placement read worse than the sign-off at both levels. For the slice, the fitted signal
+wire (19.06 ohm/um, weighted mostly by the top's M6 and M7) is also lower than its own M2 to M5
+wire gives (about 24.3 ohm/um, see Fitted values), which likely adds to its optimism.
+
+The last column applies the rule above to both records (placement from the slice, CTS from the
+top, global route the guard alone). These margins are not yet taken into the set-up, and
+``flow/tech/stage_margins.json`` still holds route 15's (``signoff/pending``, row
+``stage_margins``). New margins change ``stage_margins.tcl``, which sends both levels back to
+their first database, so both layouts would be made and signed off again. The margins of route
+15 stay in force until then.
 
 Fitting again
 =============
@@ -295,7 +367,7 @@ stage margins, so you fit them again on layouts made with the change:
    table rebuilds the set-up at the next make, and stages timed again with other layer values
    no longer match the flow's logs.
 4. Write both tables, naming the run as the committed tables do, for example
-   ``make layer-rc-table RC_RUN="route 16 (slice at <commit>, top after its ECO)"`` and
+   ``make layer-rc-table RC_RUN="route 19 (slice at 3a9aad9, top at f490158 after its ECO)"`` and
    ``make stage-margin-table MARGIN_RUN="..."`` with the same name. Check the lines that each
    prints, and commit both tables with the run.
 5. Route both levels again. The new ``layer_rc.tcl`` and ``stage_margins.tcl`` send each level

@@ -118,7 +118,7 @@ Failed or open checks       none                                 drc (failed), i
 Setup, worst of all         +32.4 ps (SS)                        +6.6 ps (SS)
 Hold, worst of all          +13.5 ps (FF)                        +7.9 ps (FF)
 Clock skew, slew            31.0 ps, 45.0 ps                     61.8 ps, 35.2 ps
-Static IR drop              0.65% (VDD)                          1.958% VDD, 2.073% VSS at the slices'
+Static IR drop              0.65% (VSS)                          1.958% VDD, 2.073% VSS at the slices'
                                                                  terminal nodes; own cells 0.92%, 0.94%
 Power                       24.7 mW                              230.6 mW
 Mutants caught              96.7%, 90.0%                         93.3%, 95.0%
