@@ -1,5 +1,5 @@
 Route 16 to 19: fitted RC, stage margins, a wider supply interface and column
-============================================================================
+=============================================================================
 
 Route 15 closed the top's timing only by a large ECO (-103.3 ps before it), with 1,508 tracks
 of global-route overflow, an IR drop of 7.28%, and the kit's layer R and C in every estimate.
