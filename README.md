@@ -45,7 +45,7 @@ sign-off runs (`build/signoff_slice`, `build/signoff_top`); the records are in r
 | Stage WNS against sign-off WNS | within each stage's margin | open: slice placement 33.5 ps optimistic against 10 ps; top placement 32.5 ps against 10 ps (route 19); CTS and global route within | own check `check-stage-margins-<level>` |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs |
 | Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs |
-| CI time on a clean clone | about 30 min, at most 60 | see runs/ci_time.rst | runs/ci_time.rst |
+| CI time on a clean clone | about 30 min, at most 60 | 39.6 min, passed | runs/ci_time.rst, commit `8bcbf69` |
 
 ## Status
 
@@ -70,7 +70,8 @@ Closed:
   5.4 um and M8 every 10.8 um.
 - Flat timing, scan shift, utilization, channels, SLVT share and the IR share of the top's cells.
 - Hand-off views of both levels (`make handoff`), each read back.
-- CI in three lanes side by side (`.ci/run`).
+- CI in three lanes side by side (`.ci/run`): 39.6 minutes on a clean clone, which rebuilt both
+  levels' routed DEFs byte for byte.
 
 Open, each with its row in signoff/pending:
 
