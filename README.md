@@ -87,7 +87,8 @@ Open, each with its row in signoff/pending:
   layouts.
 - Stage margins (row `stage_margins`): the margins derived on route 15 do not hold on the routes
   made with the fitted RC; derived again, they change the layouts in turn.
-- Not run this session: `make signoff` from a clean checkout, and `signoff run --release`.
+- Not yet run: `make signoff` from a clean checkout, and `signoff run --release` at either level;
+  release 1.0 waits for the top to close.
 
 ## Using the repository
 
