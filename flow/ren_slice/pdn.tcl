@@ -21,5 +21,7 @@ add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5} -max_columns 2
 
 # Checkpoint macros: their M4 rails reached from the M5 straps
+# At most two cut columns, as from the M2 rails: a single wide via's M4 pad (0.408 x 0.096 um) breaks
+# the rule on M4 widths (M4.W.3) where the macros' own rails are not drawn, in the GDS that the top reads.
 define_pdn_grid -name ckpt -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo 1.08
-add_pdn_connect -grid ckpt -layers {M4 M5}
+add_pdn_connect -grid ckpt -layers {M4 M5} -max_columns 2
