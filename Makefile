@@ -148,14 +148,18 @@ ci: $(addprefix ci-step-,$(CI_STEPS))
 	$(FLOW_PYTHON) flow/scripts/ci_times.py --record $(CI_RECORD) --out build/ci/times.txt $(CI_STEPS)
 
 # Whole sign-off of every level, slice first, then the project's own checks
-# Run it with make -k, so that every failure is seen in one pass.
+# Run it with make -k, so that every failure is seen in one pass; with -j 2 the slice's sign-off
+# runs beside the top's layout. SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff-ren_slice signoff-ren_top
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS_ren_slice ?= 6
+SIGNOFF_JOBS_ren_top ?= 14
 
-signoff-ren_slice: route
-	$(SIGNOFF) run signoff/ren_slice.toml --out build/signoff_slice
+signoff-ren_slice: slice-route slice-abstract
+	$(SIGNOFF) run signoff/ren_slice.toml --out build/signoff_slice -j $(SIGNOFF_JOBS_ren_slice) $(SIGNOFF_FLAGS)
 
-signoff-ren_top: signoff-ren_slice
-	$(SIGNOFF) run signoff/ren_top.toml --out build/signoff_top
+signoff-ren_top: signoff-ren_slice route
+	$(SIGNOFF) run signoff/ren_top.toml --out build/signoff_top -j $(SIGNOFF_JOBS_ren_top) $(SIGNOFF_FLAGS)
 
 signoff: signoff-ren_top xcheck
 	$(MAKE) -k own-checks
