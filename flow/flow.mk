@@ -16,7 +16,9 @@ flow_results = $(FLOW_BUILD)/$(1)/pnr/results/asap7/$(1)/$(or $(2),base)
 flow_reports = $(FLOW_BUILD)/$(1)/pnr/reports/asap7/$(1)/$(or $(2),base)
 # The layout flow is told that its synthesis outputs are current, so that it never resynthesizes;
 # a new netlist, SDC or floorplan removes the first database instead, and the flow rebuilds from there.
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow runs one step at a time (-j 1), its threads set by NUM_CORES: under make -j its steps that
+# write two results (the floorplan's database and SDC) would be started twice.
+flow_make = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/pnr \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS) \
   -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
