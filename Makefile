@@ -84,7 +84,7 @@ ci-gate-bad:
 # in one of three lanes whose threads add up to the machine's 15 cores. The layout lane runs on the
 # 8 threads of the recorded layout runs, which repeat exactly only at the same thread count. A step waits for the step before
 # it in its lane and for the steps whose results it reads, and is skipped where one of those failed.
-CI_STEPS := place route ci-gate-ren_top equiv-ren_top ci-fn-ren_top early \
+CI_STEPS := place route ci-gate-ren_top equiv-ren_top early ci-fn-ren_top \
   model xcheck ci-fn-ren_slice ci-gate-bad ci-gate-ren_slice check-floorplan equiv-ren_slice
 CI_LAYOUT_THREADS ?= 8
 CI_TOP_LANE_THREADS ?= 4
@@ -102,15 +102,17 @@ CI_VARS_equiv-ren_top = EQUIV_THREADS=$(CI_LAYOUT_THREADS)
 CI_AFTER_equiv-ren_top = ci-gate-ren_top
 CI_NEEDS_equiv-ren_top = route
 
-# Top lane
-# The early sign-off takes as many cores as its CPU set holds, so it runs on the lane's share of the
-# CPUs. With -o place its make leaves the layout alone, since only the layout lane may run the flow.
-ci_cpus = $(shell $(FLOW_PYTHON) -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[-int(sys.argv[1]):])))' $(1))
-CI_VARS_ci-fn-ren_top = CI_CORES=$(CI_TOP_LANE_THREADS)
-CI_PREFIX_early = taskset --cpu-list $(call ci_cpus,$(CI_TOP_LANE_THREADS))
+# The early sign-off, last in the layout lane, once the top's equivalence is done
+# It takes as many cores as its CPU set holds, so it runs on the lane's share of the CPUs (the first
+# ones). With -o place its make leaves the layout alone, since only the layout lane may run the flow.
+ci_cpus = $(shell $(FLOW_PYTHON) -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:int(sys.argv[1])])))' $(1))
+CI_PREFIX_early = taskset --cpu-list $(call ci_cpus,$(CI_LAYOUT_THREADS))
 CI_VARS_early = -o place
-CI_AFTER_early = ci-fn-ren_top
+CI_AFTER_early = equiv-ren_top
 CI_NEEDS_early = place
+
+# Top lane
+CI_VARS_ci-fn-ren_top = CI_CORES=$(CI_TOP_LANE_THREADS)
 
 # Slice lane
 # The reset check runs on two threads of its own (tools/xcheck.sh), so the lane needs at least two.
