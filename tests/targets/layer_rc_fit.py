@@ -152,8 +152,9 @@ def main():
         raise ValueError("--table needs --run")
 
     # Pair each routed net with its extraction
-    rows, capacitances, resistances = [], [], []
+    rows, capacitances, resistances, spans = [], [], [], {}
     for stem in args.data:
+        first = len(rows)
         routes, skipped = read_routes(f"{stem}.def", args.lef)
         extracted = read_spef(f"{stem}.spef")
         used = 0
@@ -167,6 +168,7 @@ def main():
             capacitances.append(capacitance)
             resistances.append(resistance)
             used += 1
+        spans[stem] = (first, len(rows))
         print(f"layer_rc_fit: {stem}: {used} of {len(routes)} routed signal nets fitted, "
               f"{skipped['clock']} clock and {skipped['nondefault']} non-default nets left out")
     if not rows:
@@ -214,6 +216,43 @@ def main():
         result["vias"][cut] = {"resistance": r_fit[cut], "capacitance": c_fit[cut]}
         print(f"layer_rc_fit: via {cut}: {r_fit[cut]:.4f} kOhm, {c_fit[cut]:.4f} fF a cut")
 
+    # Each level on its own nets: the values used must also hold at each level, since the levels'
+    # wiring density differs. A layer that a level does not route (the slice's M6 and M7) is not judged there.
+    result["levels"] = {}
+    for stem, (first, last) in spans.items():
+        level_rows = rows[first:last]
+        level_totals = {}
+        for row in level_rows:
+            for column, value in row.items():
+                level_totals[column] = level_totals.get(column, 0.0) + value
+        level_layers = sorted(column for column in level_totals
+                              if column.startswith("M") and level_totals[column] >= LEAST_WIRE_UM)
+        level_cuts = sorted(column for column in level_totals if column.startswith("V") and level_totals[column] >= 100)
+        name = Path(stem).name
+        lc_fit, lc_error, lc_spread = fit(level_rows, capacitances[first:last], level_layers + level_cuts)
+        lr_fit, lr_error, _ = fit(level_rows, resistances[first:last], level_layers + level_cuts)
+        print(f"layer_rc_fit: {name}: {last - first} nets, rms residual {lc_spread:.1%} of the mean C")
+        print(f"layer_rc_fit: {name}: {'layer':5} {'R used':>10} {'R fit':>10} {'diff':>7} {'C used':>8} {'C fit':>8} {'diff':>7}")
+        result["levels"][name] = {"nets": last - first, "layers": {}}
+        for layer in JUDGED:
+            if layer not in lc_fit:
+                print(f"layer_rc_fit: {name}: {layer:5} not routed at this level ({level_totals.get(layer, 0.0):.0f} um), not judged")
+                continue
+            r_used, c_used = used[layer]
+            r_diff = r_used / lr_fit[layer] - 1
+            c_diff = c_used / lc_fit[layer] - 1
+            result["levels"][name]["layers"][layer] = {
+                "resistance": lr_fit[layer], "capacitance": lc_fit[layer],
+                "resistance_error": lr_error[layer], "capacitance_error": lc_error[layer],
+                "wire_um": round(level_totals[layer], 1)}
+            print(f"layer_rc_fit: {name}: {layer:5} {r_used:10.5f} {lr_fit[layer]:10.5f} {r_diff:+7.1%} "
+                  f"{c_used:8.4f} {lc_fit[layer]:8.4f} {c_diff:+7.1%}")
+            if lr_error[layer] > MOST_ERROR * abs(lr_fit[layer]) or lc_error[layer] > MOST_ERROR * abs(lc_fit[layer]):
+                failed.append(f"{name} {layer} fit undecided (standard error {lr_error[layer] / lr_fit[layer]:.1%} R, "
+                              f"{lc_error[layer] / lc_fit[layer]:.1%} C)")
+            elif abs(r_diff) > TOLERANCE or abs(c_diff) > TOLERANCE:
+                failed.append(f"{name} {layer} off by {r_diff:+.1%} R, {c_diff:+.1%} C")
+
     # Write the fit as the set-up would take it
     Path(args.out).write_text(json.dumps(result, indent=2) + "\n")
     for layer, values in result["layers"].items():
@@ -232,7 +271,7 @@ def main():
         print("layer_rc_fit: FAIL, " + "; ".join(failed))
         # The table takes the new fit whatever the verdict on the values that were used
         return 0 if args.table else 1
-    print(f"layer_rc_fit: PASS, M2 to M7 within {TOLERANCE:.0%} of extraction")
+    print(f"layer_rc_fit: PASS, M2 to M7 within {TOLERANCE:.0%} of extraction, over both levels and at each")
     return 0
 
 
