@@ -24,8 +24,8 @@ flow_make = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
 # A change to a hook script reruns the level from its first database
-FLOW_HOOKS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl build/tech/layer_rc.tcl \
-  build/tech/stage_margins.tcl
+FLOW_HOOKS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl build/tech/layer_rc_ren_slice.tcl \
+  build/tech/layer_rc_ren_top.tcl build/tech/stage_margins.tcl
 
 $(FLOW_BUILD)/%/pnr/hooks.stamp: $(FLOW_HOOKS)
 	mkdir -p $(call flow_results,$*)
@@ -83,7 +83,7 @@ define flow_report
 	mkdir -p $(FLOW_BUILD)/$(1)/place
 	rm -f $(FLOW_BUILD)/$(1)/place/$(1).paths.json
 	FLOW_DB=$(call flow_results,$(1))/3_place.odb FLOW_SDC=constraints/$(1).func.sdc FLOW_LIBS="$(2)" \
-	  FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(FLOW_BUILD)/$(1)/place/$(1) \
+	  FLOW_LAYER_RC=$(TECH_LAYER_RC_$(1)) FLOW_OUT=$(FLOW_BUILD)/$(1)/place/$(1) \
 	  $(PNR_RUN) flow/scripts/report_place.tcl > $(FLOW_BUILD)/$(1)/place/report_place.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/place/report_place.log; exit 1; }
 	grep -E '^(report_place|worst slack|tns)' $(FLOW_BUILD)/$(1)/place/report_place.log
@@ -153,7 +153,7 @@ define flow_eco
 	mkdir -p $(FLOW_BUILD)/$(1)/eco
 	CORNERS="slow fast" SLOW_LIB_FILES="$(2)" FAST_LIB_FILES="$(3)" \
 	  ECO_DB=$(call flow_results,$(1))/6_final.odb ECO_SPEF=$(call flow_results,$(1))/6_final.spef \
-	  LEVEL_SDC=constraints/$(1).func.sdc LAYER_PARASITICS_FILE=$(TECH_LAYER_RC) \
+	  LEVEL_SDC=constraints/$(1).func.sdc LAYER_PARASITICS_FILE=$(TECH_LAYER_RC_$(1)) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_OUT=$(FLOW_BUILD)/$(1)/eco \
 	  $(PNR_RUN) flow/scripts/eco.tcl > $(FLOW_BUILD)/$(1)/eco/eco.log 2>&1 \
@@ -170,7 +170,7 @@ slice-abstract: slice-route
 	$(MAKE) --no-print-directory $(SLICE_ABSTRACT)/ren_slice.lef
 
 slice_view = FLOW_DB=$(SLICE_RESULTS)/6_final.odb FLOW_SPEF=$(SLICE_RESULTS)/6_final.spef \
-  FLOW_SDC=constraints/ren_slice.func.sdc FLOW_LAYER_RC=$(TECH_LAYER_RC) FLOW_OUT=$(SLICE_ABSTRACT) \
+  FLOW_SDC=constraints/ren_slice.func.sdc FLOW_LAYER_RC=$(TECH_LAYER_RC_ren_slice) FLOW_OUT=$(SLICE_ABSTRACT) \
   FLOW_CORNER=$(1) FLOW_LEF=$(2) FLOW_LIBS="$(3) $(TECH_MACRO_LIBS)" \
   $(PNR_RUN) flow/scripts/abstract.tcl > $(SLICE_ABSTRACT)/abstract_$(1).log 2>&1 \
   || { tail -n 30 $(SLICE_ABSTRACT)/abstract_$(1).log; exit 1; }
@@ -245,7 +245,7 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.gds tools/routed_repair.t
 	  SLOW_LIB_FILES="$(TECH_LIBS_SS) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib" \
 	  FAST_LIB_FILES="$(TECH_LIBS_FF) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_fast.lib" \
 	  ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(@D) LEVEL_SDC=constraints/ren_top.func.sdc \
-	  LAYER_PARASITICS_FILE=$(TECH_LAYER_RC) RCX_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules \
+	  LAYER_PARASITICS_FILE=$(TECH_LAYER_RC_ren_top) RCX_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules \
 	  ROUTING_TCL=flow/ren_top/fastroute.tcl DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" \
 	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  $(PNR_RUN) tools/routed_repair.tcl > $(@D)/routed_repair.log 2>&1 \

@@ -87,10 +87,10 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_DB_$(1)) flow/scripts/handoff_netlist.tcl
 	grep '^handoff_netlist:' $(HANDOFF)/$(1)/logs/netlist.log
 
 HANDOFF_SPEFS_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
-$$(HANDOFF_SPEFS_$(1)) &: $(HANDOFF_DB_$(1)) $(call handoff_lefs,$(1)) $(TECH_LAYER_RC) flow/scripts/handoff_spef.tcl
+$$(HANDOFF_SPEFS_$(1)) &: $(HANDOFF_DB_$(1)) $(call handoff_lefs,$(1)) $(TECH_LAYER_RC_$(1)) flow/scripts/handoff_spef.tcl
 	$$(call handoff_session,$$(CHECK_EXTRACT_RUN),HANDOFF_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
 	  HANDOFF_LEFS="$$(call handoff_lefs,$(1))" HANDOFF_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules \
-	  HANDOFF_LAYER_RC=$(TECH_LAYER_RC) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_OUT=$(HANDOFF)/$(1)/$(1),handoff_spef.tcl,$(HANDOFF)/$(1)/logs/spef.log,$$(HANDOFF_SPEFS_$(1)))
+	  HANDOFF_LAYER_RC=$(TECH_LAYER_RC_$(1)) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_OUT=$(HANDOFF)/$(1)/$(1),handoff_spef.tcl,$(HANDOFF)/$(1)/logs/spef.log,$$(HANDOFF_SPEFS_$(1)))
 	grep '^handoff_spef:' $(HANDOFF)/$(1)/logs/spef.log
 
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(HANDOFF_DB_$(1)) $(HANDOFF)/$(1)/$(1)_SS.spef $(call handoff_libs,$(1),SS) flow/scripts/handoff_sdc.tcl

@@ -65,7 +65,7 @@ check-ir-share:
 	python3 tests/targets/ir_share.py --ir $(dir $(call check_signoff,ren_top))ir --def build/ren_top/final/ren_top.def \
 	  --limits signoff/ren_top.limits.toml --blocks ren_slice
 
-# Per-layer R and C fitted on both levels' routed nets
+# Per-layer R and C fitted on each level's routed nets, against the values that the level used
 # The wires are extracted from each level's final DEF by the same open extractor and rules as the
 # sign-off's, since the router's own extraction reads 5 to 8% more capacitance on the same layout.
 RC_LEFS_ren_slice = $(CHECK_LEFS)
@@ -77,14 +77,15 @@ check-layer-rc:
 	  def=build/$$level/final/$$level.def; \
 	  [ -f $$def ] || { echo "check-layer-rc: FAIL, no routed DEF of $$level"; exit 1; }; \
 	  echo "check-layer-rc: $$level from $$def"; \
-	  lefs="$(RC_LEFS_ren_slice)"; [ $$level = ren_top ] && lefs="$(RC_LEFS_ren_top)"; \
-	  RC_DEF=$$def RC_LEFS="$$lefs" RC_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules RC_LAYER_RC=$(TECH_LAYER_RC) \
+	  lefs="$(RC_LEFS_ren_slice)"; rc=$(TECH_LAYER_RC_ren_slice); \
+	  [ $$level = ren_top ] && { lefs="$(RC_LEFS_ren_top)"; rc=$(TECH_LAYER_RC_ren_top); }; \
+	  RC_DEF=$$def RC_LEFS="$$lefs" RC_RULES=$(TECH_PLATFORM_DIR)/rcx_patterns.rules RC_LAYER_RC=$$rc \
 	    RC_OUT=$(CHECKS_OUT)/layer_rc/$$level \
 	    $(CHECK_EXTRACT_RUN) tests/targets/rc_data.tcl > $(CHECKS_OUT)/layer_rc/$$level.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_OUT)/layer_rc/$$level.log; exit 1; }; \
 	done
 	python3 tests/targets/layer_rc_fit.py --data $(CHECKS_OUT)/layer_rc/ren_slice $(CHECKS_OUT)/layer_rc/ren_top \
-	  --lef $(CHECK_LEFS) --layer-rc $(TECH_LAYER_RC) --out $(CHECKS_OUT)/layer_rc/fit.json
+	  --lef $(CHECK_LEFS) --layer-rc $(foreach level,$(LEVELS),$(level)=$(TECH_LAYER_RC_$(level))) --out $(CHECKS_OUT)/layer_rc/fit.json
 
 # Take the last fit into the technology set-up's table (a committed, generated file)
 # Run it after check-layer-rc, naming the run whose routes were fitted: make layer-rc-table RC_RUN=...
@@ -92,7 +93,7 @@ check-layer-rc:
 layer-rc-table:
 	@test -n "$(RC_RUN)" || { echo "layer-rc-table: name the fitted run with RC_RUN"; exit 1; }
 	python3 tests/targets/layer_rc_fit.py --data $(CHECKS_OUT)/layer_rc/ren_slice $(CHECKS_OUT)/layer_rc/ren_top \
-	  --lef $(CHECK_LEFS) --layer-rc $(TECH_LAYER_RC) --out $(CHECKS_OUT)/layer_rc/fit.json \
+	  --lef $(CHECK_LEFS) --layer-rc $(foreach level,$(LEVELS),$(level)=$(TECH_LAYER_RC_$(level))) --out $(CHECKS_OUT)/layer_rc/fit.json \
 	  --table flow/tech/layer_rc_fit.json --run "$(RC_RUN)"
 
 # Slack at placement, clock tree and global route against the sign-off slack
@@ -108,7 +109,7 @@ check-stage-margins-%:
 	  db=$(call check_results,$*)/$${stage#*:}.odb; \
 	  [ -f $$db ] || { echo "stage_margins: FAIL, no database $$db"; exit 1; }; \
 	  STAGE=$${stage%%:*} STAGE_DB=$$db STAGE_LIBS="$(STAGE_LIBS_$*)" \
-	    STAGE_LAYER_RC=$(TECH_LAYER_RC) STAGE_SDC=$${db%.odb}.sdc \
+	    STAGE_LAYER_RC=$(TECH_LAYER_RC_$*) STAGE_SDC=$${db%.odb}.sdc \
 	    $(CHECK_PNR_RUN) tests/targets/stage_wns.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	  grep '^stage_wns:' $$log; \
 	done

@@ -29,6 +29,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 FITTED_RC = os.path.join(HERE, "layer_rc_fit.json")
 STAGE_TABLE = os.path.join(HERE, "stage_margins.json")
 FITTED_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+LEVELS = ["ren_slice", "ren_top"]
 STAGES = ["place", "cts", "grt"]
 
 
@@ -126,71 +127,98 @@ def read_table(path):
 
 
 def fitted_layer_rc():
-    """Per-layer R and C fitted on routed nets, and the wire length behind each."""
+    """Per-layer R and C fitted on routed nets at each level, with the wire length behind each.
+
+    Each level takes its own fit on the layers that it routes, since the levels' wiring density
+    differs; a layer that a level does not route (the slice's M6 and M7) takes the fit over both
+    levels' nets."""
     table = read_table(FITTED_RC)
     if table.get("units") != {"resistance": "kohm/um", "capacitance": "fF/um"}:
         fail(f"{FITTED_RC}: units {table.get('units')}")
-    layers = table.get("layers", {})
+    keys = ("resistance", "capacitance", "wire_um", "nets")
+    pooled = table.get("layers", {})
     for layer in FITTED_LAYERS:
-        values = layers.get(layer, {})
-        if not all(values.get(key, 0) > 0 for key in ("resistance", "capacitance", "wire_um", "nets")):
-            fail(f"{FITTED_RC}: no fitted R, C, wire and nets for {layer}")
-    return layers, table.get("run", "")
+        if not all(pooled.get(layer, {}).get(key, 0) > 0 for key in keys):
+            fail(f"{FITTED_RC}: no fitted R, C, wire and nets over both levels for {layer}")
+    levels = {}
+    for level in LEVELS:
+        own = table.get("levels", {}).get(level, {}).get("layers")
+        if not own:
+            fail(f"{FITTED_RC}: no fit for level {level}")
+        levels[level] = {}
+        for layer in FITTED_LAYERS:
+            if layer in own:
+                if not all(own[layer].get(key, 0) > 0 for key in keys):
+                    fail(f"{FITTED_RC}: no fitted R, C, wire and nets at {level} for {layer}")
+                levels[level][layer] = (own[layer], f"fit at {level} on {table.get('run', '')}")
+            else:
+                levels[level][layer] = (pooled[layer], f"fit over both levels on {table.get('run', '')}, "
+                                                       f"not routed at {level}")
+    return levels, table.get("run", "")
 
 
 def write_layer_rc(platform, out):
-    layers, vias, wires = kit_layer_rc(platform)
+    kit_layers, vias, kit_wires = kit_layer_rc(platform)
     lef_path, lef_layers = lef_routing_layers(platform)
-    source = {}
+    kit_source = {}
     for layer in LAYERS:
-        if layer in layers:
-            source[layer] = "setRC.tcl"
+        if layer in kit_layers:
+            kit_source[layer] = "setRC.tcl"
             continue
         if layer not in lef_layers:
             fail(f"{layer} is neither in setRC.tcl nor in {lef_path}")
-        layers[layer] = rules_layer_rc(platform, layer, lef_layers[layer]["pitch"])
-        source[layer] = "rcx_patterns.rules"
+        kit_layers[layer] = rules_layer_rc(platform, layer, lef_layers[layer]["pitch"])
+        kit_source[layer] = "rcx_patterns.rules"
     for via in VIAS:
         if via not in vias:
             fail(f"setRC.tcl has no resistance for {via}")
     for kind in ("signal", "clock"):
-        if kind not in wires:
+        if kind not in kit_wires:
             fail(f"setRC.tcl has no set_wire_rc -{kind}")
 
-    # Take the fitted M2 to M7
-    # Signal wires before routing take the fitted layers weighted by the routed wire on each, and
-    # clock wires the fitted M5, where the tree's trunks run.
+    # One file for each level, taking that level's fitted M2 to M7
+    # Signal wires before routing take the fitted layers weighted by the level's routed wire on
+    # each (the slice's M6 and M7 carry none of it), and clock wires the fitted M5, where the
+    # tree's trunks run.
     fitted, run = fitted_layer_rc()
-    for layer in FITTED_LAYERS:
-        layers[layer] = {key: fitted[layer][key] for key in ("resistance", "capacitance")}
-        source[layer] = f"fit on {run}"
-    total = sum(fitted[layer]["wire_um"] for layer in FITTED_LAYERS)
-    wires["signal"] = {key: sum(fitted[layer][key] * fitted[layer]["wire_um"] for layer in FITTED_LAYERS) / total
-                       for key in ("resistance", "capacitance")}
-    wires["clock"] = dict(layers["M5"])
+    tables = {}
+    for level in LEVELS:
+        layers = {layer: dict(values) for layer, values in kit_layers.items()}
+        source = dict(kit_source)
+        wire = {}
+        for layer in FITTED_LAYERS:
+            values, origin = fitted[level][layer]
+            layers[layer] = {key: values[key] for key in ("resistance", "capacitance")}
+            source[layer] = origin
+            wire[layer] = values["wire_um"] if origin.startswith("fit at") else 0.0
+        total = sum(wire.values())
+        wires = {"signal": {key: sum(layers[layer][key] * wire[layer] for layer in FITTED_LAYERS) / total
+                            for key in ("resistance", "capacitance")},
+                 "clock": dict(layers["M5"])}
 
-    with open(os.path.join(out, "layer_rc.tcl"), "w") as handle:
-        handle.write("# Layer RC for ASAP7, written by flow/tech/make_tech.py from the installed kit\n\n")
-        handle.write("# Routing layers\n")
-        for layer in LAYERS:
-            values = layers[layer]
-            handle.write(f"set_layer_rc -layer {layer} -resistance {values['resistance']:.6g} "
-                         f"-capacitance {values['capacitance']:.6g}\n")
-        handle.write("\n# Vias\n")
-        for via in VIAS:
-            handle.write(f"set_layer_rc -via {via} -resistance {vias[via]:.6g}\n")
-        handle.write("\n# Wires before routing\n")
-        for kind in ("signal", "clock"):
-            values = wires[kind]
-            handle.write(f"set_wire_rc -{kind} -resistance {values['resistance']:.6g} "
-                         f"-capacitance {values['capacitance']:.6g}\n")
+        with open(os.path.join(out, f"layer_rc_{level}.tcl"), "w") as handle:
+            handle.write(f"# Layer RC for ASAP7 at {level}, written by flow/tech/make_tech.py from the installed kit\n\n")
+            handle.write("# Routing layers\n")
+            for layer in LAYERS:
+                values = layers[layer]
+                handle.write(f"set_layer_rc -layer {layer} -resistance {values['resistance']:.6g} "
+                             f"-capacitance {values['capacitance']:.6g}\n")
+            handle.write("\n# Vias\n")
+            for via in VIAS:
+                handle.write(f"set_layer_rc -via {via} -resistance {vias[via]:.6g}\n")
+            handle.write("\n# Wires before routing\n")
+            for kind in ("signal", "clock"):
+                values = wires[kind]
+                handle.write(f"set_wire_rc -{kind} -resistance {values['resistance']:.6g} "
+                             f"-capacitance {values['capacitance']:.6g}\n")
+        tables[level] = {"layers": {layer: dict(layers[layer], source=source[layer]) for layer in LAYERS},
+                         "wires": wires}
 
-    table = {layer: dict(layers[layer], source=source[layer]) for layer in LAYERS}
     with open(os.path.join(out, "layer_rc.json"), "w") as handle:
         json.dump({"units": {"resistance": "kohm/um", "capacitance": "fF/um"},
-                   "layers": table, "vias": {via: vias[via] for via in VIAS}}, handle, indent=2)
-    print(f"make_tech: layer RC for {len(LAYERS)} layers and {len(VIAS)} vias "
-          f"({sum(1 for layer in LAYERS if source[layer] == 'rcx_patterns.rules')} from the extraction rules, "
+                   "levels": tables, "vias": {via: vias[via] for via in VIAS}}, handle, indent=2)
+    print(f"make_tech: layer RC for {', '.join(LEVELS)}, {len(LAYERS)} layers and {len(VIAS)} vias each "
+          f"({sum(1 for layer in LAYERS if kit_source[layer] == 'rcx_patterns.rules')} from the extraction rules, "
           f"{len(FITTED_LAYERS)} fitted on {run})")
 
 
@@ -286,7 +314,8 @@ def write_make_include(platform, lists, macros, dont_use, out, dest):
             lines.append(f"TECH_LIBS_{corner}_{vt} := {' '.join(lists[corner][vt])}")
         lines.append(f"TECH_LIBS_{corner} := {' '.join(lists[corner]['LVT'] + lists[corner]['SLVT'])}")
     lines.append(f"TECH_DONT_USE := {' '.join(dont_use)}")
-    lines.append(f"TECH_LAYER_RC := {os.path.abspath(os.path.join(dest, 'layer_rc.tcl'))}")
+    for level in LEVELS:
+        lines.append(f"TECH_LAYER_RC_{level} := {os.path.abspath(os.path.join(dest, f'layer_rc_{level}.tcl'))}")
     lines.append(f"TECH_STAGE_MARGINS := {os.path.abspath(os.path.join(dest, 'stage_margins.tcl'))}")
     with open(os.path.join(out, "tech.mk"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

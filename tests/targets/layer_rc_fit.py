@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Per-layer unit R and C fitted on routed nets, against the values used before routing
+# Per-layer unit R and C fitted on each level's routed nets, against the values that level used before routing
 
 import argparse
 import json
@@ -143,13 +143,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--data", nargs="+", required=True, help="stem of each level's SPEF and DEF")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--layer-rc", required=True, help="layer_rc.tcl of the technology set-up")
+    parser.add_argument("--layer-rc", nargs="+", required=True,
+                        help="LEVEL=PATH: each level's layer_rc_<level>.tcl of the technology set-up")
     parser.add_argument("--out", required=True, help="JSON of the fit")
     parser.add_argument("--table", help="write the fit as the technology set-up's committed table")
     parser.add_argument("--run", help="name of the run whose routes were fitted, for the table")
     args = parser.parse_args()
     if args.table and not args.run:
         raise ValueError("--table needs --run")
+    used_files = {}
+    for item in args.layer_rc:
+        level, sep, path = item.partition("=")
+        if not sep or not level or not path:
+            raise ValueError(f"--layer-rc takes LEVEL=PATH, not {item}")
+        used_files[level] = path
 
     # Pair each routed net with its extraction
     rows, capacitances, resistances, spans = [], [], [], {}
@@ -188,90 +195,93 @@ def main():
     r_fit, r_error, r_spread = fit(rows, resistances, layers + cuts)
     print(f"layer_rc_fit: {len(rows)} nets, rms residual {c_spread:.1%} of the mean C and {r_spread:.1%} of the mean R")
 
-    # Compare with the values that the flow used before routing
-    used = read_layer_rc(args.layer_rc)
+    # The fit over both levels' nets, which the set-up takes only for a layer that a level does not route
+    result = {"nets": len(rows), "layers": {}, "vias": {}, "levels": {}}
     failed = []
-    print(f"layer_rc_fit: {'layer':5} {'R used':>10} {'R fit':>10} {'diff':>7} {'C used':>8} {'C fit':>8} {'diff':>7}")
-    result = {"nets": len(rows), "layers": {}, "vias": {}}
     for layer in JUDGED:
         if layer not in c_fit:
-            print(f"layer_rc_fit: {layer:5} too little wire to fit ({totals.get(layer, 0.0):.0f} um)")
-            failed.append(f"{layer} not fitted")
+            print(f"layer_rc_fit: {layer:5} too little wire to fit over both levels ({totals.get(layer, 0.0):.0f} um)")
+            failed.append(f"{layer} not fitted over both levels")
             continue
-        r_used, c_used = used[layer]
-        r_diff = r_used / r_fit[layer] - 1
-        c_diff = c_used / c_fit[layer] - 1
         result["layers"][layer] = {"resistance": r_fit[layer], "capacitance": c_fit[layer],
                                    "resistance_error": r_error[layer], "capacitance_error": c_error[layer],
-                                   "resistance_used": r_used, "capacitance_used": c_used,
                                    "wire_um": round(totals[layer], 1), "nets": counts.get(layer, 0)}
-        print(f"layer_rc_fit: {layer:5} {r_used:10.5f} {r_fit[layer]:10.5f} {r_diff:+7.1%} "
-              f"{c_used:8.4f} {c_fit[layer]:8.4f} {c_diff:+7.1%}")
-        if r_error[layer] > MOST_ERROR * abs(r_fit[layer]) or c_error[layer] > MOST_ERROR * abs(c_fit[layer]):
-            failed.append(f"{layer} fit undecided (standard error {r_error[layer] / r_fit[layer]:.1%} R, "
-                          f"{c_error[layer] / c_fit[layer]:.1%} C)")
-        elif abs(r_diff) > TOLERANCE or abs(c_diff) > TOLERANCE:
-            failed.append(f"{layer} off by {r_diff:+.1%} R, {c_diff:+.1%} C")
+        print(f"layer_rc_fit: both levels: {layer:5} R {r_fit[layer]:.5f} C {c_fit[layer]:.4f} "
+              f"over {totals[layer]:.0f} um on {counts.get(layer, 0)} nets")
     for cut in cuts:
         result["vias"][cut] = {"resistance": r_fit[cut], "capacitance": c_fit[cut]}
         print(f"layer_rc_fit: via {cut}: {r_fit[cut]:.4f} kOhm, {c_fit[cut]:.4f} fF a cut")
 
-    # Each level on its own nets: the values used must also hold at each level, since the levels'
-    # wiring density differs. A layer that a level does not route (the slice's M6 and M7) is not judged there.
-    result["levels"] = {}
+    # Each level on its own nets against the values that the level used before routing
+    # A layer that a level does not route (the slice's M6 and M7) is not judged there.
     for stem, (first, last) in spans.items():
+        name = Path(stem).name
+        if name not in used_files:
+            raise ValueError(f"no --layer-rc for level {name}")
+        used = read_layer_rc(used_files[name])
         level_rows = rows[first:last]
-        level_totals = {}
+        level_totals, level_counts = {}, {}
         for row in level_rows:
             for column, value in row.items():
                 level_totals[column] = level_totals.get(column, 0.0) + value
+                if value > 0:
+                    level_counts[column] = level_counts.get(column, 0) + 1
         level_layers = sorted(column for column in level_totals
                               if column.startswith("M") and level_totals[column] >= LEAST_WIRE_UM)
         level_cuts = sorted(column for column in level_totals if column.startswith("V") and level_totals[column] >= 100)
-        name = Path(stem).name
         lc_fit, lc_error, lc_spread = fit(level_rows, capacitances[first:last], level_layers + level_cuts)
         lr_fit, lr_error, _ = fit(level_rows, resistances[first:last], level_layers + level_cuts)
-        print(f"layer_rc_fit: {name}: {last - first} nets, rms residual {lc_spread:.1%} of the mean C")
-        print(f"layer_rc_fit: {name}: {'layer':5} {'R used':>10} {'R fit':>10} {'diff':>7} {'C used':>8} {'C fit':>8} {'diff':>7}")
+        print(f"layer_rc_fit: {name}: {last - first} nets, rms residual {lc_spread:.1%} of the mean C, "
+              f"values used from {used_files[name]}")
+        print(f"layer_rc_fit: {name}: {'layer':5} {'R used':>10} {'R fit':>10} {'diff':>7} {'C used':>8} {'C fit':>8} {'diff':>7} {'nets':>7}")
         result["levels"][name] = {"nets": last - first, "layers": {}}
         for layer in JUDGED:
             if layer not in lc_fit:
                 print(f"layer_rc_fit: {name}: {layer:5} not routed at this level ({level_totals.get(layer, 0.0):.0f} um), not judged")
                 continue
+            if layer not in used:
+                raise ValueError(f"{used_files[name]} has no set_layer_rc for {layer}")
             r_used, c_used = used[layer]
             r_diff = r_used / lr_fit[layer] - 1
             c_diff = c_used / lc_fit[layer] - 1
             result["levels"][name]["layers"][layer] = {
                 "resistance": lr_fit[layer], "capacitance": lc_fit[layer],
                 "resistance_error": lr_error[layer], "capacitance_error": lc_error[layer],
-                "wire_um": round(level_totals[layer], 1)}
+                "resistance_used": r_used, "capacitance_used": c_used,
+                "wire_um": round(level_totals[layer], 1), "nets": level_counts.get(layer, 0)}
             print(f"layer_rc_fit: {name}: {layer:5} {r_used:10.5f} {lr_fit[layer]:10.5f} {r_diff:+7.1%} "
-                  f"{c_used:8.4f} {lc_fit[layer]:8.4f} {c_diff:+7.1%}")
+                  f"{c_used:8.4f} {lc_fit[layer]:8.4f} {c_diff:+7.1%} {level_counts.get(layer, 0):7d}")
             if lr_error[layer] > MOST_ERROR * abs(lr_fit[layer]) or lc_error[layer] > MOST_ERROR * abs(lc_fit[layer]):
                 failed.append(f"{name} {layer} fit undecided (standard error {lr_error[layer] / lr_fit[layer]:.1%} R, "
                               f"{lc_error[layer] / lc_fit[layer]:.1%} C)")
             elif abs(r_diff) > TOLERANCE or abs(c_diff) > TOLERANCE:
                 failed.append(f"{name} {layer} off by {r_diff:+.1%} R, {c_diff:+.1%} C")
+    missing = sorted(set(used_files) - set(result["levels"]))
+    if missing:
+        raise ValueError(f"--layer-rc names levels with no --data: {missing}")
 
     # Write the fit as the set-up would take it
     Path(args.out).write_text(json.dumps(result, indent=2) + "\n")
-    for layer, values in result["layers"].items():
-        print(f"layer_rc_fit: fitted set_layer_rc -layer {layer} -resistance {values['resistance']:.6g} -capacitance {values['capacitance']:.6g}")
     print(f"layer_rc_fit: fit written to {args.out}")
     if args.table:
+        keys = ("resistance", "capacitance", "wire_um", "nets")
         table = {"generated_by": "make layer-rc-table (tests/targets/layer_rc_fit.py)", "run": args.run,
                  "units": {"resistance": "kohm/um", "capacitance": "fF/um"},
-                 "layers": {layer: {key: values[key] for key in ("resistance", "capacitance", "wire_um", "nets")}
-                            for layer, values in result["layers"].items()}}
+                 "layers": {layer: {key: values[key] for key in keys} for layer, values in result["layers"].items()},
+                 "levels": {name: {"nets": level["nets"],
+                                   "layers": {layer: {key: values[key] for key in keys}
+                                              for layer, values in level["layers"].items()}}
+                            for name, level in result["levels"].items()}}
         if sorted(table["layers"]) != JUDGED:
-            raise ValueError(f"the table needs every layer of {JUDGED}, the fit has {sorted(table['layers'])}")
+            raise ValueError(f"the table needs every layer of {JUDGED} over both levels, the fit has {sorted(table['layers'])}")
         Path(args.table).write_text(json.dumps(table, indent=2) + "\n")
         print(f"layer_rc_fit: table for the technology set-up written to {args.table}")
     if failed:
         print("layer_rc_fit: FAIL, " + "; ".join(failed))
         # The table takes the new fit whatever the verdict on the values that were used
         return 0 if args.table else 1
-    print(f"layer_rc_fit: PASS, M2 to M7 within {TOLERANCE:.0%} of extraction, over both levels and at each")
+    print(f"layer_rc_fit: PASS, each level's values used within {TOLERANCE:.0%} of its own extraction "
+          f"on every layer that it routes")
     return 0
 
 
