@@ -41,7 +41,7 @@ set_dont_use [read_list $tech_dir/dont_use.txt]
 
 # Read layers and wire RC
 read_lef {*}[read_list $tech_dir/lef.txt]
-flow_source $tech_dir/layer_rc.tcl
+flow_source $tech_dir/layer_rc_$level.tcl
 
 # Keep registers as written
 # Registers must store the source's value and keep their names, so that equivalence and the

@@ -23,7 +23,7 @@ synth_file_list = python3 -c 'import json, sys; \
 define synth_rule
 $$(SYNTH_ROOT)/$(1)/synth/inputs.sha: FORCE
 	@python3 flow/scripts/level_sources.py --top $(1) --blackbox $$(SYNTH_BLACKBOXES_$(1)) --out $$@ \
-	  --extra design.json tools/synth.tcl constraints/$(1).func.sdc $$(SYNTH_PACKAGE) $$(TECH_DIR)/tech.mk $$(TECH_DIR)/layer_rc.tcl
+	  --extra design.json tools/synth.tcl constraints/$(1).func.sdc $$(SYNTH_PACKAGE) $$(TECH_DIR)/tech.mk $$(TECH_DIR)/layer_rc_$(1).tcl
 
 $$(SYNTH_ROOT)/$(1)/synth/$(1).v: $$(SYNTH_ROOT)/$(1)/synth/inputs.sha
 	@mkdir -p $$(@D).new
