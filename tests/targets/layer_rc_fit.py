@@ -191,7 +191,10 @@ def main():
     layers = sorted(column for column in totals if column.startswith("M") and totals[column] >= LEAST_WIRE_UM)
     cuts = sorted(column for column in totals if column.startswith("V") and totals[column] >= 100)
     print("layer_rc_fit: wire by layer " + ", ".join(f"{column} {totals[column]:.0f} um" for column in sorted(totals) if column.startswith("M")))
-    c_fit, c_error, c_spread = fit(rows, capacitances, layers + cuts)
+    # Fit C over the layers' wire alone, because the estimates before routing give a via no
+    # capacitance (set_layer_rc takes only a via's resistance), so the layers must carry it. A via
+    # column in the C fit also traded capacitance with M2 and M3 and moved them by 10% between routes.
+    c_fit, c_error, c_spread = fit(rows, capacitances, layers)
     r_fit, r_error, r_spread = fit(rows, resistances, layers + cuts)
     print(f"layer_rc_fit: {len(rows)} nets, rms residual {c_spread:.1%} of the mean C and {r_spread:.1%} of the mean R")
 
@@ -209,8 +212,8 @@ def main():
         print(f"layer_rc_fit: both levels: {layer:5} R {r_fit[layer]:.5f} C {c_fit[layer]:.4f} "
               f"over {totals[layer]:.0f} um on {counts.get(layer, 0)} nets")
     for cut in cuts:
-        result["vias"][cut] = {"resistance": r_fit[cut], "capacitance": c_fit[cut]}
-        print(f"layer_rc_fit: via {cut}: {r_fit[cut]:.4f} kOhm, {c_fit[cut]:.4f} fF a cut")
+        result["vias"][cut] = {"resistance": r_fit[cut]}
+        print(f"layer_rc_fit: via {cut}: {r_fit[cut]:.4f} kOhm a cut")
 
     # Each level on its own nets against the values that the level used before routing
     # A layer that a level does not route (the slice's M6 and M7) is not judged there.
@@ -229,7 +232,7 @@ def main():
         level_layers = sorted(column for column in level_totals
                               if column.startswith("M") and level_totals[column] >= LEAST_WIRE_UM)
         level_cuts = sorted(column for column in level_totals if column.startswith("V") and level_totals[column] >= 100)
-        lc_fit, lc_error, lc_spread = fit(level_rows, capacitances[first:last], level_layers + level_cuts)
+        lc_fit, lc_error, lc_spread = fit(level_rows, capacitances[first:last], level_layers)
         lr_fit, lr_error, _ = fit(level_rows, resistances[first:last], level_layers + level_cuts)
         print(f"layer_rc_fit: {name}: {last - first} nets, rms residual {lc_spread:.1%} of the mean C, "
               f"values used from {used_files[name]}")
