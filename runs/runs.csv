@@ -38,3 +38,14 @@ top_route18,ren_top,final,-5.3,,10.9,3,0,68066,,3a9aad9,run 17 on the slice of r
 top_eco18,ren_top,final,11.8,0.0,10.9,,0,,49819,3a9aad9,ECO on run 18; no slew violation; see runs/route16.rst
 top_route19,ren_top,final,-13.9,,4.5,171,0,68298,,f490158,synchronizer stages kept together in their chains; test nets repaired on global routes; see runs/route16.rst
 top_eco19,ren_top,final,2.1,0.0,8.5,,0,,51819,f490158,ECO on run 19; no slew violation; flat timing passes; see runs/route16.rst
+route20,ren_slice,final,27.0,,14.2,142,0,5245,34886,dfef744,fit of routes 18 and 19 over both levels and margins 44/21/10 in the set-up; checkpoint rails joined by two-cut vias; whole sign-off SIGNOFF PASS (--record); see runs/route20.rst
+top_route20,ren_top,final,12.2,,2.2,4,0,68192,,dfef744,run 19's flow on the slice of route20; global route repair to -0.56 ps estimate; see runs/route20.rst
+top_eco20,ren_top,final,10.9,0.0,2.2,,0,,49752,dfef744,ECO on run 20 (4 rounds, limit pins 471 to 15); whole sign-off stopped by a machine shutdown; see runs/route20.rst
+route21,ren_slice,final,27.0,,14.2,142,0,5245,34886,f38928a,route20 made again on a new machine, the same figures; its RC fit went into the set-up; see runs/route20.rst
+top_eco21,ren_top,final,10.9,0.0,2.2,,0,,49752,f38928a,top_eco20 made again, the same figures; see runs/route20.rst
+route22,ren_slice,final,36.4,,12.9,624,0,5277,35469,b41407a,each level's own RC fit of route 21; C fit with via terms; sign-off stopped to fit again; see runs/route20.rst
+top_route22,ren_top,final,-8.8,,1.2,94,0,68276,,b41407a,each level's own RC fit of route 21; global route repair to +4.5 ps estimate; see runs/route20.rst
+top_eco22,ren_top,final,10.7,0.0,10.5,,0,,49182,b41407a,ECO on run 22; no slew violation; see runs/route20.rst
+route23,ren_slice,final,54.0,,12.6,187,0,5237,34705,3213776,each level's own layers-only C fit of route 22; whole sign-off SIGNOFF PASS (--record); see runs/route20.rst
+top_route23,ren_top,final,32.3,,5.7,2,0,68316,,3213776,each level's own layers-only C fit of route 22; global route repair -262.5 to -41.0 ps estimate; see runs/route20.rst
+top_eco23,ren_top,final,11.3,0.0,9.4,,0,,48608,3213776,ECO on run 23 (4 rounds kept, 20 slew pins to 0); whole sign-off FAIL on the stale DRC pending row alone, IR open; see runs/route20.rst
