@@ -113,29 +113,31 @@ Technology set-up
 The set-up removes cells and sets the wire values and stage margins of the flow, and the kit's
 decks apply unchanged.
 
-=======================  =====================================================================
-File                     Contents
-=======================  =====================================================================
-``layer_rc.tcl``         ``set_layer_rc`` for M1 to M9 and V1 to V8, and ``set_wire_rc``
-``layer_rc.json``        the same values, with the source of each layer
-``liberty_SS.txt``       SS Liberty files, LVT then SLVT (also ``_TT`` and ``_FF``)
-``liberty_macros.txt``   the checkpoint macro's Liberty, read after the cells
-``lef.txt``              technology, cell and macro LEF
-``dont_use.txt``         dont-use patterns, one a line, with the reason
-``stage_margins.json``   setup margin by stage (also ``stage_margins.tcl``)
-``tech.mk``              the same lists as make variables
-=======================  =====================================================================
+=========================  =====================================================================
+File                       Contents
+=========================  =====================================================================
+``layer_rc_<level>.tcl``   each level's ``set_layer_rc`` for M1 to M9 and V1 to V8, and
+                           ``set_wire_rc``
+``layer_rc.json``          both levels' values, with the source of each layer
+``liberty_SS.txt``         SS Liberty files, LVT then SLVT (also ``_TT`` and ``_FF``)
+``liberty_macros.txt``     the checkpoint macro's Liberty, read after the cells
+``lef.txt``                technology, cell and macro LEF
+``dont_use.txt``           dont-use patterns, one a line, with the reason
+``stage_margins.json``     setup margin by stage (also ``stage_margins.tcl``)
+``tech.mk``                the same lists as make variables
+=========================  =====================================================================
 
 Layer RC
 ~~~~~~~~
 
-M2 to M7 and the wire values before routing come from a fit on this block's routed nets,
-committed as ``flow/tech/layer_rc_fit.json``. Signal wires take the fitted layers weighted by the
-routed wire on each, and clock wires the fitted M5. M1 and the vias are the platform's own
+M2 to M7 and the wire values before routing come from a fit on each level's own routed nets,
+committed as ``flow/tech/layer_rc_fit.json``. Signal wires take the level's fitted layers
+weighted by its routed wire on each, and clock wires the fitted M5. M1 and the vias are the platform's own
 correlation values (``setRC.tcl``). The platform gives M8 and M9 none, so their resistance is
 taken from the extraction rules at minimum width, and their capacitance from the same rules for
 a wire over the layer below with one free track each side. M8 and M9 carry power only. The
-target is that the values match the sign-off's extraction to within 5% on M2 to M7. The fitted
+target is that each level's values match the sign-off's extraction of that level to within 5% on
+every layer of M2 to M7 that it routes. The fitted
 values, the run they come from and the steps to fit again are given in the *Piombino-REN
 Technology Set-up*, section Layer R and C.
 

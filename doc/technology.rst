@@ -13,17 +13,17 @@ You build the set-up with ``make tech``. The rule (``flow/tech/tech.mk``) runs
 ``flow/tech/make_tech.py`` into ``build/tech.new`` and copies each file whose content changed
 into ``build/tech``. Unchanged files keep their dates, so no stage runs again for them. The
 Makefile includes ``build/tech/tech.mk``, so any make runs the rule first whenever the script or
-one of the two tables is newer than that file. A changed ``layer_rc.tcl`` or ``stage_margins.tcl`` sends each level's
-layout back to its first database. Synthesis times with the layer RC, so it runs again for a
-level whose ``tech.mk`` or ``layer_rc.tcl`` content changed. New margins alone leave the
-netlists as they are.
+one of the two tables is newer than that file. A changed ``layer_rc_<level>.tcl`` or
+``stage_margins.tcl`` sends each level's layout back to its first database. Synthesis times with
+the layer RC, so it runs again for a level whose ``tech.mk`` or ``layer_rc_<level>.tcl`` content
+changed. New margins alone leave the netlists as they are.
 
 The script reads the platform in ``$FLOW_HOME/platforms/asap7``, or the folder that
 ``PLATFORM_DIR`` names. It stops with ``make_tech: error:`` when a kit file is missing, when a
 line of the kit's RC script is not understood, when a dont-use pattern matches no cell of the
 SS libraries, or when a committed table is missing or incomplete. A layer RC table is
-incomplete when it is not in kohm/um and fF/um, or when one of M2 to M7 lacks a positive R, C,
-wire length and net count. A margin table is incomplete when it is not in ps or does not hold
+incomplete when it is not in kohm/um and fF/um, when one of M2 to M7 lacks a positive R, C,
+wire length and net count over both levels, or when a level has no fit of its own. A margin table is incomplete when it is not in ps or does not hold
 exactly the stages ``place``, ``cts`` and ``grt``.
 
 Inputs
@@ -50,9 +50,9 @@ was measured on.
 ================================  ==============================================  ==============================================
 Committed table                   Contents                                        Written by
 ================================  ==============================================  ==============================================
-``flow/tech/layer_rc_fit.json``   fitted R and C of M2 to M7, with the wire       ``make layer-rc-table RC_RUN=...``
-                                  length and number of nets behind each layer,    (``tests/targets/layer_rc_fit.py``), from the
-                                  and the run that was fitted                     last ``make check-layer-rc``
+``flow/tech/layer_rc_fit.json``   fitted R and C of M2 to M7 at each level and    ``make layer-rc-table RC_RUN=...``
+                                  over both, with the wire length and number of   (``tests/targets/layer_rc_fit.py``), from the
+                                  nets behind each layer, and the fitted run      last ``make check-layer-rc``
 ``flow/tech/stage_margins.json``  setup margin of each stage in ps, the guard,    ``make stage-margin-table MARGIN_RUN=...``
                                   both levels' stage, routed and sign-off         (``tests/targets/stage_margins.py``), from the
                                   slack, and the run that was measured            records of ``make check-stage-margins-<level>``
@@ -65,17 +65,17 @@ Files written
 File in ``build/tech``    Contents                                                  Read by
 ========================  ========================================================  =========================================
 ``tech.mk``               every list below as make variables (``TECH_LEF``,         ``flow/flow.mk``, each level's
-                          ``TECH_LIBS_SS``, ``TECH_DONT_USE``, ``TECH_LAYER_RC``,   ``config.mk``, the Makefile's CI gate,
-                          ``TECH_STAGE_MARGINS`` and the rest)                      ``tests/checks.mk``, the hand-off,
-                                                                                    the synthesis stamp
-``layer_rc.tcl``          ``set_layer_rc`` for M1 to M9 and V1 to V8,               synthesis, every stage of the layout
-                          ``set_wire_rc`` for signal and clock wires                flow (``LAYER_PARASITICS_FILE``), the
+                          ``TECH_LIBS_SS``, ``TECH_DONT_USE``,                      ``config.mk``, the Makefile's CI gate,
+                          ``TECH_LAYER_RC_<level>``, ``TECH_STAGE_MARGINS`` and     ``tests/checks.mk``, the hand-off,
+                          the rest)                                                 the synthesis stamp
+``layer_rc_<level>.tcl``  the level's ``set_layer_rc`` for M1 to M9 and V1 to V8,   the level's synthesis, every stage of its
+                          and ``set_wire_rc`` for signal and clock wires            layout flow (``LAYER_PARASITICS_FILE``), the
                                                                                     placement report, the ECOs, the slice's
                                                                                     views, ``check-stage-margins-<level>``,
                                                                                     ``check-layer-rc`` (the values it
                                                                                     judges), the hand-off SPEF (via
                                                                                     resistance)
-``layer_rc.json``         the same values, with the source of each layer            kept as a record, read by no script
+``layer_rc.json``         both levels' values, with the source of each layer        kept as a record, read by no script
 ``stage_margins.tcl``     the margins as ``::stage_margin_ps(STAGE)``               ``place_repair.tcl``, ``cts_post.tcl``,
                                                                                     ``grt_pre.tcl`` and ``grt_repair.tcl``
                                                                                     (``STAGE_MARGINS_TCL``)
@@ -110,109 +110,106 @@ Pitch and width are the technology LEF's. The cut layers V1 to V8 join each pair
 Layer R and C
 =============
 
-M2 to M7 take the values fitted on this block's routed nets (``flow/tech/layer_rc_fit.json``).
-Signal wires before routing take the fitted M2 to M7 weighted by the routed wire on each layer,
-and clock wires take the fitted M5, where the tree's trunks run. M1 and the vias keep the kit's
-own values (``setRC.tcl``). The kit gives M8 and M9 none, so their resistance is taken from the
-extraction rules at minimum width, and their capacitance from the same rules for a wire over
-the layer below with one free track each side. On M2 to M7 the rules' resistance lies within
-0.1% of the fit on route 15, while their capacitance is up to 28% off (M7). M8 and M9 carry only
-the supply grid, where the resistance is what counts. The grid and final-report scripts no
-longer set M8 and M9 themselves.
+Each level takes its own values for M2 to M7, fitted on its own routed nets
+(``flow/tech/layer_rc_fit.json``), and the set-up writes one file for each,
+``layer_rc_ren_slice.tcl`` and ``layer_rc_ren_top.tcl``. A layer that a level does not route (the
+slice's M6 and M7) takes the fit over both levels' nets. Signal wires before routing take the
+level's fitted layers weighted by its routed wire on each, and clock wires take the fitted M5,
+where the tree's trunks run. M1 and the vias keep the kit's own values (``setRC.tcl``). The kit
+gives M8 and M9 none, so their resistance is taken from the extraction rules at minimum width,
+and their capacitance from the same rules for a wire over the layer below with one free track
+each side. M8 and M9 carry only the supply grid, where the resistance is what counts.
 
-The target is that R and C before routing match extraction to within 5% on M2 to M7.
-``make check-layer-rc`` measures this (``tests/targets/layer_rc_fit.py``, described in *Own
-checks*, section Target scripts). It extracts each level's final DEF
+The levels take separate values because their wiring differs. The slice is a dense block routed
+on M2 to M5, while the top routes long band and column nets on M2 to M7 and has about six times
+the slice's wire. A fit over both levels is ruled by the top, and on route 20 the slice's own nets
+read 19% more capacitance on M2 than that fit and 23% less on M4.
+
+The target is that R and C before routing match extraction to within 5% on M2 to M7 at each
+level. ``make check-layer-rc`` measures this (``tests/targets/layer_rc_fit.py``, described in
+*Own checks*, section Target scripts). It extracts each level's final DEF
 (``build/<level>/final/<level>.def``) with the open extractor and the kit's rules that the
-sign-off runs, pairs every routed signal net of both levels with its extraction, and fits the
-unit R and C of each layer and each via by least squares over the wire length and via count of
-every net. Clock nets are left out, because they are routed with a non-default rule. A layer is
-judged only with 500 um of wire or more and a standard error under 1% of its value. The fit goes
-to ``build/checks/layer_rc/fit.json`` and is printed as ``set_layer_rc`` lines, and
-``make layer-rc-table`` then copies it into the committed table. The table is written whether
-or not the check passed, because the check judges the values that the fitted run was made with.
+sign-off runs, pairs every routed signal net with its extraction, and fits by least squares the
+unit R of each layer and each via over the wire length and via count of every net, and the unit
+C of each layer over the wire length alone, once over both levels and once for each level. C is
+fitted without via terms because the estimates before routing give a via no capacitance
+(``set_layer_rc`` takes only a via's resistance), so the layers must carry it. Clock nets are left out, because they are routed with
+a non-default rule. Each level's values are judged against that level's own fit, on every layer
+with 500 um of wire or more, and only when the layer's standard error is under 1% of its value.
+The fit goes to ``build/checks/layer_rc/fit.json``, and ``make layer-rc-table`` then writes it
+into the committed table. The table is written whether or not the check passed, because the
+check judges the values that the fitted run was made with.
 
 The router's own extraction read 5 to 8% more capacitance than the sign-off's on the same
-layout, so the fit no longer uses it. On route 19 the nets of the check's extraction
-(``build/checks/layer_rc/<level>.spef``) add up to each level's total wire capacitance exactly
-as the sign-off reports it, 57.54 pF for the slice and 318.62 pF for the top.
-Note that the check extracts without via resistance, so the via values that it prints (about
-1 ohm a cut) are not used. The set-up keeps the kit's, which the sign-off and the hand-off also
-set.
+layout, so the fit does not use it. On route 19 the nets of the check's extraction
+(``build/checks/layer_rc/<level>.spef``) added up to each level's total wire capacitance exactly
+as the sign-off reported it, 57.54 pF for the slice and 318.62 pF for the top. Note that the
+check extracts without via resistance, so the via resistance that it prints is not used. The set-up
+keeps the kit's, which the sign-off and the hand-off also set.
 
 Fitted values
 -------------
 
-The set-up takes these values from the fit on route 15 (the slice of run ``route4`` and the top
-after its timing ECO, ``top_eco15``, commit ``145a8f4``). That run was made with the kit's values.
-The miss is the kit's value relative to the fit, as ``check-layer-rc`` printed it
-(``build/checks/layer_rc_run15/make.log``). Wire and nets count the fitted nets' wire on each
-layer and the nets that have some. R is in ohm/um, C in fF/um.
+The set-up takes the fit on route 22 (``make layer-rc-table`` on both levels' final DEFs, the
+top's after its timing ECO, commit ``b41407a``). Route 22 was made with each level's own fit of
+route 21, which still had via terms in the C fit. The miss is the value that route 22 used
+relative to the new fit. Nets count the fitted nets with wire on the layer. R is in ohm/um, C in
+fF/um.
 
-=======  ======  ======  =======  ======  ======  =======  ==========  ======
-Layer    R kit   R fit   Miss     C kit   C fit   Miss     Wire (um)   Nets
-=======  ======  ======  =======  ======  ======  =======  ==========  ======
-M2       46.23   29.71   +55.6%   0.1845  0.1538  +20.0%   224,026     59,479
-M3       36.33   31.28   +16.1%   0.1540  0.1364  +12.8%   285,256     60,304
-M4       20.31   18.03   +12.7%   0.1894  0.2069  -8.5%    333,644     37,422
-M5       19.30   18.99   +1.7%    0.1716  0.1704  +0.7%    265,831     24,952
-M6       11.86   11.87   -0.1%    0.1761  0.1517  +16.1%   378,631     14,794
-M7       12.53   12.51   +0.2%    0.1470  0.1416  +3.8%    424,865     12,605
-=======  ======  ======  =======  ======  ======  =======  ==========  ======
+``ren_slice``:
 
-The fit covers 60,981 nets (22,162 of the slice, 38,819 of the top). Its rms residual is 20.3% of
-the mean net capacitance and 0.1% of the mean net resistance, while the standard error of each
-layer's value is at most 0.65% (C of M3). The kit's values missed the 5% target on M2, M3, M4 and
-M6, so the check failed on route 15.
+=======  =======  =======  =======  =========  =======
+Layer    R fit    C fit    C miss   Wire (um)  Nets
+=======  =======  =======  =======  =========  =======
+M2       29.72    0.2558   -16.0%   47,064     22,350
+M3       31.27    0.1874   -14.0%   91,068     22,589
+M4       18.01    0.1968   -12.8%   68,928     12,538
+M5       18.97    0.2083   -15.8%   66,113     6,305
+=======  =======  =======  =======  =========  =======
 
-Check on route 19
------------------
+``ren_top``:
 
-Routes 16 to 19 were made with these values. The check on the final layouts reads the slice of
-run ``route18`` (layout inputs at commit ``3a9aad9``) and the top after its timing ECO,
-``top_eco19`` (commit ``f490158``). The figures are from ``build/checks/own_run19.log`` and
-``build/checks/layer_rc/fit.json``. The miss is now the value used relative to the new fit, and
-wire and nets are counted as above.
+=======  =======  =======  =======  =========  =======
+Layer    R fit    C fit    C miss   Wire (um)  Nets
+=======  =======  =======  =======  =========  =======
+M2       29.71    0.1792   -10.3%   178,808    35,790
+M3       31.28    0.1459   -8.2%    197,590    36,237
+M4       18.03    0.2423   -12.4%   258,219    24,877
+M5       18.99    0.2030   -19.1%   207,399    18,116
+M6       11.88    0.1750   -8.8%    388,532    13,549
+M7       12.51    0.1704   -3.1%    365,517    10,267
+=======  =======  =======  =======  =========  =======
 
-=======  ======  ======  =======  ======  ======  =======  ==========  ======
-Layer    R used  R fit   Miss     C used  C fit   Miss     Wire (um)   Nets
-=======  ======  ======  =======  ======  ======  =======  ==========  ======
-M2       29.71   29.71   +0.0%    0.1538  0.1740  -11.6%   244,145     59,001
-M3       31.28   31.28   -0.0%    0.1364  0.1386  -1.5%    303,545     59,398
-M4       18.03   18.03   +0.0%    0.2069  0.2112  -2.0%    344,023     38,139
-M5       18.99   18.99   -0.0%    0.1704  0.1676  +1.7%    285,893     24,681
-M6       11.87   11.88   -0.0%    0.1517  0.1585  -4.3%    375,105     13,656
-M7       12.51   12.51   -0.0%    0.1416  0.1603  -11.7%   356,048     10,454
-=======  ======  ======  =======  ======  ======  =======  ==========  ======
-
-The fit covers 60,166 nets (21,605 of the slice, 38,561 of the top). R is within 0.1% on every
-layer. C misses the 5% target on M2 and M7, so the check failed on route 19. The rms residual is
-22.1% of the mean net capacitance and the standard error of each layer's value at most 0.66% (C
-of M3), so the misses are shifts of the fit itself. The capacitance per um follows the routing
-density, and route 15's top, on which the values used were fitted, was routed with 1,508 tracks
-of global-route overflow against 171 on route 19. On route 18 the same check read -13.4% on M2
-and -13.1% on M7 (``build/checks/layer_rc_run18.log``).
-
-The fit of route 19 is not yet taken into the set-up, and ``flow/tech/layer_rc_fit.json`` still
-holds route 15's (``signoff/pending``, row ``layer_rc``). A new table changes ``layer_rc.tcl``,
-which synthesizes both levels again and sends each layout back to its first database. Both
-layouts and both whole sign-offs would then have to be made again before the figures here and
-in the *Piombino-REN Integration Guide* describe them.
+R is within 0.1% of the values used on every layer at both levels. The fit rests on 22,838 nets
+of the slice and 36,705 of the top, with an rms residual of 19.1% and 23.5% of the mean net
+capacitance, and the standard error of each layer's C is at most 0.94% (the top's M3). The
+misses are mostly the via capacitance that the old fit left out. The slice's M6 and M7 take the
+fit over both levels (C 0.1739 and 0.1696 fF/um).
 
 The other values that the set-up writes follow from the fit or from the rules:
 
-==================  ==============  ==============  ========================================
-Wire                R (ohm/um)      C (fF/um)       Source
-==================  ==============  ==============  ========================================
-signal, unrouted    19.06           0.1597          fit, weighted by wire (kit 32.32, 0.1733)
-clock, unrouted     18.99           0.1704          fit of M5 (kit 51.40, 0.1445)
-M8                  8.45            0.1769          extraction rules
-M9                  8.89            0.1670          extraction rules
-==================  ==============  ==============  ========================================
+==================  ================  ================  ========================================
+Wire                Slice R, C        Top R, C          Source
+==================  ================  ================  ========================================
+signal, unrouted    24.68, 0.2066     18.34, 0.1854     level's fit, weighted by its wire
+clock, unrouted     18.97, 0.2083     18.99, 0.2030     level's fit of M5
+M8                  8.45, 0.1769      8.45, 0.1769      extraction rules
+M9                  8.89, 0.1670      8.89, 0.1670      extraction rules
+==================  ================  ================  ========================================
 
-Note that both levels take the same signal value, weighted mostly by the top's M6 and M7. The
-slice's own route-15 wire on M2 to M5 (from its sign-off) weights the same fit to 24.30 ohm/um
-and 0.1665 fF/um.
+Earlier fits
+------------
+
+The kit's values missed the fit on route 15 by up to +55.6% in R (M2) and +20.0% in C (M2), and
+routes 16 to 19 took that fit. On route 19 C missed by -11.6% on M2 and -11.7% on M7, since
+route 15's top was routed with 1,508 tracks of overflow against 171. Route 20 took the fit of
+routes 18 and 19 over both levels. Over both levels it missed only M2 (+7.9%), but the slice's own
+nets read -19.0% on M2, -14.0% on M3 and +23.1% on M4, so each level took its own fit of route 21
+(the layout of route 20). That fit still had a C term for each via layer, which traded
+capacitance with M2 and M3 (V1 fitted at -0.019 fF a cut). Between routes 21 and 22 it moved the
+top's M3 by -14% and the slice's M2 by +10%, while the layers-only fit of the same routes moved
+by at most 5.7% (the top's M3) and by 3% or less on every other layer. The records are in
+runs/route16.rst and runs/route20.rst.
 
 Libraries and dont-use cells
 ============================
@@ -276,80 +273,53 @@ the ECO's gain is part of the top's optimism.
 Derived margins
 ---------------
 
-The set-up takes these margins, derived on route 15. ``flow/tech/stage_margins.json`` keeps
-both levels' records of that run, which were timed against the slice's sign-off of run ``route4``
-and the top's second sign-off of route 15 (``build/signoff_top2``). Slack is at SS, in ps.
+The set-up takes these margins, derived on the slice of run ``route18`` (commit ``3a9aad9``)
+and the top of run ``top_route19`` (commit ``f490158``), whose records are kept in
+``flow/tech/stage_margins.json``. Those runs were made with margins of 10, 18 and 10 ps derived
+on route 15, and with the layer values fitted on route 15. Slack is at SS, in ps.
 
 ========================  =========  =========  ========
 Slack                     Slice      Top        Margin
 ========================  =========  =========  ========
-placement                 -2.0       -184.0     10 ps
-CTS                       32.7       21.6       18 ps
-global route              24.5       -163.9     10 ps
-routed, before any ECO    31.5       -103.3
-sign-off                  41.8       13.8
-========================  =========  =========  ========
-
-==============  ===========  ===========  ===========  ===========
-Optimism        Slice, vs    Top, vs      Slice, vs    Top, vs
-                sign-off     sign-off     routed       routed
-==============  ===========  ===========  ===========  ===========
-placement       -43.8        -197.7       -33.5        -80.7
-CTS             -9.1         +7.8         +1.2         +124.9
-global route    -17.3        -177.7       -7.0         -60.6
-==============  ===========  ===========  ===========  ===========
-
-Only the top's CTS stage reads better than its sign-off, by 7.8 ps, which gives 18 ps with the
-guard. The other two margins are the guard alone. Note the following about these figures.
-
-- Route 15 was made before the repairs closed to these margins. Placement was repaired to zero
-  slack, and the top was not repaired between its clock tree and its routed ECO. The stages
-  were timed with the kit's layer values, which the set-up held then.
-- Against its routed slack before the ECO, the top's CTS stage reads 124.9 ps better. The ECO
-  recovered that difference, so the 18 ps margin holds only with the ECO behind it.
-
-Stages of route 18 and 19
--------------------------
-
-The slice of run ``route18`` (commit ``3a9aad9``) and the top of run ``top_route19`` (commit
-``f490158``) were made with these margins and the fitted layer values. Their records
-(``build/checks/stages/ren_slice.json`` and ``ren_top.json``) are timed against the whole
-sign-offs ``build/signoff_slice`` (SIGNOFF PASS) and ``build/signoff_top`` (SIGNOFF FAIL on DRC,
-with setup met). Slack is at SS, in ps.
-
-========================  =========  =========  ==========  ==========
-Slack                     Slice      Top        Margin in   Derived
-                          route 18   route 19   force       again
-========================  =========  =========  ==========  ==========
-placement                 65.9       39.1       10 ps       44 ps
-CTS                       28.9       18.0       18 ps       21 ps
-global route              25.6       -4.85      10 ps       10 ps
+placement                 65.9       39.1       44 ps
+CTS                       28.9       18.0       21 ps
+global route              25.6       -4.85      10 ps
 routed, before any ECO    15.1       -13.9
 sign-off                  32.4       6.6
-========================  =========  =========  ==========  ==========
+========================  =========  =========  ========
 
-==============  ===========  ===========  ===========  ===========
-Optimism        Slice, vs    Top, vs      Slice, vs    Top, vs
-                sign-off     sign-off     routed       routed
-==============  ===========  ===========  ===========  ===========
-placement       +33.5        +32.5        +50.8        +53.0
-CTS             -3.6         +11.4        +13.8        +31.9
-global route    -6.9         -11.4        +10.5        +9.1
-==============  ===========  ===========  ===========  ===========
+The placement margin comes from the slice, which read 33.5 ps more optimistic than its
+sign-off, and the CTS margin from the top (11.4 ps). Global route read worse than the sign-off
+at both levels, so its margin is the guard alone.
 
-Placement reads better than the sign-off at both levels, by 33.5 ps (slice) and 32.5 ps (top),
-beyond its 10 ps margin. The top's CTS stage reads 11.4 ps better, within its 18 ps, and global
-route reads worse than the sign-off at both levels. On route 15, timed with the kit's layer
-values, placement read worse than the sign-off at both levels. For the slice, the fitted signal
-wire (19.06 ohm/um, weighted mostly by the top's M6 and M7) is also lower than its own M2 to M5
-wire gives (about 24.3 ohm/um, see Fitted values), which likely adds to its optimism.
+Check on route 23
+-----------------
 
-The last column applies the rule above to both records (placement from the slice, CTS from the
-top, global route the guard alone). These margins are not yet taken into the set-up, and
-``flow/tech/stage_margins.json`` still holds route 15's (``signoff/pending``, row
-``stage_margins``). New margins change ``stage_margins.tcl``, which sends both levels back to
-their first database, so both layouts would be made and signed off again. The margins of route
-15 stay in force until then.
+Route 23 (commit ``3213776``) was made with these margins and each level's layers-only layer fit
+of route 22. Its records are timed against the whole sign-offs of the same clone
+(``build/signoff_slice``, SIGNOFF PASS, and ``build/signoff_top``, setup met). Slack is at SS, in
+ps, and optimism is the stage's slack less the sign-off slack.
+
+========================  =========  =========  =========  =========  ========
+Stage                     Slice      Slice      Top        Top        Margin
+                          slack      optimism   slack      optimism
+========================  =========  =========  =========  =========  ========
+placement                 98.0       +40.4      -41.7      -80.1      44 ps
+CTS                       43.9       -13.6      25.8       -12.7      21 ps
+global route              24.1       -33.5      -41.0      -79.4      10 ps
+routed, before any ECO    54.0                  32.3
+sign-off                  57.6                  38.5
+========================  =========  =========  =========  =========  ========
+
+Every stage holds its margin at both levels, so ``check-stage-margins-ren_slice`` and
+``check-stage-margins-ren_top`` pass. The slice's placement is within 3.6 ps of its margin. The
+top's placement and global route now read about 75 ps worse than its routed slack, since the
+layers-only capacitance counts each net's via share on every um of its wire. The top's ECO
+then cost 21 ps of setup to repair hold and slew, and its sign-off reads 6.2 ps better than the
+routed slack before the ECO, so the ECO hides no optimism of a stage. Derived again from route
+23 by the rule above, the margins would be 50 ps at placement (the slice's 40.4 ps and the
+guard) and the guard alone, 10 ps, at CTS and global route. They are not taken into the set-up,
+because a new table changes both layouts again, and the margins in force hold on route 23.
 
 Fitting again
 =============
@@ -370,7 +340,7 @@ stage margins, so you fit them again on layouts made with the change:
    ``make layer-rc-table RC_RUN="route 19 (slice at 3a9aad9, top at f490158 after its ECO)"`` and
    ``make stage-margin-table MARGIN_RUN="..."`` with the same name. Check the lines that each
    prints, and commit both tables with the run.
-5. Route both levels again. The new ``layer_rc.tcl`` and ``stage_margins.tcl`` send each level
+5. Route both levels again. The new ``layer_rc_<level>.tcl`` and ``stage_margins.tcl`` send each level
    back to its first database. Repeat from step 2 until ``check-layer-rc`` passes on every
    layer and each stage's optimism stays within its margin.
 6. Enter the values in the tables above, naming the run.
