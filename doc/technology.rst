@@ -197,6 +197,31 @@ M8                  8.45, 0.1769      8.45, 0.1769      extraction rules
 M9                  8.89, 0.1670      8.89, 0.1670      extraction rules
 ==================  ================  ================  ========================================
 
+Check on route 23
+-----------------
+
+Route 23 (commit ``3213776``) was made with these values. ``make check-layer-rc`` on its final
+DEFs, the top's after its timing ECO, judges each level against its own fit (C in fF/um, and
+none where the slice routes no wire):
+
+=====  ========  ========  =======  ========  ========  =======
+Layer  Slice               Slice    Top                 Top
+       used      fit       miss     used      fit       miss
+=====  ========  ========  =======  ========  ========  =======
+M2     0.2558    0.2505    +2.1%    0.1792    0.1686    +6.3%
+M3     0.1874    0.1862    +0.6%    0.1459    0.1591    -8.3%
+M4     0.1968    0.1927    +2.1%    0.2423    0.2427    -0.2%
+M5     0.2083    0.2026    +2.8%    0.2030    0.2092    -3.0%
+M6     none      none      none     0.1750    0.1847    -5.3%
+M7     none      none      none     0.1704    0.1745    -2.3%
+=====  ========  ========  =======  ========  ========  =======
+
+R is within 0.1% on every layer. The slice holds the 5% target on every layer it routes. The
+top misses it on M2, M3 and M6, so the check fails (``signoff/pending``, row ``layer_rc``). The
+top's M2 and M3 move opposite ways from run to run (M3 0.1548, 0.1459 and 0.1591 fF/um on routes
+21, 22 and 23), so its fit trades capacitance between the two layers as the routing changes.
+The fit of route 23 is not taken into the set-up, since a new table changes both layouts.
+
 Earlier fits
 ------------
 
