@@ -33,7 +33,7 @@ own-checks:
 # Scan shift through every chain, slice first, since the top reads its netlist
 scan-shift:
 	CHECK_PNR_RUN="$(CHECK_PNR_RUN)" CHECK_SIM=$(CHECK_SIM) tests/scan/run.sh ren_slice
-	CHECK_PNR_RUN="$(CHECK_PNR_RUN)" CHECK_SIM=$(CHECK_SIM) tests/scan/run.sh ren_top
+	CHECK_PNR_RUN="$(CHECK_PNR_RUN)" CHECK_SIM=$(CHECK_SIM) SCAN_DB=$(TOP_ECO_RESULTS)/6_final.odb tests/scan/run.sh ren_top
 
 # Flat timing of the final netlists and parasitics, both modes at SS and FF
 flat-timing:
