@@ -233,3 +233,13 @@ repair on global routes sized for delay that the routes do not have. The layers-
 each net's via share on every um of wire, which likely over-counts it on the top's long nets,
 which have few vias for their length. A fit that gives each net its via share once (a fixed term
 per net) was not tried.
+
+Also seen on route 23:
+
+- The sign-off's worst setup at the top (+38.5 ps, an input path to ``u_decode.dec_ready``) is
+  27 ps better than the flow's final report (+11.3 ps) and the own check ``flat-timing`` (+11.25
+  ps), whose worst paths run from ``u_broadcast.bc_src[155]`` into ``u_slice0``. Both figures
+  meet the target, and the cause of the difference was not found.
+- ``scan-shift`` had taken the top's netlist from the base run's final database, before the
+  ECO. It now takes the ECO's, and every chain of ``top_eco23`` shifts with no error.
+- ``make handoff`` built and read back every view of both levels of route 23.
