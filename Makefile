@@ -160,8 +160,10 @@ SIGNOFF_JOBS_ren_top ?= 14
 signoff-ren_slice: slice-route slice-abstract
 	$(SIGNOFF) run signoff/ren_slice.toml --out build/signoff_slice -j $(SIGNOFF_JOBS_ren_slice) $(SIGNOFF_FLAGS)
 
+# A failed top sign-off still runs the own checks, so that one pass shows every miss, and fails after them
 signoff-ren_top: signoff-ren_slice route
-	$(SIGNOFF) run signoff/ren_top.toml --out build/signoff_top -j $(SIGNOFF_JOBS_ren_top) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ren_top.toml --out build/signoff_top -j $(SIGNOFF_JOBS_ren_top) $(SIGNOFF_FLAGS) \
+	  || { $(MAKE) -k own-checks; exit 1; }
 
 signoff: signoff-ren_top xcheck
 	$(MAKE) -k own-checks
