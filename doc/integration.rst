@@ -18,13 +18,13 @@ then each level's own RC*, section Route 23. Each figure below names its run and
 comes from. Figures marked *estimate* rest on the checkpoint macro, whose only view in the kit is
 typical.
 
-The slice's whole sign-off (``build/signoff_slice``) gives SIGNOFF PASS, with 27 checks passed
-and 7 not applicable. The top's whole sign-off (``build/signoff_top``) gives SIGNOFF FAIL, with
-26 checks passed, static IR drop open (see IR drop) and DRC failed. The DRC deck ran on 208 of
-the die's 1,037 windows and found no violation. The check failed only because the sign-off
-set-up still listed the top's DRC as pending, and a pending row under which nothing fails is
-itself a failure. The row has since been taken out of ``signoff/pending``, but the verdict stays
-FAIL until the top's whole sign-off is run again, so treat the top's views as preliminary.
+Release 1.0 is this layout. Its release runs (``signoff run --release``, *Release 1.0*) give
+SIGNOFF PASS for the slice, with 28 checks passed, and SIGNOFF FAIL for the top, with 28 checks
+passed and static IR drop failed (see IR drop). The drop is a fault of the analysis, which draws
+each slice's whole current at one node, and the own check ``check-ir-share`` stands in for it.
+The top's DRC deck ran on 208 of the die's 1,037 windows and found no violation. The block is
+therefore not signed off, and you should treat the top's views as those of the best routed
+database, not of a signed-off one.
 
 Hand-off views
 ==============

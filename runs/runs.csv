@@ -49,3 +49,5 @@ top_eco22,ren_top,final,10.7,0.0,10.5,,0,,49182,b41407a,ECO on run 22; no slew v
 route23,ren_slice,final,54.0,,12.6,187,0,5237,34705,3213776,each level's own layers-only C fit of route 22; whole sign-off SIGNOFF PASS (--record); see runs/route20.rst
 top_route23,ren_top,final,32.3,,5.7,2,0,68316,,3213776,each level's own layers-only C fit of route 22; global route repair -262.5 to -41.0 ps estimate; see runs/route20.rst
 top_eco23,ren_top,final,11.3,0.0,9.4,,0,,48608,3213776,ECO on run 23 (4 rounds kept, 20 slew pins to 0); whole sign-off FAIL on the stale DRC pending row alone, IR open; see runs/route20.rst
+release10_slice,ren_slice,final,54.0,,12.6,187,0,5237,34705,1c6161d,release run from a clean clone; route23 rebuilt with every recorded figure reproduced; --release SIGNOFF PASS; see runs/release.rst
+release10_top,ren_top,final,11.3,0.0,9.4,,0,,48608,1c6161d,release run from a clean clone; top_eco23 rebuilt; --release SIGNOFF FAIL on ir alone; see runs/release.rst

@@ -1,0 +1,89 @@
+Release 1.0
+===========
+
+Release 1.0 is the layout of route 23 (commit 3213776). It is released as the best routed
+database, and it is not signed off: the top's static IR drop fails the release bars, and the own
+check of the layer R and C fails at the top.
+
+Runs
+----
+
+1. The record: a clean clone of commit 3213776 ran ``make -k -j 2 signoff SIGNOFF_FLAGS=--record
+   FLOW_THREADS=8``. It built both levels from the committed files and wrote runs/signoff.csv.
+   The slice gave SIGNOFF PASS. The top gave SIGNOFF FAIL, on the stale pending row of its DRC
+   alone, with IR drop open, so make stopped before the own checks, which were then run with
+   ``make -k own-checks`` (runs/route20.rst, section Route 23).
+2. The release: a clean clone of commit 1c6161d, which holds that record and signoff/pending
+   without the DRC row, ran ``make -k -j 2 signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8``.
+   It built both levels again from the committed files, and the ``record`` check of each
+   sign-off found every recorded figure reproduced (18 at the slice, 19 at the top), and both
+   levels' final DEFs are byte for byte those of the record run, so the released layouts are
+   those of route 23. The top's failed sign-off again stopped make before
+   the own checks, which were run in the same clone with ``make -k own-checks`` after
+   ``git pull`` to commit 9801cb5, which changed no layout input. ``make handoff`` then ran in
+   the same clone.
+
+Verdicts
+--------
+
+================  ==============================================  ==============================================
+Level             ``signoff run --release``                       Checks
+================  ==============================================  ==============================================
+``ren_slice``     SIGNOFF PASS                                    28 passed; not applicable: lock, frozen,
+                                                                  antenna, rebuilt, levels, faults
+``ren_top``       SIGNOFF FAIL (not signed off)                   28 passed; failed: ir; not applicable: lock,
+                                                                  frozen, antenna, rebuilt, faults
+================  ==============================================  ==============================================
+
+The top's ``ir`` check reads 2.065% on VSS at ``u_slice0``'s terminal node (31.796, 93.008 um)
+against 2.0%, and 1.987% on VDD. Its row in signoff/pending makes it open in a whole run, and
+the release bars admit nothing open. The row is a fault of the analysis, which draws each
+slice's whole current at one node (runs/top_ir.rst), and the own check ``check-ir-share`` stands
+in for it.
+
+Figures
+-------
+
+====================================  ======================  ======================
+Figure (release runs)                 ``ren_slice``           ``ren_top``
+====================================  ======================  ======================
+Setup, worst of all                   +57.6 ps (SS)           +38.5 ps (SS)
+Hold, worst of all                    +11.9 ps (FF)           +8.7 ps (FF)
+Static IR drop                        0.828%                  2.065% VSS (fails)
+Power                                 24.60 mW                230.25 mW
+Die                                   7,742.3 um2             96,557.9 um2
+Wire                                  272,498 um              1,622,754 um
+DRC markers                           0                       0
+====================================  ======================  ======================
+
+Own checks
+----------
+
+=================================  ================================================  ========
+Check (release clone)              Figure                                            Verdict
+=================================  ================================================  ========
+``scan-shift``                     every chain of the slice and of the top after     PASS
+                                   its ECO shifts with no error
+``flat-timing``                    func: setup +11.25 ps (SS), hold +9.38 ps (FF);   PASS
+                                   shift: setup +5,477.08 ps, hold +9.38 ps
+``check-utilization``              slice start 61.9% against 62%                     PASS
+``check-channels``                 every channel 10.8 um, at most 12 um              PASS
+``check-slvt-<level>``             slice 5.41%, top 18.27%, at most 28%              PASS
+``check-layer-rc``                 top C +6.3% (M2), -8.3% (M3), -5.3% (M6); slice   FAIL
+                                   within 2.8%; R within 0.1%
+``check-stage-margins-ren_slice``  placement 40.4 ps optimistic against 44 ps        PASS
+``check-stage-margins-ren_top``    every stage worse than the sign-off               PASS
+``check-ir-share``                 the top's own cells 1.073% VDD, 1.045% VSS        PASS
+=================================  ================================================  ========
+
+Every figure matches the own checks of the record run. The reset check (``xcheck``) passed in
+both runs.
+
+Hand-off
+--------
+
+``make handoff`` in the release clone wrote GDS, LEF, Liberty at SS, TT and FF, the netlist,
+SPEF of each extraction corner and SDC of each mode for both levels, and read each view back
+(every ``handoff_check`` passed). The slice's views are those that the top was routed and
+signed off with. The views are built, not committed. Note that the hand-off's check against the
+sign-off compares checksums only, so it takes the top's views from a run whose verdict is FAIL.
