@@ -51,3 +51,4 @@ top_route23,ren_top,final,32.3,,5.7,2,0,68316,,3213776,each level's own layers-o
 top_eco23,ren_top,final,11.3,0.0,9.4,,0,,48608,3213776,ECO on run 23 (4 rounds kept, 20 slew pins to 0); whole sign-off FAIL on the stale DRC pending row alone, IR open; see runs/route20.rst
 release10_slice,ren_slice,final,54.0,,12.6,187,0,5237,34705,1c6161d,release run from a clean clone; route23 rebuilt with every recorded figure reproduced; --release SIGNOFF PASS; see runs/release.rst
 release10_top,ren_top,final,11.3,0.0,9.4,,0,,48608,1c6161d,release run from a clean clone; top_eco23 rebuilt; --release SIGNOFF FAIL on ir alone; see runs/release.rst
+ci_9801cb5,both,ci,,,,,,,,9801cb5,.ci/run on a clean clone with no HOME: passed in 2219 s; see runs/ci_time.rst

@@ -52,7 +52,7 @@ runs/release.rst.
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 40.4 ps (slice) against 44 ps; CTS and global route read worse than the sign-off at both levels | own check `check-stage-margins-<level>`, route 23 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 23 |
 | Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 23 |
-| CI time on a clean clone | about 30 min, at most 60 | CI_TIME | CI_RUN |
+| CI time on a clean clone | about 30 min, at most 60 | 37.0 min, passed | runs/ci_time.rst, commit `9801cb5` |
 
 ## Status
 
@@ -83,7 +83,8 @@ Closed:
 - Hand-off views of both levels (`make handoff`), each read back, built in the release clone.
 - Release 1.0 from a clean checkout (`make -k signoff SIGNOFF_FLAGS=--release`, then
   `make own-checks` and `make handoff`), not signed off (runs/release.rst).
-- CI in three lanes side by side (`.ci/run`).
+- CI in three lanes side by side (`.ci/run`): 37.0 minutes on a clean clone, inside the
+  60-minute bound but over the 30 minutes aimed at.
 
 Open, each with its row in signoff/pending:
 
