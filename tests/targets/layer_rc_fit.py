@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
 # Per-layer unit R and C fitted on each level's routed nets, against the values that level used before routing
+#
+# C of a layer is the extractor's own capacitance (ground and coupling) on that layer's segments,
+# summed over the level's nets and divided by their routed length on the layer. R is a least-squares
+# fit of each net's summed resistors over its wire by layer and its cuts.
 
 import argparse
+import csv
 import json
 import re
 import sys
@@ -11,6 +16,8 @@ import numpy as np
 
 JUDGED = ["M2", "M3", "M4", "M5", "M6", "M7"]
 TOLERANCE = 0.05
+# Each net's capacitance by layer must add up to its SPEF total within this share
+SUM_TOLERANCE = 0.001
 
 # A layer is fitted only with this much wire under it, and judged only if its standard error is small
 LEAST_WIRE_UM = 500.0
@@ -118,6 +125,33 @@ def read_spef(path):
     return nets
 
 
+def read_layers(path):
+    """Per net: extracted capacitance (fF) by the layer of its segments, from rc_data.tcl's table."""
+    nets = {}
+    with open(path, newline="") as source:
+        reader = csv.DictReader(source)
+        if reader.fieldnames != ["net", "layer", "capacitance_ff", "resistance_ohm", "segments"]:
+            raise ValueError(f"{path}: unexpected columns {reader.fieldnames}")
+        for row in reader:
+            layers = nets.setdefault(unescape(row["net"]), {})
+            layers[row["layer"]] = layers.get(row["layer"], 0.0) + float(row["capacitance_ff"])
+    if not nets:
+        raise ValueError(f"{path}: no net")
+    return nets
+
+
+def ratio(rows, caps, layer):
+    """Capacitance per um of one layer over the nets that route on it, with its standard error."""
+    pairs = [(row.get(layer, 0.0), cap.get(layer, 0.0)) for row, cap in zip(rows, caps)]
+    pairs = [(length, cap) for length, cap in pairs if length > 0 or cap > 0]
+    length = sum(pair[0] for pair in pairs)
+    cap = sum(pair[1] for pair in pairs)
+    value = cap / length
+    spread = sum((c - value * l) ** 2 for l, c in pairs)
+    error = (spread * len(pairs) / max(1, len(pairs) - 1)) ** 0.5 / length
+    return value, error
+
+
 def read_layer_rc(path):
     values = {}
     for layer, resistance, capacitance in re.findall(
@@ -159,25 +193,42 @@ def main():
         used_files[level] = path
 
     # Pair each routed net with its extraction
-    rows, capacitances, resistances, spans = [], [], [], {}
+    rows, capacitances, resistances, layer_caps, spans = [], [], [], [], {}
     for stem in args.data:
         first = len(rows)
         routes, skipped = read_routes(f"{stem}.def", args.lef)
         extracted = read_spef(f"{stem}.spef")
-        used = 0
+        by_layer = read_layers(f"{stem}.layers.csv")
+        used, unmatched, off_layers = 0, [], {}
         for name, (lengths, vias) in routes.items():
             if name not in extracted or sum(lengths.values()) < 1.0:
                 continue
             capacitance, resistance = extracted[name]
             if capacitance <= 0 or resistance <= 0:
                 continue
+            # The layers' capacitance must add up to the net's total in the SPEF
+            caps = by_layer.get(name)
+            if caps is None or abs(sum(caps.values()) - capacitance) > SUM_TOLERANCE * capacitance + 1e-4:
+                unmatched.append(name)
+                continue
+            for layer, value in caps.items():
+                if not re.fullmatch(r"M\d", layer):
+                    off_layers[layer] = off_layers.get(layer, 0.0) + value
             rows.append({**lengths, **vias})
             capacitances.append(capacitance)
             resistances.append(resistance)
+            layer_caps.append(caps)
             used += 1
+        if unmatched:
+            raise ValueError(f"{stem}: the layers' capacitance of {len(unmatched)} nets does not add up to "
+                             f"their SPEF total, first {unmatched[:3]}")
         spans[stem] = (first, len(rows))
+        total = sum(capacitances[first:])
         print(f"layer_rc_fit: {stem}: {used} of {len(routes)} routed signal nets fitted, "
               f"{skipped['clock']} clock and {skipped['nondefault']} non-default nets left out")
+        print(f"layer_rc_fit: {stem}: each net's capacitance by layer adds up to its SPEF total; "
+              f"{total:.0f} fF in all, of it on cuts " +
+              (", ".join(f"{layer} {value:.1f} fF" for layer, value in sorted(off_layers.items())) or "none"))
     if not rows:
         raise ValueError("no routed net could be paired with its extraction")
 
@@ -191,12 +242,20 @@ def main():
     layers = sorted(column for column in totals if column.startswith("M") and totals[column] >= LEAST_WIRE_UM)
     cuts = sorted(column for column in totals if column.startswith("V") and totals[column] >= 100)
     print("layer_rc_fit: wire by layer " + ", ".join(f"{column} {totals[column]:.0f} um" for column in sorted(totals) if column.startswith("M")))
-    # Fit C over the layers' wire alone, because the estimates before routing give a via no
-    # capacitance (set_layer_rc takes only a via's resistance), so the layers must carry it. A via
-    # column in the C fit also traded capacitance with M2 and M3 and moved them by 10% between routes.
-    c_fit, c_error, c_spread = fit(rows, capacitances, layers)
+    # C of each layer is the extractor's capacitance on that layer's segments over their length, so
+    # that the layers' values times their wire give each level's total. A least-squares fit of each
+    # net's total over its wire by layer moved the top's M2 and M3 by up to 9% between routes, because
+    # nearly every net routes on both and their pin access carries capacitance with no length; it is
+    # printed beside the measured values, and not judged.
+    c_fit, c_error = {}, {}
+    for layer in layers:
+        c_fit[layer], c_error[layer] = ratio(rows, layer_caps, layer)
+    unfitted = sum(value for caps in layer_caps for layer, value in caps.items()
+                   if re.fullmatch(r"M\d", layer) and layer not in layers)
+    c_regression, _, c_spread = fit(rows, capacitances, layers)
     r_fit, r_error, r_spread = fit(rows, resistances, layers + cuts)
-    print(f"layer_rc_fit: {len(rows)} nets, rms residual {c_spread:.1%} of the mean C and {r_spread:.1%} of the mean R")
+    print(f"layer_rc_fit: {len(rows)} nets, {unfitted:.1f} fF on layers with too little wire to measure; "
+          f"rms residual {c_spread:.1%} of the mean C (regression) and {r_spread:.1%} of the mean R")
 
     # The fit over both levels' nets, which the set-up takes only for a layer that a level does not route
     result = {"nets": len(rows), "layers": {}, "vias": {}, "levels": {}}
@@ -208,9 +267,10 @@ def main():
             continue
         result["layers"][layer] = {"resistance": r_fit[layer], "capacitance": c_fit[layer],
                                    "resistance_error": r_error[layer], "capacitance_error": c_error[layer],
+                                   "capacitance_regression": c_regression[layer],
                                    "wire_um": round(totals[layer], 1), "nets": counts.get(layer, 0)}
         print(f"layer_rc_fit: both levels: {layer:5} R {r_fit[layer]:.5f} C {c_fit[layer]:.4f} "
-              f"over {totals[layer]:.0f} um on {counts.get(layer, 0)} nets")
+              f"(regression {c_regression[layer]:.4f}) over {totals[layer]:.0f} um on {counts.get(layer, 0)} nets")
     for cut in cuts:
         result["vias"][cut] = {"resistance": r_fit[cut]}
         print(f"layer_rc_fit: via {cut}: {r_fit[cut]:.4f} kOhm a cut")
@@ -232,11 +292,15 @@ def main():
         level_layers = sorted(column for column in level_totals
                               if column.startswith("M") and level_totals[column] >= LEAST_WIRE_UM)
         level_cuts = sorted(column for column in level_totals if column.startswith("V") and level_totals[column] >= 100)
-        lc_fit, lc_error, lc_spread = fit(level_rows, capacitances[first:last], level_layers)
+        lc_fit, lc_error = {}, {}
+        for layer in level_layers:
+            lc_fit[layer], lc_error[layer] = ratio(level_rows, layer_caps[first:last], layer)
+        lc_regression, _, lc_spread = fit(level_rows, capacitances[first:last], level_layers)
         lr_fit, lr_error, _ = fit(level_rows, resistances[first:last], level_layers + level_cuts)
-        print(f"layer_rc_fit: {name}: {last - first} nets, rms residual {lc_spread:.1%} of the mean C, "
+        print(f"layer_rc_fit: {name}: {last - first} nets, rms residual {lc_spread:.1%} of the mean C (regression), "
               f"values used from {used_files[name]}")
-        print(f"layer_rc_fit: {name}: {'layer':5} {'R used':>10} {'R fit':>10} {'diff':>7} {'C used':>8} {'C fit':>8} {'diff':>7} {'nets':>7}")
+        print(f"layer_rc_fit: {name}: {'layer':5} {'R used':>10} {'R fit':>10} {'diff':>7} {'C used':>8} {'C meas':>8} "
+              f"{'diff':>7} {'C regr':>8} {'wire um':>9} {'nets':>7}")
         result["levels"][name] = {"nets": last - first, "layers": {}}
         for layer in JUDGED:
             if layer not in lc_fit:
@@ -250,10 +314,12 @@ def main():
             result["levels"][name]["layers"][layer] = {
                 "resistance": lr_fit[layer], "capacitance": lc_fit[layer],
                 "resistance_error": lr_error[layer], "capacitance_error": lc_error[layer],
+                "capacitance_regression": lc_regression[layer],
                 "resistance_used": r_used, "capacitance_used": c_used,
                 "wire_um": round(level_totals[layer], 1), "nets": level_counts.get(layer, 0)}
             print(f"layer_rc_fit: {name}: {layer:5} {r_used:10.5f} {lr_fit[layer]:10.5f} {r_diff:+7.1%} "
-                  f"{c_used:8.4f} {lc_fit[layer]:8.4f} {c_diff:+7.1%} {level_counts.get(layer, 0):7d}")
+                  f"{c_used:8.4f} {lc_fit[layer]:8.4f} {c_diff:+7.1%} {lc_regression[layer]:8.4f} "
+                  f"{level_totals[layer]:9.0f} {level_counts.get(layer, 0):7d}")
             if lr_error[layer] > MOST_ERROR * abs(lr_fit[layer]) or lc_error[layer] > MOST_ERROR * abs(lc_fit[layer]):
                 failed.append(f"{name} {layer} fit undecided (standard error {lr_error[layer] / lr_fit[layer]:.1%} R, "
                               f"{lc_error[layer] / lc_fit[layer]:.1%} C)")
