@@ -110,7 +110,7 @@ Pitch and width are the technology LEF's. The cut layers V1 to V8 join each pair
 Layer R and C
 =============
 
-Each level takes its own values for M2 to M7, fitted on its own routed nets
+Each level takes its own values for M2 to M7, taken from its own routed nets
 (``flow/tech/layer_rc_fit.json``), and the set-up writes one file for each,
 ``layer_rc_ren_slice.tcl`` and ``layer_rc_ren_top.tcl``. A layer that a level does not route (the
 slice's M6 and M7) takes the fit over both levels' nets. Signal wires before routing take the
@@ -129,29 +129,44 @@ The target is that R and C before routing match extraction to within 5% on M2 to
 level. ``make check-layer-rc`` measures this (``tests/targets/layer_rc_fit.py``, described in
 *Own checks*, section Target scripts). It extracts each level's final DEF
 (``build/<level>/final/<level>.def``) with the open extractor and the kit's rules that the
-sign-off runs, pairs every routed signal net with its extraction, and fits by least squares the
-unit R of each layer and each via over the wire length and via count of every net, and the unit
-C of each layer over the wire length alone, once over both levels and once for each level. C is
-fitted without via terms because the estimates before routing give a via no capacitance
-(``set_layer_rc`` takes only a via's resistance), so the layers must carry it. Clock nets are left out, because they are routed with
-a non-default rule. Each level's values are judged against that level's own fit, on every layer
-with 500 um of wire or more, and only when the layer's standard error is under 1% of its value.
-The fit goes to ``build/checks/layer_rc/fit.json``, and ``make layer-rc-table`` then writes it
+sign-off runs, with each cut layer given the set-up's via resistance and no merging of wire
+segments, so that each RC segment lies on one layer or one cut. Clock nets are left out, because
+they are routed with a non-default rule.
+
+- **C** of a layer is the extractor's own capacitance (to ground and coupling) on that layer's
+  segments, summed over the level's signal nets and divided by their routed length on the layer.
+  The layers' values times their wire then give the level's total wire capacitance, and each
+  net's capacitance by layer must add up to its total in the SPEF to within 0.1%, or the check
+  fails. The extractor puts no capacitance on a cut, so nothing is left for the vias, which the
+  estimates before routing also give none (``set_layer_rc`` takes only a via's resistance).
+- **R** of each layer and each cut is fitted by least squares: the sum of each net's resistors
+  over its wire length on each layer and its cut count on each cut layer.
+
+The set-up's values of each level are judged against that level's own figures, on every layer
+with 500 um of wire or more, and only where the standard error is under 1% of the value. The
+figures go to ``build/checks/layer_rc/fit.json``, and ``make layer-rc-table`` then writes them
 into the committed table. The table is written whether or not the check passed, because the
-check judges the values that the fitted run was made with.
+check judges the values that the measured run was made with.
+
+The check also prints a least-squares fit of each net's total capacitance over its wire by layer
+(column C regr below). It is not judged. Nearly every net routes on both M2 and M3 (56,834 and
+57,563 of 58,321 fitted nets on route 23), and their pin access carries capacitance with no
+routed length, so that fit shares capacitance between the two layers as the routing changes:
+the top's M3 fitted 0.1548, 0.1459 and 0.1591 fF/um on routes 21, 22 and 23, and its rms
+residual is 20 to 25% of the mean net capacitance. The measured values of routes 22 and 23
+differ by 3.7% or less on every layer at both levels (runs/route24.rst).
 
 The router's own extraction read 5 to 8% more capacitance than the sign-off's on the same
-layout, so the fit does not use it. On route 19 the nets of the check's extraction
+layout, so the check does not use it. On route 19 the nets of the check's extraction
 (``build/checks/layer_rc/<level>.spef``) added up to each level's total wire capacitance exactly
-as the sign-off reported it, 57.54 pF for the slice and 318.62 pF for the top. Note that the
-check extracts without via resistance, so the via resistance that it prints is not used. The set-up
-keeps the kit's, which the sign-off and the hand-off also set.
+as the sign-off reported it, 57.54 pF for the slice and 318.62 pF for the top.
 
-Fitted values
--------------
+Values in the set-up
+--------------------
 
-The set-up takes the fit on route 22 (``make layer-rc-table`` on both levels' final DEFs, the
-top's after its timing ECO, commit ``b41407a``). Route 22 was made with each level's own fit of
+The set-up takes the least-squares fit of each net's total C over its wire by layer on route 22
+(``make layer-rc-table`` on both levels' final DEFs, the top's after its timing ECO, commit
+``b41407a``), made before the check measured C by layer. Route 22 was made with each level's own fit of
 route 21, which still had via terms in the C fit. The miss is the value that route 22 used
 relative to the new fit. Nets count the fitted nets with wire on the layer. R is in ohm/um, C in
 fF/um.
@@ -201,40 +216,70 @@ Check on route 23
 -----------------
 
 Route 23 (commit ``3213776``) was made with these values. ``make check-layer-rc`` on its final
-DEFs, the top's after its timing ECO, judges each level against its own fit (C in fF/um, and
-none where the slice routes no wire):
+DEFs, the top's after its timing ECO (commit ``d796fc1``, run on the release clone's layouts of
+route 23, which are byte for byte those of the record run), gives (C in fF/um; miss is the value
+used relative to the measured C; C regr is the regression of the same nets, not judged):
 
-=====  ========  ========  =======  ========  ========  =======
-Layer  Slice               Slice    Top                 Top
-       used      fit       miss     used      fit       miss
-=====  ========  ========  =======  ========  ========  =======
-M2     0.2558    0.2505    +2.1%    0.1792    0.1686    +6.3%
-M3     0.1874    0.1862    +0.6%    0.1459    0.1591    -8.3%
-M4     0.1968    0.1927    +2.1%    0.2423    0.2427    -0.2%
-M5     0.2083    0.2026    +2.8%    0.2030    0.2092    -3.0%
-M6     none      none      none     0.1750    0.1847    -5.3%
-M7     none      none      none     0.1704    0.1745    -2.3%
-=====  ========  ========  =======  ========  ========  =======
+``ren_slice`` (21,559 nets):
 
-R is within 0.1% on every layer. The slice holds the 5% target on every layer it routes. The
-top misses it on M2, M3 and M6, so the check fails (``signoff/pending``, row ``layer_rc``). The
-top's M2 and M3 move opposite ways from run to run (M3 0.1548, 0.1459 and 0.1591 fF/um on routes
-21, 22 and 23), so its fit trades capacitance between the two layers as the routing changes.
-The fit of route 23 is not taken into the set-up, since a new table changes both layouts.
+=======  =======  ========  ========  =======  =======  =========  =======
+Layer    R fit    C meas.   C used    Miss     C regr   Wire (um)  Nets
+=======  =======  ========  ========  =======  =======  =========  =======
+M2       29.73    0.2049    0.2558    +24.8%   0.2505   41,623     21,113
+M3       31.27    0.1798    0.1874    +4.2%    0.1862   81,281     21,344
+M4       18.00    0.2122    0.1968    -7.3%    0.1927   66,631     11,875
+M5       18.97    0.2063    0.2083    +1.0%    0.2026   63,973     5,985
+=======  =======  ========  ========  =======  =======  =========  =======
+
+``ren_top`` (36,762 nets):
+
+=======  =======  ========  ========  =======  =======  =========  =======
+Layer    R fit    C meas.   C used    Miss     C regr   Wire (um)  Nets
+=======  =======  ========  ========  =======  =======  =========  =======
+M2       29.71    0.1794    0.1792    -0.1%    0.1686   180,870    35,721
+M3       31.28    0.1659    0.1459    -12.1%   0.1591   189,312    36,219
+M4       18.03    0.2177    0.2423    +11.3%   0.2427   273,643    25,286
+M5       18.99    0.1975    0.2030    +2.8%    0.2092   203,611    18,384
+M6       11.87    0.1979    0.1750    -11.6%   0.1847   378,845    13,725
+M7       12.51    0.1916    0.1704    -11.1%   0.1745   374,903    10,779
+=======  =======  ========  ========  =======  =======  =========  =======
+
+R is within 0.1% of the values used on every layer at both levels, and the standard error of
+each measured C is at most 0.31% (the slice's M5). The check fails on the slice's M2 and M4 and
+on the top's M3, M4, M6 and M7 (``signoff/pending``, row ``layer_rc``). The regression put the
+capacitance of pin access, which has no routed length, on M2 and M3: on the slice's M2 it reads
+22% above the measured value.
+
+Route 24: the measured values in the set-up
+-------------------------------------------
+
+Commit ``65c3568`` took these measured values into the table (slice signal wires 24.43 ohm/um and
+0.1991 fF/um, top 18.29 and 0.1939), and route 24 rebuilt both levels from a clean clone. The
+slice, synthesized anew on them, came out 27,832 cells against route 23's 27,981, placed with 16%
+more wire and reached global route with 9,147 tracks of overflow after 17 rounds, against 150 on
+route 23; the run was stopped there. Route 23's netlist placed on the same values routed globally
+with 135 tracks over. The table went back to route 22's fit (commit ``bfe4fc9``), so the committed
+flow builds route 23's layouts; runs/route24.rst has the runs and what they showed.
+
+Timed on route 23's own databases of placement, CTS and global route, the measured values move
+the slice's worst slack by +5.4, +1.2 and +0.8 ps and the top's by -21.1, -3.9 and -22.1 ps. The
+top's estimates before routing, already 74 to 80 ps below its sign-off slack at placement and
+global route, would read lower still, so layer C is not what makes them pessimistic.
 
 Earlier fits
 ------------
 
-The kit's values missed the fit on route 15 by up to +55.6% in R (M2) and +20.0% in C (M2), and
-routes 16 to 19 took that fit. On route 19 C missed by -11.6% on M2 and -11.7% on M7, since
-route 15's top was routed with 1,508 tracks of overflow against 171. Route 20 took the fit of
-routes 18 and 19 over both levels. Over both levels it missed only M2 (+7.9%), but the slice's own
-nets read -19.0% on M2, -14.0% on M3 and +23.1% on M4, so each level took its own fit of route 21
-(the layout of route 20). That fit still had a C term for each via layer, which traded
-capacitance with M2 and M3 (V1 fitted at -0.019 fF a cut). Between routes 21 and 22 it moved the
-top's M3 by -14% and the slice's M2 by +10%, while the layers-only fit of the same routes moved
-by at most 5.7% (the top's M3) and by 3% or less on every other layer. The records are in
-runs/route16.rst and runs/route20.rst.
+Routes 16 to 23 were made with least-squares fits of each net's total capacitance. The kit's values missed
+the fit on route 15 by up to +55.6% in R (M2) and +20.0% in C (M2), and routes 16 to 19 took that
+fit. On route 19 C missed by -11.6% on M2 and -11.7% on M7, since route 15's top was routed with
+1,508 tracks of overflow against 171. Route 20 took the fit of routes 18 and 19 over both levels.
+Over both levels it missed only M2 (+7.9%), but the slice's own nets read -19.0% on M2, -14.0% on
+M3 and +23.1% on M4, so each level took its own fit of route 21 (the layout of route 20). That
+fit still had a C term for each via layer, which traded capacitance with M2 and M3 (V1 fitted at
+-0.019 fF a cut). Route 23 took each level's layers-only fit of route 22. Judged by that same
+regression, route 23 held at the slice (within 2.8%) and missed at the top by +6.3% on M2, -8.3%
+on M3 and -5.3% on M6, as its M2 and M3 moved opposite ways from route to route. The records are in
+runs/route16.rst, runs/route20.rst and runs/route24.rst.
 
 Libraries and dont-use cells
 ============================

@@ -40,15 +40,25 @@ top_route19,ren_top,final,-13.9,,4.5,171,0,68298,,f490158,synchronizer stages ke
 top_eco19,ren_top,final,2.1,0.0,8.5,,0,,51819,f490158,ECO on run 19; no slew violation; flat timing passes; see runs/route16.rst
 route20,ren_slice,final,27.0,,14.2,142,0,5245,34886,dfef744,fit of routes 18 and 19 over both levels and margins 44/21/10 in the set-up; checkpoint rails joined by two-cut vias; whole sign-off SIGNOFF PASS (--record); see runs/route20.rst
 top_route20,ren_top,final,12.2,,2.2,4,0,68192,,dfef744,run 19's flow on the slice of route20; global route repair to -0.56 ps estimate; see runs/route20.rst
-top_eco20,ren_top,final,10.9,0.0,2.2,,0,,49752,dfef744,ECO on run 20 (4 rounds, limit pins 471 to 15); whole sign-off stopped by a machine shutdown; see runs/route20.rst
-route21,ren_slice,final,27.0,,14.2,142,0,5245,34886,f38928a,route20 made again on a new machine, the same figures; its RC fit went into the set-up; see runs/route20.rst
-top_eco21,ren_top,final,10.9,0.0,2.2,,0,,49752,f38928a,top_eco20 made again, the same figures; see runs/route20.rst
+top_eco20,ren_top,final,10.9,0.0,2.2,,0,,49752,dfef744,"ECO on run 20 (4 rounds, limit pins 471 to 15); whole sign-off stopped by a machine shutdown; see runs/route20.rst"
+route21,ren_slice,final,27.0,,14.2,142,0,5245,34886,f38928a,"route20 made again on a new machine, the same figures; its RC fit went into the set-up; see runs/route20.rst"
+top_eco21,ren_top,final,10.9,0.0,2.2,,0,,49752,f38928a,"top_eco20 made again, the same figures; see runs/route20.rst"
 route22,ren_slice,final,36.4,,12.9,624,0,5277,35469,b41407a,each level's own RC fit of route 21; C fit with via terms; sign-off stopped to fit again; see runs/route20.rst
 top_route22,ren_top,final,-8.8,,1.2,94,0,68276,,b41407a,each level's own RC fit of route 21; global route repair to +4.5 ps estimate; see runs/route20.rst
 top_eco22,ren_top,final,10.7,0.0,10.5,,0,,49182,b41407a,ECO on run 22; no slew violation; see runs/route20.rst
 route23,ren_slice,final,54.0,,12.6,187,0,5237,34705,3213776,each level's own layers-only C fit of route 22; whole sign-off SIGNOFF PASS (--record); see runs/route20.rst
 top_route23,ren_top,final,32.3,,5.7,2,0,68316,,3213776,each level's own layers-only C fit of route 22; global route repair -262.5 to -41.0 ps estimate; see runs/route20.rst
-top_eco23,ren_top,final,11.3,0.0,9.4,,0,,48608,3213776,ECO on run 23 (4 rounds kept, 20 slew pins to 0); whole sign-off FAIL on the stale DRC pending row alone, IR open; see runs/route20.rst
+top_eco23,ren_top,final,11.3,0.0,9.4,,0,,48608,3213776,"ECO on run 23 (4 rounds kept, 20 slew pins to 0); whole sign-off FAIL on the stale DRC pending row alone, IR open; see runs/route20.rst"
 release10_slice,ren_slice,final,54.0,,12.6,187,0,5237,34705,1c6161d,release run from a clean clone; route23 rebuilt with every recorded figure reproduced; --release SIGNOFF PASS; see runs/release.rst
 release10_top,ren_top,final,11.3,0.0,9.4,,0,,48608,1c6161d,release run from a clean clone; top_eco23 rebuilt; --release SIGNOFF FAIL on ir alone; see runs/release.rst
 ci_9801cb5,both,ci,,,,,,,,9801cb5,.ci/run on a clean clone with no HOME: passed in 2219 s; see runs/ci_time.rst
+rc_check23,both,check,,,,,,,,d796fc1,check-layer-rc with C measured by layer on route 23's layouts: FAIL (slice M2 +24.8% M4 -7.3%; top M3 -12.1% M4 +11.3% M6 -11.6% M7 -11.1%); see runs/route24.rst
+route24_slice,ren_slice,global route,,,,9147,,,27832,65c3568,measured C in the set-up; new slice netlist placed at HPWL 262677 um (route 23 227021); stopped during global route; table reverted in bfe4fc9; see runs/route24.rst
+grt24_b,ren_slice,placement,,,,,,,27832,65c3568,-routability_use_grt: placement as route24_slice; stopped after placement; see runs/route24.rst
+grt24_c,ren_slice,global route,2.3,,,7935,,,27832,65c3568,-routability_max_density 0.75: HPWL 256153 um; see runs/route24.rst
+grt24_d,ren_slice,placement,,,,,,,27832,65c3568,b and c together: placement as grt24_c; stopped after placement; see runs/route24.rst
+grt24_e,ren_slice,global route,13.1,,,135,,,27981,65c3568,route 23's slice netlist with the measured C: HPWL 228311 um; see runs/route24.rst
+grt24_f,ren_slice,global route,10.5,,,11351,,,27832,65c3568,GPL_TIMING_DRIVEN=0: HPWL 241841 um; see runs/route24.rst
+grt24_g,ren_slice,global route,1.3,,,5727,,,27832,65c3568,scan stitching's first placement without -skip_io: HPWL 254475 um; see runs/route24.rst
+grt24_h,ren_slice,global route,23.0,,,149,,,27981,65c3568,g on route 23's slice netlist: HPWL 227081 um; see runs/route24.rst
+ir24_retry,ren_top,signoff ir,,,,,,,,3213776,signoff 1.6d --only ir on route 23's top: 2.065% VSS at u_slice0 (31.796 93.008); row stays tool:; see runs/route24.rst

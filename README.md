@@ -14,17 +14,21 @@ check of the layout, timing, function and DRC, and its static IR drop stays open
 2.065% on VSS against the top's 2.0% at the one node where the analysis draws each slice's whole
 current. That row stands in signoff/pending as a fault of the analysis ('tool:'), with the top's
 own cells at 1.073% and 1.045% by the own check `check-ir-share` standing in. One own check
-fails: `check-layer-rc` holds at the slice but misses the 5% target on three of the top's
-layers. **Release 1.0** is the layout of route 23, released from commit `1c6161d` as the best
-routed database and not signed off: `signoff run --release` gives SIGNOFF PASS for the slice and
-SIGNOFF FAIL for the top on the IR drop alone (runs/release.rst).
+fails: `check-layer-rc`, which now measures each layer's capacitance from the extractor's own
+segments, misses the 5% target on two of the slice's layers and four of the top's against the
+values that route 23 was built with; the rebuild on the measured values was stopped at the
+slice's global route (runs/route24.rst). **Release 1.0** is the layout of route 23, released
+from commit `1c6161d` as the best routed database and not signed off: `signoff run --release`
+gives SIGNOFF PASS for the slice and SIGNOFF FAIL for the top on the IR drop alone
+(runs/release.rst).
 
 The figures come from route 23, made from commit `3213776` in a clean clone by
 `make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route23` and the top after its
 timing ECO, `top_eco23`, with their whole sign-off runs (`build/signoff_slice`,
 `build/signoff_top`) and own checks. The release run rebuilt both layouts byte for byte from
 commit `1c6161d` and reproduced every figure. The records are runs/route20.rst and
-runs/release.rst.
+runs/release.rst. The layer R and C row is the check of commit `d796fc1` on route 23's layouts,
+and the committed flow still builds route 23 (runs/route24.rst).
 
 ## Targets and results
 
@@ -48,7 +52,7 @@ runs/release.rst.
 | Top aspect ratio | about 4:1 | 3.77:1 (603.07 x 160.11 um) | top whole sign-off, route 23 |
 | Channels between slices | <= 12 um | 10.8 um | own check `check-channels`, route 23 |
 | Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +11.25 ps (func, SS), hold +9.38 ps (FF) | own check `flat-timing`, route 23 |
-| R and C before routing against extraction, M2 to M7, each level | within 5% | open: R within 0.1%; C at the slice within 2.8%, at the top +6.3% (M2), -8.3% (M3), -5.3% (M6) | own check `check-layer-rc`, route 23 |
+| R and C before routing against extraction, M2 to M7, each level | within 5% | open: R within 0.1%; C measured by layer, slice +24.8% (M2), -7.3% (M4), top -12.1% (M3), +11.3% (M4), -11.6% (M6), -11.1% (M7), others within 4.2% | own check `check-layer-rc` at commit `d796fc1` on route 23 |
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 40.4 ps (slice) against 44 ps; CTS and global route read worse than the sign-off at both levels | own check `check-stage-margins-<level>`, route 23 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 23 |
 | Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 23 |
@@ -91,16 +95,28 @@ Open, each with its row in signoff/pending:
 - Top IR drop (row `ren_top:ir`, 'tool:'): 2.065% on VSS at `u_slice0`'s terminal node, where
   the analysis draws the slice's whole 24.6 mW; retried with the sign-off's version 1.6d. See
   runs/top_ir.rst.
-- Layer R and C (row `layer_rc`): the top's fitted C of M2, M3 and M6 moves by 5% to 9% from
-  route to route as its routing changes, so the values used miss the new fit by up to 8.3%
-  after three attempts; see runs/route20.rst.
+- Layer R and C (row `layer_rc`): after three least-squares fits, whose M2 and M3 traded
+  capacitance from route to route, the check measures each layer's C from the extractor's own
+  segments (within 3.7% between routes 22 and 23). Route 23's values miss it by up to 24.8% (the
+  slice's M2). The rebuild on the measured values (route 24) was stopped at the slice's global
+  route: the slice's new netlist placed its 44 register entries compact instead of by field,
+  with 16% more wire and 9,147 tracks of overflow, while route 23's netlist on the same values
+  routed globally with 135. The set-up keeps route 22's fit until the slice's placement holds on
+  either netlist; see runs/route24.rst.
 
 Known weaknesses, not rows of the sign-off:
 
 - The slice's global route still reads 187 tracks over the derated capacity on route 23, so its
-  detailed routing starts with overflow (the router leaves no violation).
+  detailed routing starts with overflow (the router leaves no violation). 155 of its 169
+  congested edges lie between y 80 and 120 um, where the slice's area pins are densest and
+  beside the checkpoint macros' pin edges (runs/route24.rst).
+- The slice's placement hinges on its netlist: a new synthesis on slightly different wire
+  values placed the register array by entry rather than by field, with 16% more wire, in every
+  placement mode tried (runs/route24.rst).
 - The top's placement and global route read about 75 ps worse than its routed slack, so its
-  repair on global routes adds cells that the routes do not need.
+  repair on global routes adds cells that the routes do not need. Timed again with the measured
+  layer C, the same databases read 21 to 22 ps worse still, so the gap does not come from layer
+  C being too high (runs/route24.rst).
 
 ## Using the repository
 
