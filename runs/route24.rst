@@ -112,11 +112,19 @@ every field's own nets are longer on the new netlist (``succ`` 8,572 um against 
 7,262 against 4,732). The netlists themselves are close: 128,540 against 129,425 cell pins, 4.62
 and 4.63 pins a cell.
 
+With the flops held where route 23's global placement put them (its ``3_3_place_gp``), a
+wirelength-only placement of the rest gave 227,830 um on route 23's netlist and 284,126 um on
+the new one with the 2,244 register-array flops held (282,367 um with all 3,644 held), so the new
+netlist's logic does not fit route 23's arrangement either. Counting for each logic cell the
+register entries that it reaches within four levels, the netlists are alike (one entry: 9,711
+and 9,604 cells; 5 or more entries: 329 and 397 cells).
+
 Reading: which arrangement the placer reaches depends on the netlist, not on the layer values
 (run e), on the timing or routability modes (runs b, c, f) or on the scan stitching (runs g, h);
 a wirelength-only placement already reaches it. What in the new netlist tips the placer was not
-found. A placement that does not hinge on it needs the register array placed by field (a guide or
-fences for each field's band), which was not built.
+found, and since route 23's flop positions do not help the new netlist, a placement guide for the
+register array alone may not serve either; the next step is to compare the two netlists' logic
+between the broadcast pins and the register fields.
 
 Action: the table went back to route 22's fit (commit bfe4fc9), so the committed flow builds
 route 23's layouts and CI runs on them. The measured-C check stays.
