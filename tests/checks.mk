@@ -89,12 +89,13 @@ check-layer-rc:
 
 # Take the last fit into the technology set-up's table (a committed, generated file)
 # Run it after check-layer-rc, naming the run whose routes were fitted: make layer-rc-table RC_RUN=...
+# RC_LEVELS=... takes only those levels from the fit; the others keep the values they were made with.
 .PHONY: layer-rc-table
 layer-rc-table:
 	@test -n "$(RC_RUN)" || { echo "layer-rc-table: name the fitted run with RC_RUN"; exit 1; }
 	python3 tests/targets/layer_rc_fit.py --data $(CHECKS_OUT)/layer_rc/ren_slice $(CHECKS_OUT)/layer_rc/ren_top \
 	  --lef $(CHECK_LEFS) --layer-rc $(foreach level,$(LEVELS),$(level)=$(TECH_LAYER_RC_$(level))) --out $(CHECKS_OUT)/layer_rc/fit.json \
-	  --table flow/tech/layer_rc_fit.json --run "$(RC_RUN)"
+	  --table flow/tech/layer_rc_fit.json --run "$(RC_RUN)" $(if $(RC_LEVELS),--levels $(RC_LEVELS))
 
 # Slack at placement, clock tree and global route against the sign-off slack
 STAGE_LIBS_ren_slice = $(TECH_LIBS_SS) $(TECH_MACRO_LIBS)

@@ -143,6 +143,7 @@ def fitted_layer_rc():
     levels = {}
     for level in LEVELS:
         own = table.get("levels", {}).get(level, {}).get("layers")
+        own_run = table.get("levels", {}).get(level, {}).get("run", table.get("run", ""))
         if not own:
             fail(f"{FITTED_RC}: no fit for level {level}")
         levels[level] = {}
@@ -150,7 +151,7 @@ def fitted_layer_rc():
             if layer in own:
                 if not all(own[layer].get(key, 0) > 0 for key in keys):
                     fail(f"{FITTED_RC}: no fitted R, C, wire and nets at {level} for {layer}")
-                levels[level][layer] = (own[layer], f"fit at {level} on {table.get('run', '')}")
+                levels[level][layer] = (own[layer], f"fit at {level} on {own_run}")
             else:
                 levels[level][layer] = (pooled[layer], f"fit over both levels on {table.get('run', '')}, "
                                                        f"not routed at {level}")

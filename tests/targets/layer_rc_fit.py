@@ -182,9 +182,14 @@ def main():
     parser.add_argument("--out", required=True, help="JSON of the fit")
     parser.add_argument("--table", help="write the fit as the technology set-up's committed table")
     parser.add_argument("--run", help="name of the run whose routes were fitted, for the table")
+    parser.add_argument("--levels", nargs="+",
+                        help="with --table, take only these levels' values from this fit and keep the other "
+                             "levels and the values over both levels from the table as it stands")
     args = parser.parse_args()
     if args.table and not args.run:
         raise ValueError("--table needs --run")
+    if args.levels and not args.table:
+        raise ValueError("--levels goes with --table")
     used_files = {}
     for item in args.layer_rc:
         level, sep, path = item.partition("=")
@@ -337,10 +342,25 @@ def main():
         table = {"generated_by": "make layer-rc-table (tests/targets/layer_rc_fit.py)", "run": args.run,
                  "units": {"resistance": "kohm/um", "capacitance": "fF/um"},
                  "layers": {layer: {key: values[key] for key in keys} for layer, values in result["layers"].items()},
-                 "levels": {name: {"nets": level["nets"],
+                 "levels": {name: {"run": args.run, "nets": level["nets"],
                                    "layers": {layer: {key: values[key] for key in keys}
                                               for layer, values in level["layers"].items()}}
                             for name, level in result["levels"].items()}}
+        if args.levels:
+            # A level whose layout is not made again keeps the values that it was made with
+            unknown = sorted(set(args.levels) - set(table["levels"]))
+            if unknown:
+                raise ValueError(f"--levels names levels with no data: {unknown}")
+            kept = json.loads(Path(args.table).read_text())
+            for name, level in kept.get("levels", {}).items():
+                if name not in args.levels:
+                    level.setdefault("run", kept.get("run", ""))
+                    table["levels"][name] = level
+            table["run"] = kept.get("run", "")
+            table["layers"] = kept.get("layers", {})
+            print(f"layer_rc_fit: table takes {', '.join(sorted(args.levels))} from this fit and keeps "
+                  f"{', '.join(sorted(set(table['levels']) - set(args.levels))) or 'no level'} and the values over "
+                  f"both levels ({table['run']})")
         if sorted(table["layers"]) != JUDGED:
             raise ValueError(f"the table needs every layer of {JUDGED} over both levels, the fit has {sorted(table['layers'])}")
         Path(args.table).write_text(json.dumps(table, indent=2) + "\n")
