@@ -149,6 +149,45 @@ the top's placement and global-route estimates 21 to 22 ps more pessimistic, and
 placement optimism 45.8 ps against its 44 ps margin. The top's estimate gap (item under
 weaknesses in the README) does not come from layer C being too high.
 
+Where the top's estimates before routing lose their slack
+---------------------------------------------------------
+
+On route 23 the top's global-route stage reads -41.0 ps and its routed layout +32.3 ps before
+the ECO. Timed again on its own databases (``5_1_grt`` with the set-up's values of route 23 and
+global-route estimates, ``6_final`` with its SPEF; worst ``core_clk`` setup path at SS):
+
+- The stage's worst slack is one endpoint, ``u_commit_map.u_lane_gate.u_icg/ENA`` (-41.0 ps);
+  the next reads +20.7 ps. Routed, the same endpoint reads +66.7 ps.
+- Its path starts in ``u_slice1`` (``lookup_valid[0]``). At global route the clock reaches
+  ``u_slice1/clk`` at 238.0 ps; routed it reaches the slices at 169.0 to 184.9 ps. The trunk
+  nets read more capacitance estimated than extracted: ``clknet_0_core_clk`` 44.6 against
+  30.4 fF, the next levels 30.1 against 19.2 and 45.3 against 32.9 fF. Over the top's 475 clock
+  nets the estimate is 16% above the extraction (6,346 against 5,464 fF); the leaf nets read
+  +8%, the upper levels of the tree +23% to +85%. The trunks are routed with the tree's
+  non-default rule (double spacing), while the estimate takes each layer's value for
+  signal wires.
+- The data path from ``u_slice1/lookup_valid[0]`` takes 602.5 ps estimated (588.8 ps with the
+  extraction rules, below) against 496.1 ps routed; its long nets read about 25% more capacitance estimated (rebuffer34151: 26.4 against
+  19.6 fF; the last net into the gate 25.8 against 21.5 fF). The global routes are 11.7% longer
+  than the detailed routes over the whole top (1,802,786 against 1,613,670 um).
+
+With the extraction rules in force for the estimates (``set_extraction_rules_file`` with the
+kit's ``rcx_patterns.rules`` before each ``estimate_parasitics``, in a copy of
+``tests/targets/stage_wns.tcl``), the same databases read:
+
+=========  ==============  ==============  ==============  ==============
+Stage      Slice, set-up   Slice, rules    Top, set-up     Top, rules
+=========  ==============  ==============  ==============  ==============
+place      +98.0           +95.5           -41.7           -102.1
+cts        +43.9           +39.5           +25.8           -13.8
+grt        +24.1           +49.1           -41.0           -13.9
+=========  ==============  ==============  ==============  ==============
+
+Under the rules the trunk's estimate matches the extraction (``clknet_0_core_clk`` 29.4 fF; the
+gate's clock at 1,182.9 ps against 1,184.0 routed), and the top's global-route stage gains
+27 ps, but its placement and CTS stages read 39 to 60 ps worse. The remaining pessimism at global
+route is the data nets' length. Neither change was taken into the flow.
+
 Other runs
 ----------
 

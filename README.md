@@ -116,7 +116,10 @@ Known weaknesses, not rows of the sign-off:
 - The top's placement and global route read about 75 ps worse than its routed slack, so its
   repair on global routes adds cells that the routes do not need. Timed again with the measured
   layer C, the same databases read 21 to 22 ps worse still, so the gap does not come from layer
-  C being too high (runs/route24.rst).
+  C being too high. Its causes, read on route 23: the estimate gives the clock trunk, routed
+  with double spacing, 23% to 85% more capacitance than extraction, so the slices' clock
+  arrives about 70 ps later than routed; and the global routes are 11.7% longer than the
+  detailed routes (runs/route24.rst).
 
 ## Using the repository
 
