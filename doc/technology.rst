@@ -164,9 +164,12 @@ as the sign-off reported it, 57.54 pF for the slice and 318.62 pF for the top.
 Values in the set-up
 --------------------
 
-The set-up takes the least-squares fit of each net's total C over its wire by layer on route 22
+The slice takes the least-squares fit of each net's total C over its wire by layer on route 22
 (``make layer-rc-table`` on both levels' final DEFs, the top's after its timing ECO, commit
-``b41407a``), made before the check measured C by layer. Route 22 was made with each level's own fit of
+``b41407a``), made before the check measured C by layer. The top took the same fit for route 23,
+and from route 25 on takes its C measured by layer on route 23 (column C meas. of the top's
+table in section Check on route 23; ``make layer-rc-table RC_LEVELS=ren_top``, commit
+``bde4bb3``). The tables below are route 22's fit. Route 22 was made with each level's own fit of
 route 21, which still had via terms in the C fit. The miss is the value that route 22 used
 relative to the new fit. Nets count the fitted nets with wire on the layer. R is in ohm/um, C in
 fF/um.
@@ -201,13 +204,14 @@ capacitance, and the standard error of each layer's C is at most 0.94% (the top'
 misses are mostly the via capacitance that the old fit left out. The slice's M6 and M7 take the
 fit over both levels (C 0.1739 and 0.1696 fF/um).
 
-The other values that the set-up writes follow from the fit or from the rules:
+The other values that the set-up writes follow from each level's values (the top's measured
+ones) or from the rules:
 
 ==================  ================  ================  ========================================
 Wire                Slice R, C        Top R, C          Source
 ==================  ================  ================  ========================================
-signal, unrouted    24.68, 0.2066     18.34, 0.1854     level's fit, weighted by its wire
-clock, unrouted     18.97, 0.2083     18.99, 0.2030     level's fit of M5
+signal, unrouted    24.68, 0.2066     18.29, 0.1939     level's values, weighted by its wire
+clock, unrouted     18.97, 0.2083     18.99, 0.1975     level's M5
 M8                  8.45, 0.1769      8.45, 0.1769      extraction rules
 M9                  8.89, 0.1670      8.89, 0.1670      extraction rules
 ==================  ================  ================  ========================================
@@ -256,15 +260,41 @@ Route 24: the measured values in the set-up
 Commit ``65c3568`` took these measured values into the table (slice signal wires 24.43 ohm/um and
 0.1991 fF/um, top 18.29 and 0.1939), and route 24 rebuilt both levels from a clean clone. The
 slice, synthesized anew on them, came out 27,832 cells against route 23's 27,981, placed with 16%
-more wire and reached global route with 9,147 tracks of overflow after 17 rounds, against 150 on
-route 23; the run was stopped there. Route 23's netlist placed on the same values routed globally
-with 135 tracks over. The table went back to route 22's fit (commit ``bfe4fc9``), so the committed
-flow builds route 23's layouts; runs/route24.rst has the runs and what they showed.
+more wire and reached global route with 9,147 tracks of overflow in the last round logged,
+against 150 on route 23; the run was stopped there. Route 23's netlist placed on the same values routed globally
+with 135 tracks over. The table went back to route 22's fit (commit ``bfe4fc9``);
+runs/route24.rst has the runs and what they showed.
 
 Timed on route 23's own databases of placement, CTS and global route, the measured values move
 the slice's worst slack by +5.4, +1.2 and +0.8 ps and the top's by -21.1, -3.9 and -22.1 ps. The
 top's estimates before routing, already 74 to 80 ps below its sign-off slack at placement and
 global route, would read lower still, so layer C is not what makes them pessimistic.
+
+Route 25: the top on its measured values
+----------------------------------------
+
+Commit ``bde4bb3`` gives the top its values measured on route 23 and leaves the slice's file byte
+for byte as it was, so route 25 rebuilt the top alone (the slice's netlist, floorplan and DEF came
+out those of route 23). ``make check-layer-rc`` on route 25 (C in fF/um):
+
+=====  ========  ========  =======  =========
+Layer  Top used  Top       Top      Top wire
+                 measured  miss     (um)
+=====  ========  ========  =======  =========
+M2     0.1794    0.1972    -9.0%    226,268
+M3     0.1659    0.1720    -3.5%    228,976
+M4     0.2177    0.2140    +1.7%    270,293
+M5     0.1975    0.1938    +1.9%    210,836
+M6     0.1979    0.1864    +6.2%    345,000
+M7     0.1916    0.1817    +5.4%    350,867
+=====  ========  ========  =======  =========
+
+The slice reads as on route 23. The top's wire moved onto M2 and M3 (+25% and +21%) and off M6
+and M7 (-9% and -6%), and each layer's C per um moved the same way as its wire, as a wire's
+coupling grows with how full its layer is. The check fails on the slice's M2 and M4 and the
+top's M2, M6 and M7 (``signoff/pending``, row ``layer_rc``). A value per layer that follows
+how full the layer is (``set_layer_rc -crowding``, a lone and a crowded wire's capacitance) was
+not tried. runs/route25.rst has the run.
 
 Earlier fits
 ------------
@@ -390,6 +420,29 @@ routed slack before the ECO, so the ECO hides no optimism of a stage. Derived ag
 23 by the rule above, the margins would be 50 ps at placement (the slice's 40.4 ps and the
 guard) and the guard alone, 10 ps, at CTS and global route. They are not taken into the set-up,
 because a new table changes both layouts again, and the margins in force hold on route 23.
+
+Check on route 25
+-----------------
+
+Route 25 (commit ``bde4bb3``) rebuilt the top on its measured layer values with the same
+margins; the slice is route 23's layout, so its row is as above. The top's sign-off gave setup
++40.6 ps (SIGNOFF OPEN on the IR drop's 'tool:' row alone).
+
+========================  =========  =========  ========
+Stage                     Top        Top        Margin
+                          slack      optimism
+========================  =========  =========  ========
+placement                 -23.5      -64.1      44 ps
+CTS                       29.0       -11.6      21 ps
+global route              -48.1      -88.7      10 ps
+routed, before any ECO    28.8
+sign-off                  40.6
+========================  =========  =========  ========
+
+Both checks pass. The top's ECO moved its setup by +0.4 ps. Its global route still reads 77 ps
+below the routed slack; runs/route24.rst, section on the top's estimates, gives the causes read
+on route 23 (the clock trunk's estimated capacitance, and global routes 11.7% longer than the
+detailed routes).
 
 Fitting again
 =============

@@ -62,3 +62,7 @@ grt24_f,ren_slice,global route,10.5,,,11351,,,27832,65c3568,GPL_TIMING_DRIVEN=0:
 grt24_g,ren_slice,global route,1.3,,,5727,,,27832,65c3568,scan stitching's first placement without -skip_io: HPWL 254475 um; see runs/route24.rst
 grt24_h,ren_slice,global route,23.0,,,149,,,27981,65c3568,g on route 23's slice netlist: HPWL 227081 um; see runs/route24.rst
 ir24_retry,ren_top,signoff ir,,,,,,,,3213776,signoff 1.6d --only ir on route 23's top: 2.065% VSS at u_slice0 (31.796 93.008); row stays tool:; see runs/route24.rst
+route25,ren_slice,final,54.0,,12.6,187,0,5237,34705,bde4bb3,"slice keeps route 22's fit: netlist, floorplan and DEF byte for byte route 23's; --record SIGNOFF PASS; see runs/route25.rst"
+top_route25,ren_top,final,28.8,,5.5,50,0,68309,,bde4bb3,top on its measured C of route 23; global route repair -253.7 to -48.1 ps estimate; see runs/route25.rst
+top_eco25,ren_top,final,29.2,0.0,11.5,,0,,49396,bde4bb3,"ECO on run 25 (+0.4 ps setup, 12 slew pins to 0); --record SIGNOFF OPEN on ir alone; own checks fail on check-layer-rc alone; see runs/route25.rst"
+rc_check25,both,check,,,,,,,,bde4bb3,"check-layer-rc on route 25: FAIL (slice M2 +24.8% M4 -7.3% as route 23; top M2 -9.0% M6 +6.2% M7 +5.4%, M3 M4 M5 within 3.5%); see runs/route25.rst"

@@ -19,16 +19,16 @@ ren_top,bench_recovery_latency,8
 ren_top,bench_rename_latency,6
 ren_top,bench_rename_rate,6
 ren_top,bench_rename_rate_mix,3.873
-ren_top,cell_area_um2,6324.92
+ren_top,cell_area_um2,6325.52
 ren_top,core_area_um2,93279.6
 ren_top,die_area_um2,96557.9
 ren_top,excepted_endpoints,308
 ren_top,exceptions,20
-ren_top,hold_slack_ns,0.008737
+ren_top,hold_slack_ns,0.011425
 ren_top,max_delays_ns,14.937
 ren_top,period_ns,0.937
-ren_top,power_mw,230.253
-ren_top,setup_slack_ns,0.038478
-ren_top,synth_cells,27316
+ren_top,power_mw,230.312
+ren_top,setup_slack_ns,0.040586
+ren_top,synth_cells,27336
 ren_top,timed_endpoints,28506
-ren_top,wire_length_um,1.62275e+06
+ren_top,wire_length_um,1.65532e+06
