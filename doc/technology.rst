@@ -462,10 +462,14 @@ stage margins, so you fit them again on layouts made with the change:
 4. Write both tables, naming the run as the committed tables do, for example
    ``make layer-rc-table RC_RUN="route 19 (slice at 3a9aad9, top at f490158 after its ECO)"`` and
    ``make stage-margin-table MARGIN_RUN="..."`` with the same name. Check the lines that each
-   prints, and commit both tables with the run.
-5. Route both levels again. The new ``layer_rc_<level>.tcl`` and ``stage_margins.tcl`` send each level
-   back to its first database. Repeat from step 2 until ``check-layer-rc`` passes on every
-   layer and each stage's optimism stays within its margin.
+   prints, and commit both tables with the run. ``RC_LEVELS=ren_top`` (or ``ren_slice``) takes
+   only that level's values from the new fit and leaves the other level's, and so its layout,
+   as they were.
+5. Route both levels again. The new ``layer_rc_<level>.tcl`` and ``stage_margins.tcl`` send each
+   level back to its synthesis, since synthesis reads the level's values too, and a new netlist
+   can place quite differently (runs/route24.rst). Judge the new layout at global route before
+   routing it. Repeat from step 2 until ``check-layer-rc`` passes on every layer and each
+   stage's optimism stays within its margin.
 6. Enter the values in the tables above, naming the run.
 
 Record each fit and derivation as a run in ``runs/``.
