@@ -35,3 +35,32 @@ change is made.
 
 The earlier run, of commit 8bcbf69, took every target in the same three lanes with the early
 sign-off after the top's function groups, and passed in 2,379 s.
+
+Run of commit 21a51c3
+---------------------
+
+``.ci/run`` on a clean clone of commit 21a51c3 (route 25's flow: the top on its measured layer
+C), with an empty build folder and no ``HOME``, nothing else running, passed in 1,628 s (27.1
+minutes). Each target from ``build/ci/times.txt``:
+
+==================  ======  ======  ======  ======
+Target              Start   End     Took    Lane
+==================  ======  ======  ======  ======
+place               0:00    5:57    5:57    layout
+route               5:58    13:10   7:12    layout
+ci-gate-ren_top     13:10   13:16   0:06    layout
+equiv-ren_top       13:17   13:38   0:21    layout
+early               13:39   20:55   7:16    layout
+ci-fn-ren_top       0:00    27:04   27:04   top
+model               0:00    0:06    0:06    slice
+xcheck              0:06    0:10    0:04    slice
+ci-fn-ren_slice     0:10    9:55    9:45    slice
+ci-gate-bad         9:55    9:58    0:03    slice
+ci-gate-ren_slice   9:58    10:03   0:05    slice
+check-floorplan     10:03   10:07   0:04    slice
+equiv-ren_slice     10:07   16:57   6:50    slice
+==================  ======  ======  ======  ======
+
+Every target took less than in the run of 9801cb5 (the top's function lane 27:04 against 36:57,
+placement 5:57 against 10:33) with the same lanes and thread counts, so the machine, not the
+flow, made most of the difference; the top's function lane still sets the wall time.

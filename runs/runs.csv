@@ -66,3 +66,4 @@ route25,ren_slice,final,54.0,,12.6,187,0,5237,34705,bde4bb3,"slice keeps route 2
 top_route25,ren_top,final,28.8,,5.5,50,0,68309,,bde4bb3,top on its measured C of route 23; global route repair -253.7 to -48.1 ps estimate; see runs/route25.rst
 top_eco25,ren_top,final,29.2,0.0,11.5,,0,,49396,bde4bb3,"ECO on run 25 (+0.4 ps setup, 12 slew pins to 0); --record SIGNOFF OPEN on ir alone; own checks fail on check-layer-rc alone; see runs/route25.rst"
 rc_check25,both,check,,,,,,,,bde4bb3,"check-layer-rc on route 25: FAIL (slice M2 +24.8% M4 -7.3% as route 23; top M2 -9.0% M6 +6.2% M7 +5.4%, M3 M4 M5 within 3.5%); see runs/route25.rst"
+ci_21a51c3,both,ci,,,,,,,,21a51c3,.ci/run on a clean clone with no HOME: passed in 1628 s; see runs/ci_time.rst

@@ -56,7 +56,7 @@ routes, and the top's of route 23 are in runs/route20.rst.
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 40.4 ps (slice) against 44 ps; the top's stages and the slice's CTS and global route read worse than the sign-off | own check `check-stage-margins-<level>`, route 25 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 25 |
 | Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 25 |
-| CI time on a clean clone | about 30 min, at most 60 | 37.0 min, passed | runs/ci_time.rst, commit `9801cb5` |
+| CI time on a clean clone | about 30 min, at most 60 | 27.1 min, passed (37.0 min at `9801cb5`) | runs/ci_time.rst, commit `21a51c3` |
 
 ## Status
 
@@ -87,8 +87,8 @@ Closed:
 - Hand-off views of both levels (`make handoff`), each read back, built in the release clone.
 - Release 1.0 from a clean checkout (`make -k signoff SIGNOFF_FLAGS=--release`, then
   `make own-checks` and `make handoff`), not signed off (runs/release.rst).
-- CI in three lanes side by side (`.ci/run`): 37.0 minutes on a clean clone, inside the
-  60-minute bound but over the 30 minutes aimed at.
+- CI in three lanes side by side (`.ci/run`): 27.1 minutes on a clean clone of `21a51c3`
+  (37.0 minutes at `9801cb5` on the same lanes; runs/ci_time.rst).
 
 Open, each with its row in signoff/pending:
 
