@@ -90,3 +90,12 @@ Result: route 25 keeps every check that route 23 passed, improves the top's slac
 (+29.2 against +11.3 ps) and its flat timing (+29.21 against +11.25 ps), and leaves
 ``check-layer-rc`` failing at both levels (the slice on values it was not rebuilt with, the top
 on M2, M6 and M7), and the top's global route with 50 tracks of derated overflow against 2.
+
+Slice timing views
+------------------
+
+The slice's views are written one corner a session (``flow/scripts/abstract.tcl``, called once
+for fast, typical and slow) from the constraints without their ``set_driving_cell`` lines. On
+route 25 the clock-to-output arc of ``restore_valid`` starts at 215.3 ps in the fast view,
+271.6 ps in the typical and 372.6 ps in the slow one (first entry of each ``cell_rise`` table),
+so the fast view does not carry the slow corner's delays.
