@@ -294,7 +294,10 @@ and M7 (-9% and -6%), and each layer's C per um moved the same way as its wire, 
 coupling grows with how full its layer is. The check fails on the slice's M2 and M4 and the
 top's M2, M6 and M7 (``signoff/pending``, row ``layer_rc``). A value per layer that follows
 how full the layer is (``set_layer_rc -crowding``, a lone and a crowded wire's capacitance) was
-not tried. runs/route25.rst has the run.
+not tried. runs/route25.rst has the run. Route 26 took the top's values measured on route 25;
+it missed the top's M2 by +5.5% and failed flat timing on hold, so the table went back to route
+25's values. An experiment on 4 threads with route 26's values (route 27, not signed off) read
+the top within 1.9% on every layer (runs/route26.rst).
 
 Earlier fits
 ------------

@@ -67,3 +67,6 @@ top_route25,ren_top,final,28.8,,5.5,50,0,68309,,bde4bb3,top on its measured C of
 top_eco25,ren_top,final,29.2,0.0,11.5,,0,,49396,bde4bb3,"ECO on run 25 (+0.4 ps setup, 12 slew pins to 0); --record SIGNOFF OPEN on ir alone; own checks fail on check-layer-rc alone; see runs/route25.rst"
 rc_check25,both,check,,,,,,,,bde4bb3,"check-layer-rc on route 25: FAIL (slice M2 +24.8% M4 -7.3% as route 23; top M2 -9.0% M6 +6.2% M7 +5.4%, M3 M4 M5 within 3.5%); see runs/route25.rst"
 ci_21a51c3,both,ci,,,,,,,,21a51c3,.ci/run on a clean clone with no HOME: passed in 1628 s; see runs/ci_time.rst
+route26,ren_slice,final,54.0,,12.6,187,0,5237,34705,092640e,slice as route 23 byte for byte; --record SIGNOFF PASS; see runs/route26.rst
+top_eco26,ren_top,final,27.9,0.0,10.1,9,0,,48706,092640e,top on its measured C of route 25; --record SIGNOFF OPEN on ir alone; flat-timing FAIL hold -9.25 ps SS -3.72 ps FF; check-layer-rc top M2 +5.5%; table reverted in 38f66c8; see runs/route26.rst
+top_route27_exp,ren_top,final,15.9,0.0,8.5,30,0,,52329,092640e,"experiment on 4 threads with route 26's measured C, not committed or signed off: top C within 1.9% on every layer; routed -4.8 ps before the ECO; see runs/route26.rst"

@@ -103,7 +103,10 @@ Open, each with its row in signoff/pending:
   same values routed globally with 135 (runs/route24.rst). So the slice keeps route 22's fit and
   misses by +24.8% (M2) and -7.3% (M4). The top, rebuilt on its measured values (route 25),
   moved 25% more wire onto M2 and less onto M6 and M7, and each layer's C per um moved with it:
-  it misses M2 by -9.0%, M6 by +6.2% and M7 by +5.4% (runs/route25.rst).
+  it misses M2 by -9.0%, M6 by +6.2% and M7 by +5.4% (runs/route25.rst). Measured again,
+  route 26 missed the top's M2 by +5.5% and failed flat timing on hold (-9.25 ps), so it was
+  reverted; an experiment on 4 threads (route 27, not signed off) read the top within 1.9% on
+  every layer (runs/route26.rst).
 
 Known weaknesses, not rows of the sign-off:
 
