@@ -38,21 +38,21 @@ from the band, and every net that leaves the trunk on M6 over a slice needs an M
 Band height
 -----------
 
-=====  ==============  ========  =====================  ===================  =================
-Run    Band, die (um)  Aspect    Setup, hold after the  Overflow, last round  Edges short of
-                                 tree (ps)              (tracks)              real tracks
-=====  ==============  ========  =====================  ===================  =================
-1      8.64,           4.14:1    -112.3, +2.8           396,543 (stopped)    not reached
+=====  ==============  ========  =====================  ====================  =================
+Run    Band, die (um)  Aspect    Setup, hold after the  Overflow, last round   Edges short of
+                                 tree (ps)              (tracks)               real tracks
+=====  ==============  ========  =====================  ====================  =================
+1      8.64,           4.14:1    -112.3, +2.8           396,543 (stopped)     not reached
        591.0 x 142.8
-2      17.28,          3.88:1    +11.2, +8.0            115,479               15,169
+2      17.28,          3.88:1    +11.2, +8.0            115,479                15,169
        588.4 x 151.5
-4      25.92,          3.66:1    +5.7, +8.0             19,599                970
+4      25.92,          3.66:1    +5.7, +8.0             19,599                 970
        585.8 x 160.1
-6      25.92,          3.66:1    +2.2, +8.1             15,852                721
+6      25.92,          3.66:1    +2.2, +8.1             15,852                 721
        585.8 x 160.1
-7      34.56,          3.46:1    +3.5, +8.1             15,170                495
+7      34.56,          3.46:1    +3.5, +8.1             15,170                 495
        583.6 x 168.8
-=====  ==============  ========  =====================  ===================  =================
+=====  ==============  ========  =====================  ====================  =================
 
 Run 2 also derated M6 and M7 by a tenth in place of a quarter, since they carry no cell pins, and
 lowered the top's hold margin to 8 ps. Its overflow lay in the band at every height, mostly on M2

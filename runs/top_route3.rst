@@ -1,5 +1,5 @@
 Top timing closure on the routed wires
-=====================================
+======================================
 
 Run 12 of *Top routing with area pins on the slice* routed the top clean but missed setup by
 143.9 ps at SS in the sign-off, because nothing repaired the top on its routed wires. This
@@ -140,21 +140,21 @@ Whole sign-off
 Both levels were signed off whole on the layouts of run 15 (``signoff run ... -j 6 --record``
 for the slice, ``-j 8`` for the top), the slice first.
 
-==========================  ====================================  ====================================
+==========================  =======================================  ====================================
 Figure                      ``ren_slice`` (``build/signoff_slice``)  ``ren_top`` (``build/signoff_top``)
-==========================  ====================================  ====================================
-Verdict                     SIGNOFF PASS, 27 checks                SIGNOFF FAIL, 26 checks passed
-Failed checks               none                                   equiv, rtl, ir
-Setup, worst of all         +41.8 ps (SS)                          +13.8 ps (SS)
-Hold, worst of all          +13.7 ps (FF)                          +4.9 ps (FF)
-Clock skew, slew            28.2 ps, 31.9 ps                       59.3 ps, 35.0 ps
-Power                       24.77 mW                               231.3 mW (slices 198.2 mW)
-Static IR drop              0.87%                                  7.28% (VSS), 6.95% (VDD)
-Mutants, all and control    96.7%, 90%                             93.3%, 100%
-Lines, branches covered     98.8%, 97.3%                           99.4%, 97.8%
-DRC, LVS                    pass                                   pass
-Time                        34 min                                 68 min
-==========================  ====================================  ====================================
+==========================  =======================================  ====================================
+Verdict                     SIGNOFF PASS, 27 checks                  SIGNOFF FAIL, 26 checks passed
+Failed checks               none                                     equiv, rtl, ir
+Setup, worst of all         +41.8 ps (SS)                            +13.8 ps (SS)
+Hold, worst of all          +13.7 ps (FF)                            +4.9 ps (FF)
+Clock skew, slew            28.2 ps, 31.9 ps                         59.3 ps, 35.0 ps
+Power                       24.77 mW                                 231.3 mW (slices 198.2 mW)
+Static IR drop              0.87%                                    7.28% (VSS), 6.95% (VDD)
+Mutants, all and control    96.7%, 90%                               93.3%, 100%
+Lines, branches covered     98.8%, 97.3%                             99.4%, 97.8%
+DRC, LVS                    pass                                     pass
+Time                        34 min                                   68 min
+==========================  =======================================  ====================================
 
 The top's equivalence and RTL checks failed on the same cause: the RTL ties each slice's
 ``scan_in`` low, and the stitched chains drive those pins in the layout, so 16 macro inputs
