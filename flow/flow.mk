@@ -25,7 +25,7 @@ flow_make = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A change to a hook script reruns the level from its first database
 FLOW_HOOKS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl build/tech/layer_rc_ren_slice.tcl \
-  build/tech/layer_rc_ren_top.tcl build/tech/stage_margins.tcl
+  build/tech/layer_rc_ren_top.tcl build/tech/stage_margins.tcl flow/ren_slice/array_guide.tcl
 
 $(FLOW_BUILD)/%/pnr/hooks.stamp: $(FLOW_HOOKS)
 	mkdir -p $(call flow_results,$*)
@@ -90,6 +90,14 @@ define flow_report
 	$(FLOW_PYTHON) flow/scripts/timing_summary.py $(FLOW_BUILD)/$(1)/place/$(1).paths.json
 	cp $(call flow_reports,$(1))/scan_chains.rpt $(FLOW_BUILD)/$(1)/place/scan_chains.rpt
 endef
+
+# Register-array placement guide of the slice, from a placed slice database and the run that made it:
+# make array-guide GUIDE_DB=build/ren_slice/pnr/results/asap7/ren_slice/base/3_3_place_gp.odb GUIDE_RUN="..."
+.PHONY: array-guide
+array-guide:
+	@test -n "$(GUIDE_DB)" -a -n "$(GUIDE_RUN)" || { echo "array-guide: give GUIDE_DB and GUIDE_RUN"; exit 1; }
+	GUIDE_DB=$(GUIDE_DB) GUIDE_RUN="$(GUIDE_RUN)" GUIDE_OUT=flow/ren_slice/array_guide.tcl \
+	  $(PNR_RUN) flow/scripts/array_guide.tcl
 
 # Slice placement
 slice-place: slice-floorplan

@@ -42,6 +42,8 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/scripts/scan_stitch.tcl
+# The register array's fields start at their centres in the first placement (make array-guide)
+export ARRAY_GUIDE = $(REPO)/flow/ren_slice/array_guide.tcl
 export SCAN_CHAIN_CLOCKS = clk clk
 export POST_RESIZE_TCL = $(REPO)/flow/scripts/place_repair.tcl
 export OUTPUT_PORT_BUFFER = BUFx12f_ASAP7_75t_L

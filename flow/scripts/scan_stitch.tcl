@@ -9,7 +9,31 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
 }
-if {$unplaced > 0} {
+if {$unplaced > 0 && [info exists ::env(ARRAY_GUIDE)] && $::env(ARRAY_GUIDE) ne ""} {
+  # A level with a register-array guide starts each field's flops at the field's centre and places
+  # the rest around them, its pins already placed by the floorplan. The chains below follow this
+  # placement, and the flow's global placement then keeps the arrangement that they hold: placed
+  # from the middle, the slice's array falls into one of two arrangements by small netlist changes.
+  source $::env(ARRAY_GUIDE)
+  set micron [$block getDbUnitsPerMicron]
+  set guided 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^g_reg\\\[\d+\\\]\.u_register\.(\w+?)\\\[\d+\\\]} [$inst getName] -> field] &&
+        [dict exists $array_guide $field] && ![$inst isFixed]} {
+      lassign [dict get $array_guide $field] x y
+      $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+      $inst setPlacementStatus PLACED
+      incr guided
+    }
+  }
+  if {$guided == 0} {
+    error "scan_stitch: the guide $::env(ARRAY_GUIDE) matches no register-array flop"
+  }
+  puts "scan_stitch: $guided register-array flops started at their field's centre, running a first global placement"
+  global_placement -incremental -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+} elseif {$unplaced > 0} {
   puts "scan_stitch: $unplaced cells unplaced, running a first global placement"
   global_placement -skip_io -density [place_density_with_lb_addon] \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
