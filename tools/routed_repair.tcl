@@ -32,6 +32,117 @@ set cells_before [llength [$block getInsts]]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_slack before
 
+# Input ports' hold from the whole unit's mean clock arrival
+# The SDC counts port budgets from the register nearest the mean clock arrival of the registers
+# that the session sees. At the top those are the top's own, which the tree clocks later than the
+# slices' registers inside their views, so flat timing, which sees every register, counts from an
+# earlier mean (route 26: 35.1 ps at SS, 15.8 ps at FF) and read hold misses at input ports that the
+# top met. Each block's views come with its registers' count and mean arrival from its clock pin at
+# each corner (ECO_BLOCK_ARRIVALS, corner:file pairs); the unit's mean adds them to the top's, and
+# a top register, its arrival offset to the unit's mean, becomes a second reference for each input
+# port's minimum delay, so that the repair below meets hold from the earlier of the two.
+proc eco_pin_arrival {pin clock corner} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "routed_repair: no $clock arrival at [get_full_name $pin] at $corner"
+  }
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  return [expr {($early + $late) / 2 - $rise}]
+}
+
+proc eco_port_hold_reference {clock master arrivals} {
+  set block [ord::get_db_block]
+  set instances {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend instances [$inst getName] }
+  }
+  if {[llength $instances] == 0} {
+    error "routed_repair: no instance of $master for the unit's mean clock arrival"
+  }
+  set top [::clock_arrival::sinks $clock]
+  set unit {}
+  foreach item $arrivals {
+    lassign [split $item :] corner file
+    if {![dict exists $top $corner]} {
+      error "routed_repair: no top register latencies at corner $corner"
+    }
+    if {![file exists $file]} {
+      error "routed_repair: missing $file"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^registers (\d+)$} $text -> registers] || ![regexp -line {^mean_ps (\S+)$} $text -> latency] ||
+        $registers == 0} {
+      error "routed_repair: no register count and mean arrival in $file"
+    }
+    set pins [dict get $top $corner]
+    set sum [tcl::mathop::+ {*}[dict values $pins]]
+    set count [dict size $pins]
+    foreach name $instances {
+      set sum [expr {$sum + $registers * ([eco_pin_arrival [get_pins $name/clk] $clock $corner] + $latency)}]
+      incr count $registers
+    }
+    dict set unit $corner [expr {double($sum) / $count}]
+    puts [format "routed_repair: %s at %s, top registers' mean %.1f ps, the unit's %.1f ps (%d registers, %d in %d blocks)" \
+      $clock $corner [::clock_arrival::mean $pins] [dict get $unit $corner] $count [expr {$registers * [llength $instances]}] [llength $instances]]
+  }
+  # A top register need not be reached at the unit's mean at any corner (on route 25 every one was
+  # reached after it at SS), so the reference is the top register whose arrivals differ from the
+  # unit's mean by the most nearly equal amount at every corner, less the middle of those amounts:
+  # it then counts from within half their spread of the unit's mean at each corner (9.5 ps on
+  # route 25; counting from the unit's mean at SS would have been 19 ps early at FF and left 569
+  # endpoints under the hold margin there, against 219).
+  set corners [dict keys $unit]
+  set best ""
+  set best_spread 0
+  foreach pin [dict keys [dict get $top [lindex $corners 0]]] {
+    set gaps {}
+    foreach corner $corners {
+      if {![dict exists $top $corner $pin]} { set gaps {}; break }
+      lappend gaps [expr {[dict get $top $corner $pin] - [dict get $unit $corner]}]
+    }
+    if {![llength $gaps]} continue
+    set spread [expr {[tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps]}]
+    if {$best eq "" || $spread < $best_spread} {
+      set best $pin
+      set best_spread $spread
+      set offset [expr {([tcl::mathfunc::max {*}$gaps] + [tcl::mathfunc::min {*}$gaps]) / 2.0}]
+    }
+  }
+  if {$best eq ""} {
+    error "routed_repair: no top register with a clock arrival at every corner"
+  }
+  # A second minimum delay at each input port that the SDC times from this clock
+  write_sdc $::env(ECO_OUT)/eco_level.sdc
+  set channel [open $::env(ECO_OUT)/eco_level.sdc]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set ports 0
+  foreach line $lines {
+    if {[regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min .*\[get_ports \{([^\}]*)\}\]$} $line -> \
+          value line_clock port_name] && $line_clock eq $clock} {
+      set_input_delay [expr {$value - $offset}] -clock [get_clocks $clock] -min -add_delay -reference_pin $best \
+        [get_ports $port_name]
+      incr ports
+    }
+  }
+  if {$ports == 0} {
+    error "routed_repair: no input port with a minimum delay on $clock in the SDC"
+  }
+  foreach corner $corners {
+    puts [format "routed_repair: %s, %d input ports' hold also timed from %s less %.1f ps, %+.1f ps from the unit's mean" \
+      $corner $ports [get_full_name $best] $offset [expr {[dict get $top $corner $best] - $offset - [dict get $unit $corner]}]]
+  }
+}
+
+if {[info exists ::env(ECO_BLOCK_ARRIVALS)] && $::env(ECO_BLOCK_ARRIVALS) ne ""} {
+  eco_port_hold_reference core_clk $::env(ECO_BLOCK_MASTER) $::env(ECO_BLOCK_ARRIVALS)
+  eco_slack "ports from the unit's mean"
+}
+
 # Cell area counts for little at the top, whose cells take a tenth of the core: price a point of
 # period at 20 points of area, not the default 1.2, so that repair may size and buffer freely.
 # Keep the input ports' buffers, which a first run took off rst_core_n.
