@@ -247,9 +247,16 @@ TOP_ECO_HOLD_MARGIN ?= 8
 top-eco: top-route
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/ren_top/final/ren_top.def
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.gds tools/routed_repair.tcl flow/ren_top/fastroute.tcl
+# The slices' register counts and mean clock arrivals, written with their views
+$(SLICE_ABSTRACT)/ren_slice_%.arrival: $(SLICE_ABSTRACT)/ren_slice.lef
+	@test -s $@ || { echo "flow: $@ is missing; remove $< and make slice-abstract"; exit 1; }
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.gds tools/routed_repair.tcl flow/ren_top/fastroute.tcl \
+  $(SLICE_ABSTRACT)/ren_slice_slow.arrival $(SLICE_ABSTRACT)/ren_slice_fast.arrival
 	mkdir -p $(@D)
 	CORNERS="slow fast" \
+	  ECO_BLOCK_MASTER=ren_slice \
+	  ECO_BLOCK_ARRIVALS="slow:$(SLICE_ABSTRACT)/ren_slice_slow.arrival fast:$(SLICE_ABSTRACT)/ren_slice_fast.arrival" \
 	  SLOW_LIB_FILES="$(TECH_LIBS_SS) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_slow.lib" \
 	  FAST_LIB_FILES="$(TECH_LIBS_FF) $(TECH_MACRO_LIBS) $(SLICE_ABSTRACT)/ren_slice_fast.lib" \
 	  ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(@D) LEVEL_SDC=constraints/ren_top.func.sdc \

@@ -1,4 +1,4 @@
-# Slice timing view for one corner, and its LEF
+# Slice timing view for one corner, its registers' mean clock arrival, and its LEF
 
 # Leave the input drivers out of the constraints, since the model would carry their delay into every arc.
 set ::timing_view 1
@@ -24,6 +24,27 @@ set corner $::env(FLOW_CORNER)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ren_slice_$corner $::env(FLOW_OUT)/ren_slice_$corner.lib
 puts "abstract: wrote $::env(FLOW_OUT)/ren_slice_$corner.lib"
+
+# Record the count of the slice's registers and their mean clock arrival from its clock pin, so that
+# the top's routed repair can time its input ports' hold from the mean arrival of every register
+# of the unit, the slices' included, as flat timing does
+# The SDC's clock-arrival procedures (sourced by it from the sign-off's sdc.tcl) give each rising-edge
+# register's latency, midway between early and late, at the session's one corner
+set sinks [::clock_arrival::sinks core_clk]
+if {[dict size $sinks] != 1} {
+  error "abstract: expected the register latencies of one corner, got [dict size $sinks]"
+}
+set pins [lindex $sinks 1]
+if {[dict size $pins] == 0} {
+  error "abstract: no register of the slice has a propagated core_clk"
+}
+set arrival [::clock_arrival::mean $pins]
+set channel [open $::env(FLOW_OUT)/ren_slice_$corner.arrival w]
+puts $channel "# ren_slice, corner $corner: registers on core_clk and their mean clock arrival from the clock pin"
+puts $channel "registers [dict size $pins]"
+puts $channel [format "mean_ps %.3f" $arrival]
+close $channel
+puts [format "abstract: wrote %s, %d registers at %.1f ps" $::env(FLOW_OUT)/ren_slice_$corner.arrival [dict size $pins] $arrival]
 
 # Write the LEF once, every layer the slice uses blocked over its outline
 if {$::env(FLOW_LEF)} {
