@@ -129,6 +129,14 @@ between the broadcast pins and the register fields.
 Action: the table went back to route 22's fit (commit bfe4fc9), so the committed flow builds
 route 23's layouts and CI runs on them. The measured-C check stays.
 
+Correction (2026-12-22, runs/route28.rst): every database of the new netlist from the flow after
+its first placement carries scan chains stitched in the new netlist's own arrangement, so in the
+run with route 23's flop positions held the chains crossed the held flops; the reading that the new
+netlist's logic does not fit route 23's arrangement does not stand. Started in that arrangement
+without chains, the new netlist kept it within 2% of route 23's netlist's wire, and the cause is
+the placer reaching one of two arrangements of the register array, which the chains then hold;
+a guide for the array's fields now starts the first placement (commit 91440b9).
+
 Stage slacks of route 23 with the measured values
 --------------------------------------------------
 

@@ -70,3 +70,11 @@ ci_21a51c3,both,ci,,,,,,,,21a51c3,.ci/run on a clean clone with no HOME: passed 
 route26,ren_slice,final,54.0,,12.6,187,0,5237,34705,092640e,slice as route 23 byte for byte; --record SIGNOFF PASS; see runs/route26.rst
 top_eco26,ren_top,final,27.9,0.0,10.1,9,0,,48706,092640e,top on its measured C of route 25; --record SIGNOFF OPEN on ir alone; flat-timing FAIL hold -9.25 ps SS -3.72 ps FF; check-layer-rc top M2 +5.5%; table reverted in 38f66c8; see runs/route26.rst
 top_route27_exp,ren_top,final,15.9,0.0,8.5,30,0,,52329,092640e,"experiment on 4 threads with route 26's measured C, not committed or signed off: top C within 1.9% on every layer; routed -4.8 ps before the ECO; see runs/route26.rst"
+ir_retry25b,ren_top,signoff,,,,,,,,bde4bb3,"signoff run --only ir on route 25's top again on 2026-12-22 (signoff 1.6d): 2.065% VSS at u_slice0; row stays 'tool:'; see runs/route28.rst"
+gp_scratch28,ren_slice,placement,,,,,,,,65c3568,"scratch wirelength-only placements of route 23's slice netlist (bde4bb3's build) and route 24's (65c3568's) from their floorplans: 209182 against 230097 um from the middle; 220265 against 225049 um started in the old arrangement; see runs/route28.rst"
+guide_exp28,ren_slice,final,52.5,,13.9,57,0,5286,34752,91440b9,"experiment on 4 threads: route 24's netlist with the register-array guide and route 23's measured C; layer C within 0.6% of the values used; see runs/route28.rst"
+eco_port_exp28,ren_top,eco,17.8,0.0,8.2,,,,,412decb,"experiment: routed repair with the input ports' second hold reference on the top of route 26's values (4 threads): reference within 5.4 ps of the unit's mean; +10.3 ps and 8.5 ps without; see runs/route28.rst"
+route28,ren_slice,final,52.5,,13.9,57,0,5286,34752,66819a3,"route 24's netlist placed with the register-array guide on route 23's measured C; --record SIGNOFF PASS (setup +55.5 ps, hold +12.8 ps); see runs/route28.rst"
+top_route28,ren_top,final,8.0,,7.7,6,0,68324,,66819a3,top on its measured C of route 26 with route 28's slice; global route -31.0 ps estimate; see runs/route28.rst
+top_eco28,ren_top,final,5.2,0.0,8.3,,0,,48415,66819a3,"ECO with the input ports' hold from the unit's mean (reference within 0.4 ps at SS and FF); --record SIGNOFF OPEN on ir alone (setup +21.7 ps, hold +7.4 ps); every own check passes; see runs/route28.rst"
+rc_check28,both,check,,,,,,,,66819a3,"check-layer-rc on route 28: PASS (slice within 0.6% on every layer; top M2 +4.6%, others within 2.1%); see runs/route28.rst"
