@@ -164,15 +164,17 @@ as the sign-off reported it, 57.54 pF for the slice and 318.62 pF for the top.
 Values in the set-up
 --------------------
 
-The slice takes the least-squares fit of each net's total C over its wire by layer on route 22
-(``make layer-rc-table`` on both levels' final DEFs, the top's after its timing ECO, commit
-``b41407a``), made before the check measured C by layer. The top took the same fit for route 23,
-and from route 25 on takes its C measured by layer on route 23 (column C meas. of the top's
-table in section Check on route 23; ``make layer-rc-table RC_LEVELS=ren_top``, commit
-``bde4bb3``). The tables below are route 22's fit. Route 22 was made with each level's own fit of
-route 21, which still had via terms in the C fit. The miss is the value that route 22 used
-relative to the new fit. Nets count the fitted nets with wire on the layer. R is in ohm/um, C in
-fF/um.
+From route 28 on (commit ``66819a3``) each level takes its C measured by layer: the slice its
+values of route 23 (C meas. of the slice's table in section Check on route 23; route 25 built
+the same layout), the top its values of route 26 (``make layer-rc-table RC_LEVELS=...``). Route
+28 holds both within 5% (section Check on route 28). Until then the slice took the least-squares
+fit of each net's total C over its wire by layer on route 22 (``make layer-rc-table`` on both
+levels' final DEFs, the top's after its timing ECO, commit ``b41407a``), made before the check
+measured C by layer, and the top took the same fit for route 23 and its values measured on
+route 23 for route 25. The tables below are route 22's fit. Route 22 was made with each level's
+own fit of route 21, which still had via terms in the C fit. The miss is the value that route 22
+used relative to the new fit. Nets count the fitted nets with wire on the layer. R is in ohm/um,
+C in fF/um.
 
 ``ren_slice``:
 
@@ -204,14 +206,14 @@ capacitance, and the standard error of each layer's C is at most 0.94% (the top'
 misses are mostly the via capacitance that the old fit left out. The slice's M6 and M7 take the
 fit over both levels (C 0.1739 and 0.1696 fF/um).
 
-The other values that the set-up writes follow from each level's values (the top's measured
-ones) or from the rules:
+The other values that the set-up writes follow from each level's values (from route 28 on, the
+measured ones of both levels) or from the rules:
 
 ==================  ================  ================  ========================================
 Wire                Slice R, C        Top R, C          Source
 ==================  ================  ================  ========================================
-signal, unrouted    24.68, 0.2066     18.29, 0.1939     level's values, weighted by its wire
-clock, unrouted     18.97, 0.2083     18.99, 0.1975     level's M5
+signal, unrouted    24.43, 0.1991     18.68, 0.1923     level's values, weighted by its wire
+clock, unrouted     18.97, 0.2063     18.99, 0.1953     level's M5
 M8                  8.45, 0.1769      8.45, 0.1769      extraction rules
 M9                  8.89, 0.1670      8.89, 0.1670      extraction rules
 ==================  ================  ================  ========================================
@@ -298,6 +300,33 @@ not tried. runs/route25.rst has the run. Route 26 took the top's values measured
 it missed the top's M2 by +5.5% and failed flat timing on hold, so the table went back to route
 25's values. An experiment on 4 threads with route 26's values (route 27, not signed off) read
 the top within 1.9% on every layer (runs/route26.rst).
+
+Route 28: both levels on measured values
+----------------------------------------
+
+Route 24's slice had stopped at global route because its netlist, synthesized anew on the
+measured values, placed the register array in another arrangement. The scan stitching's first
+placement now starts each field of the array at its centre in route 23's placement (commit
+``91440b9``), and the same netlist places as route 23's did (runs/route28.rst). Commit
+``66819a3`` gives the slice its values measured on route 23 and the top its values measured on
+route 26, and route 28 rebuilt both levels. ``make check-layer-rc`` on route 28 (C in fF/um):
+
+=====  ========  ========  =======  ========  ========  =======
+Layer  Slice     Slice     Slice    Top       Top       Top
+       used      measured  miss     used      measured  miss
+=====  ========  ========  =======  ========  ========  =======
+M2     0.2049    0.2051    -0.1%    0.1869    0.1786    +4.6%
+M3     0.1798    0.1800    -0.1%    0.1680    0.1657    +1.4%
+M4     0.2122    0.2134    -0.6%    0.2181    0.2182    -0.1%
+M5     0.2063    0.2054    +0.4%    0.1953    0.1963    -0.5%
+M6     none      none               0.1929    0.1971    -2.1%
+M7     none      none               0.1863    0.1898    -1.9%
+=====  ========  ========  =======  ========  ========  =======
+
+R is within 0.1% of the values used on every layer at both levels. The check passes: every
+layer of both levels is within 5%. The slice's measurement rests on 22,415 nets, the top's on
+36,576. The top's M2 is nearest the bar. Its M2 wire fell from 190,448 um to 179,428 um with the
+new slice, and its C per um fell with it, as in route 25.
 
 Earlier fits
 ------------
@@ -446,6 +475,30 @@ Both checks pass. The top's ECO moved its setup by +0.4 ps. Its global route sti
 below the routed slack; runs/route24.rst, section on the top's estimates, gives the causes read
 on route 23 (the clock trunk's estimated capacitance, and global routes 11.7% longer than the
 detailed routes).
+
+Check on route 28
+-----------------
+
+Route 28 (commit ``66819a3``) rebuilt both levels on their measured layer values with the same
+margins. The slice's sign-off gave setup +55.5 ps (SIGNOFF PASS), the top's +21.7 ps (SIGNOFF
+OPEN on the IR drop's 'tool:' row alone).
+
+========================  =========  =========  =========  =========  ========
+Stage                     Slice      Slice      Top        Top        Margin
+                          slack      optimism   slack      optimism
+========================  =========  =========  =========  =========  ========
+placement                 95.0       +39.4      7.2        -14.6      44 ps
+CTS                       33.1       -22.4      32.5       +10.8      21 ps
+global route              31.2       -24.3      -31.0      -52.7      10 ps
+routed, before any ECO    52.5                  8.0
+sign-off                  55.5                  21.7
+========================  =========  =========  =========  =========  ========
+
+Both checks pass. The slice's placement is within 4.6 ps of its margin, the top's CTS within
+10.2 ps. The top's ECO moved its setup by -2.8 ps while it repaired hold at the input ports
+against the whole unit's mean arrival (doc/constraints.rst), and its sign-off reads 13.7 ps
+better than the routed slack before the ECO, so the ECO hides no optimism of a stage. The top's
+global route reads 39.0 ps below its routed slack (77 ps on route 25).
 
 Fitting again
 =============

@@ -11,51 +11,49 @@ two 64x64 checkpoint macros (16 in all).
 
 **Not signed off.** The slice's whole sign-off gives SIGNOFF PASS. The top's passes every
 check of the layout, timing, function and DRC, and its static IR drop stays open: it reads
-2.065% on VSS against the top's 2.0% at the one node where the analysis draws each slice's whole
+2.082% on VSS against the top's 2.0% at the one node where the analysis draws each slice's whole
 current. That row stands in signoff/pending as a fault of the analysis ('tool:'), with the top's
-own cells at 0.844% and 0.870% by the own check `check-ir-share` standing in. One own check
-fails: `check-layer-rc`, which now measures each layer's capacitance from the extractor's own
-segments, misses the 5% target on two of the slice's layers, whose layout was not rebuilt on
-measured values (that rebuild stopped at global route, runs/route24.rst), and on three of the
-top's, which was rebuilt on them (runs/route25.rst). **Release 1.0** is the layout of route
-23, released from commit `1c6161d` as the best routed database of its day and not signed off:
-`signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for the top on the IR
-drop alone (runs/release.rst). Route 25 is newer and was not released.
+own cells at 0.848% and 0.910% by the own check `check-ir-share` standing in. Every own check
+passes, `check-layer-rc` among them: both levels are built on each layer's capacitance measured
+from the extractor's own segments on an earlier route, and hold it within 5% (route 28). **Release
+1.0** is the layout of route 23, released from commit `1c6161d` as the best routed database of
+its day and not signed off: `signoff run --release` gives SIGNOFF PASS for the slice and
+SIGNOFF FAIL for the top on the IR drop alone (runs/release.rst). Route 28 is newer and was not
+released.
 
-The figures come from route 25, made from commit `bde4bb3` in a clean clone by
-`make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route25`, byte for byte the
-layout of route 23, and the top after its timing ECO, `top_eco25`, with their whole sign-off
-runs (`build/signoff_slice`, `build/signoff_top`) and own checks; the record is
-runs/route25.rst. Release 1.0 stays route 23's layout: its release run rebuilt both layouts byte
-for byte from commit `1c6161d` (runs/release.rst); the slice's figures are the same on both
-routes, and the top's of route 23 are in runs/route20.rst.
+The figures come from route 28, made from commit `66819a3` in a clean clone by
+`make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route28` and the top after its
+timing ECO, `top_eco28`, with their whole sign-off runs (`build/signoff_slice`,
+`build/signoff_top`) and own checks; the record is runs/route28.rst. Release 1.0 stays route
+23's layout: its release run rebuilt both layouts byte for byte from commit `1c6161d`
+(runs/release.rst), and route 23's figures are in runs/route20.rst and runs/route25.rst.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rename rate, sustained workload | >= 5.95 a cycle | 6.000 | top whole sign-off, bench `+test=workload`, route 25 |
-| Rename latency, groups of up to four branches | <= 6 cycles | 6 | top whole sign-off, every bench run, route 25 |
-| Mispredict to first correct-path group | <= 9 cycles | 8 | top whole sign-off, every bench run, route 25 |
-| Size, 8 slices and the top | about 275,000 cells | 251,126 synthesized cells at both levels | top whole sign-off, `levels`, route 25 |
-| Die area | slice <= 7,750 um2, top <= 96,800 um2 | 7,742.3 and 96,557.9 um2 | both whole sign-offs, `goals`, route 25 |
-| Slice starting utilization | 62% | 61.9% | own check `check-utilization`, route 25 |
-| Slice setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +57.6 ps, hold +11.9 ps | slice whole sign-off, route 25 |
-| Slice clock skew and slew | <= 60 ps slew | skew 29.4 ps, slew 31.1 ps | slice whole sign-off, route 25 |
-| Slice static IR drop | <= 1.0% | 0.828% | slice whole sign-off, route 25 |
-| Top setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +40.6 ps, hold +11.4 ps | top whole sign-off, route 25 |
-| Top clocks, slew, capacitance and port budgets | the sign-off's limits | pass (clock skew 56.8 ps, clock slew 36.2 ps) | top whole sign-off, route 25 |
-| Top static IR drop | <= 2.0% | 1.987% VDD, 2.065% VSS at the slices' terminal nodes (listed, 'tool:'); top's own cells 0.844% and 0.870% | top whole sign-off and own check `check-ir-share`, route 25 |
-| Power, workload at 937 ps | none set | 230.3 mW (a slice 24.6 mW) | top whole sign-off, route 25 |
-| Router, DRC and LVS | clean | 0 router violations, 0 DRC markers and LVS pass at both levels | both whole sign-offs, route 25 |
-| SLVT share | <= 28% of cells | slice 5.41%, top 20.46% | own check `check-slvt-<level>`, route 25 |
-| Top aspect ratio | about 4:1 | 3.77:1 (603.07 x 160.11 um) | top whole sign-off, route 25 |
-| Channels between slices | <= 12 um | 10.8 um | own check `check-channels`, route 25 |
-| Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +29.21 ps (func, SS), hold +7.44 ps (FF) | own check `flat-timing`, route 25 |
-| R and C before routing against extraction, M2 to M7, each level | within 5% | open: R within 0.1%; C measured by layer, slice +24.8% (M2), -7.3% (M4) on values it was not rebuilt with; top -9.0% (M2), +6.2% (M6), +5.4% (M7), M3 to M5 within 3.5% | own check `check-layer-rc`, route 25 |
-| Stage WNS against sign-off WNS | within each stage's margin | pass: placement 40.4 ps (slice) against 44 ps; the top's stages and the slice's CTS and global route read worse than the sign-off | own check `check-stage-margins-<level>`, route 25 |
-| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 25 |
-| Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 25 |
+| Rename rate, sustained workload | >= 5.95 a cycle | 6.000 | top whole sign-off, bench `+test=workload`, route 28 |
+| Rename latency, groups of up to four branches | <= 6 cycles | 6 | top whole sign-off, every bench run, route 28 |
+| Mispredict to first correct-path group | <= 9 cycles | 8 | top whole sign-off, every bench run, route 28 |
+| Size, 8 slices and the top | about 275,000 cells | 249,751 synthesized cells at both levels | top whole sign-off, `levels`, route 28 |
+| Die area | slice <= 7,750 um2, top <= 96,800 um2 | 7,742.3 and 96,488.7 um2 | both whole sign-offs, `goals`, route 28 |
+| Slice starting utilization | 62% | 61.8% | own check `check-utilization`, route 28 |
+| Slice setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +55.5 ps, hold +12.8 ps | slice whole sign-off, route 28 |
+| Slice clock skew and slew | <= 60 ps slew | skew 22.7 ps, slew 40.7 ps | slice whole sign-off, route 28 |
+| Slice static IR drop | <= 1.0% | 0.828% | slice whole sign-off, route 28 |
+| Top setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +21.7 ps, hold +7.4 ps | top whole sign-off, route 28 |
+| Top clocks, slew, capacitance and port budgets | the sign-off's limits | pass (clock skew 55.2 ps, clock slew 33.2 ps) | top whole sign-off, route 28 |
+| Top static IR drop | <= 2.0% | 1.967% VDD, 2.082% VSS at the slices' terminal nodes (VSS listed, 'tool:'); top's own cells 0.848% and 0.910% | top whole sign-off and own check `check-ir-share`, route 28 |
+| Power, workload at 937 ps | none set | 232.1 mW (a slice 24.8 mW) | top whole sign-off, route 28 |
+| Router, DRC and LVS | clean | 0 router violations, 0 DRC markers and LVS pass at both levels | both whole sign-offs, route 28 |
+| SLVT share | <= 28% of cells | slice 2.85%, top 20.26% | own check `check-slvt-<level>`, route 28 |
+| Top aspect ratio | about 4:1 | 3.76:1 (602.64 x 160.11 um) | top whole sign-off, route 28 |
+| Channels between slices | <= 12 um | 10.8 um | own check `check-channels`, route 28 |
+| Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +12.83 ps (func, SS), hold +8.27 ps (FF) | own check `flat-timing`, route 28 |
+| R and C before routing against extraction, M2 to M7, each level | within 5% | pass: R within 0.1%; C measured by layer, slice within 0.6% on every layer, top within 2.1% but M2 (+4.6%) | own check `check-layer-rc`, route 28 |
+| Stage WNS against sign-off WNS | within each stage's margin | pass: placement 39.4 ps (slice) against 44 ps, CTS 10.8 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 28 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 28 |
+| Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 28 |
 | CI time on a clean clone | about 30 min, at most 60 | 27.1 min, passed (37.0 min at `9801cb5`) | runs/ci_time.rst, commit `21a51c3` |
 
 ## Status
@@ -75,11 +73,14 @@ Closed:
   sign-off passes but the IR drop row.
 - Top DRC: the two-cut via arrays at the checkpoint macros' M4 rails cleared the 108 markers of
   M4.W.3 that route 19 read.
-- The layout flow with each level's own layer R and C, stage margins derived from the
-  sign-off that each stage's repair closes to and that hold at both levels, setup and design
-  repair on the top's global routes, and a scripted timing ECO on the top's routed wires
-  (`make top-eco`); the top reads +28.8 ps routed before its ECO and +29.2 ps after it (route
-  25), where it read -103.3 ps routed on route 15.
+- The layout flow with each level's own layer R and C, measured by layer on an earlier route
+  and held within 5% on route 28 at both levels (`check-layer-rc`), stage margins derived from
+  the sign-off that each stage's repair closes to and that hold at both levels, a placement
+  guide for the slice's register array (`make array-guide`), setup and design repair on the
+  top's global routes, and a scripted timing ECO on the top's routed wires (`make top-eco`) that
+  also repairs the input ports' hold from the whole unit's mean clock arrival, as flat timing
+  counts it. The top reads +8.0 ps routed before its ECO and +5.2 ps after it in the flow's
+  report, +21.7 ps at sign-off (route 28), where it read -103.3 ps routed on route 15.
 - The supply interface of runs/top_ir.rst: slice straps of 0.408 um, the top's M6 and M7 every
   5.4 um and M8 every 10.8 um.
 - Flat timing, scan shift, utilization, channels, SLVT share, stage margins and the IR share of
@@ -90,42 +91,41 @@ Closed:
 - CI in three lanes side by side (`.ci/run`): 27.1 minutes on a clean clone of `21a51c3`
   (37.0 minutes at `9801cb5` on the same lanes; runs/ci_time.rst).
 
-Open, each with its row in signoff/pending:
+Open, with its row in signoff/pending:
 
-- Top IR drop (row `ren_top:ir`, 'tool:'): 2.065% on VSS at `u_slice0`'s terminal node, where
-  the analysis draws the slice's whole 24.6 mW; retried with the sign-off's version 1.6d, on
-  routes 23 and 25. See runs/top_ir.rst.
-- Layer R and C (row `layer_rc`): after three least-squares fits, whose M2 and M3 traded
-  capacitance from route to route, the check measures each layer's C from the extractor's own
-  segments. The rebuild of both levels on the measured values (route 24) was stopped at the
-  slice's global route: the slice's new netlist placed its 44 register entries compact instead
-  of by field, with 16% more wire and 9,147 tracks of overflow, while route 23's netlist on the
-  same values routed globally with 135 (runs/route24.rst). So the slice keeps route 22's fit and
-  misses by +24.8% (M2) and -7.3% (M4). The top, rebuilt on its measured values (route 25),
-  moved 25% more wire onto M2 and less onto M6 and M7, and each layer's C per um moved with it:
-  it misses M2 by -9.0%, M6 by +6.2% and M7 by +5.4% (runs/route25.rst). Measured again,
-  route 26 missed the top's M2 by +5.5% and failed flat timing on hold (-9.25 ps), so it was
-  reverted; an experiment on 4 threads (route 27, not signed off) read the top within 1.9% on
-  every layer (runs/route26.rst).
+- Top IR drop (row `ren_top:ir`, 'tool:'): 2.082% on VSS at `u_slice0`'s terminal node, where
+  the analysis draws the slice's whole 24.8 mW (VDD reads 1.967%, within the 2.0%); retried with
+  the sign-off's version 1.6d on routes 23, 25 and 28. See runs/top_ir.rst.
+
+Closed since route 25: the layer R and C. After three least-squares fits, whose M2 and M3 traded
+capacitance from route to route, the check measures each layer's C from the extractor's own
+segments. Rebuilt on the measured values (route 24), the slice's new netlist placed its register
+array in another arrangement and stopped at global route; the cause was the placer reaching one
+of two arrangements from the middle, which the scan chains then held, and the guide now starts
+the first placement from route 23's arrangement (runs/route28.rst). Route 28 holds the slice
+within 0.6% and the top within 4.6% (M2) of the values it was built with.
 
 Known weaknesses, not rows of the sign-off:
 
-- The slice's global route still reads 187 tracks over the derated capacity (routes 23 and 25,
-  the same layout), so its detailed routing starts with overflow (the router leaves no
-  violation). 155 of its 169
-  congested edges lie between y 80 and 120 um, where the slice's area pins are densest and
-  beside the checkpoint macros' pin edges (runs/route24.rst).
-- The slice's placement hinges on its netlist: a new synthesis on slightly different wire
-  values placed the register array by entry rather than by field, with 16% more wire, in every
-  placement mode tried (runs/route24.rst).
-- The top's global route reads 50 tracks over the derated capacity on route 25 (2 on route 23).
-- The top's placement and global route read 52 to 77 ps worse than its routed slack, so its
-  repair on global routes adds cells that the routes do not need. Timed again with the measured
-  layer C, the same databases read 21 to 22 ps worse still, so the gap does not come from layer
-  C being too high. Its causes, read on route 23: the estimate gives the clock trunk, routed
-  with double spacing, 23% to 85% more capacitance than extraction, so the slices' clock
-  arrives about 70 ps later than routed; and the global routes are 11.7% longer than the
-  detailed routes (runs/route24.rst).
+- The top gave back slack on route 28: sign-off setup +21.7 ps and hold +7.4 ps, against +40.6
+  and +11.4 ps on route 25, with the new slice and the top's values measured on route 26.
+- The top's M2 holds its measured C by 4.6%, nearest the 5% bar; the top's wire moved off M2
+  with the new slice (179,428 um against 190,448 um on route 27), and its C per um with it.
+- The second reference for the input ports' hold lies within half the spread of its gaps to the
+  unit's mean at SS and FF (0.4 ps on route 28, 9.5 ps on route 25), after the mean at SS; flat
+  timing can read up to that much less hold at SS on a port path that only SS binds.
+- The slice's placement depends on the guide, which is taken from route 23's placement; a netlist
+  whose register array changes shape needs the guide written again (`make array-guide`).
+- The slice's global route reads 57 tracks over the derated capacity (route 28; 187 on route
+  23), so its detailed routing starts with overflow (the router leaves no violation). On route
+  23, 155 of its 169 congested edges lay between y 80 and 120 um, where the slice's area pins are
+  densest and beside the checkpoint macros' pin edges (runs/route24.rst).
+- The top's global route reads 6 tracks over the derated capacity on route 28 (50 on route 25).
+- The top's global route reads 39 ps worse than its routed slack (route 28; 77 ps on route 25),
+  so its repair on global routes adds cells that the routes do not need. Its causes, read on
+  route 23: the estimate gives the clock trunk, routed with double spacing, 23% to 85% more
+  capacitance than extraction, so the slices' clock arrives about 70 ps later than routed; and
+  the global routes are 11.7% longer than the detailed routes (runs/route24.rst).
 
 ## Using the repository
 
@@ -146,6 +146,7 @@ equivalence tools, and which of them runs each step, are described in tools/READ
 | `make -k signoff` | every level from a clean checkout, the whole sign-off of the slice then the top, the reset check and every own check |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in build/handoff, each read back |
 | `make layer-rc-table RC_RUN=...` | takes the last `check-layer-rc` fit into flow/tech/layer_rc_fit.json |
+| `make array-guide GUIDE_DB=... GUIDE_RUN=...` | writes the slice's register-array placement guide (flow/ren_slice/array_guide.tcl) from a placed slice database |
 | `make stage-margin-table MARGIN_RUN=...` | derives the stage margins from both levels' last `check-stage-margins-<level>` into flow/tech/stage_margins.json |
 
 `build/` is where every result goes. Make it a link to a scratch folder before the first
