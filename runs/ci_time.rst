@@ -64,3 +64,32 @@ equiv-ren_slice     10:07   16:57   6:50    slice
 Every target took less than in the run of 9801cb5 (the top's function lane 27:04 against 36:57,
 placement 5:57 against 10:33) with the same lanes and thread counts, so the machine, not the
 flow, made most of the difference; the top's function lane still sets the wall time.
+
+Run of commit 66819a3
+---------------------
+
+``.ci/run`` on a clean clone of commit 66819a3 (route 28's flow: both levels on measured layer C,
+the slice's register-array guide, the top's repair of input-port hold from the unit's mean),
+with an empty build folder and no ``HOME``, passed in 1,492 s (24.9 minutes). One scratch layout
+session on 2 threads (the routed repair's failure on a bad input, about 3 minutes) ran beside it.
+Each target from ``build/ci/times.txt``:
+
+==================  ======  ======  ======  ======
+Target              Start   End     Took    Lane
+==================  ======  ======  ======  ======
+place               0:00    4:31    4:31    layout
+route               4:31    11:17   6:46    layout
+ci-gate-ren_top     11:18   11:25   0:07    layout
+equiv-ren_top       11:25   11:49   0:24    layout
+early               11:50   17:37   5:47    layout
+ci-fn-ren_top       0:00    24:50   24:50   top
+model               0:00    0:04    0:04    slice
+xcheck              0:04    0:07    0:03    slice
+ci-fn-ren_slice     0:08    9:17    9:09    slice
+ci-gate-bad         9:17    9:19    0:02    slice
+ci-gate-ren_slice   9:20    9:24    0:04    slice
+check-floorplan     9:24    9:28    0:04    slice
+equiv-ren_slice     9:29    15:04   5:35    slice
+==================  ======  ======  ======  ======
+
+The top's function lane still sets the wall time.
