@@ -90,9 +90,9 @@ the repair, against none. Timing from the unit's mean at SS instead (19 ps early
 The remaining 9.5 ps at SS stays a weakness: flat timing may read down to 1.5 ps under zero on a
 port path that only SS binds.
 
-With a slow corner's file and a fast one holding ``registers x``, the repair stopped with "no
-register count and mean arrival in .../bad.arrival" and exit 1, after reading the top and
-working out the unit's mean at SS.
+With the fast corner's file replaced by one that holds only ``registers x`` (route 25's routed
+top), the repair stopped with "no register count and mean arrival in .../bad.arrival" and exit
+1, after working out the unit's mean at SS.
 
 Before it went into the flow, the repair with this reference ran on the routed top of an
 experiment (route 26's top values, route 23's slice, 4 threads, not committed): the reference
