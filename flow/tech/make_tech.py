@@ -155,7 +155,8 @@ def fitted_layer_rc():
             else:
                 levels[level][layer] = (pooled[layer], f"fit over both levels on {table.get('run', '')}, "
                                                        f"not routed at {level}")
-    return levels, table.get("run", "")
+    runs = {level: table.get("levels", {}).get(level, {}).get("run", table.get("run", "")) for level in LEVELS}
+    return levels, runs
 
 
 def write_layer_rc(platform, out):
@@ -220,7 +221,9 @@ def write_layer_rc(platform, out):
                    "levels": tables, "vias": {via: vias[via] for via in VIAS}}, handle, indent=2)
     print(f"make_tech: layer RC for {', '.join(LEVELS)}, {len(LAYERS)} layers and {len(VIAS)} vias each "
           f"({sum(1 for layer in LAYERS if kit_source[layer] == 'rcx_patterns.rules')} from the extraction rules, "
-          f"{len(FITTED_LAYERS)} fitted on {run})")
+          f"{len(FITTED_LAYERS)} from the committed table)")
+    for level in LEVELS:
+        print(f"make_tech: {level} takes {run[level]}")
 
 
 def find_one(pattern):
