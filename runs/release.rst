@@ -1,5 +1,5 @@
-Release 1.0
-===========
+Release 1.0 and 1.1
+===================
 
 Release 1.0 is the layout of route 23 (commit 3213776). It is released as the best routed
 database, and it is not signed off: the top's static IR drop fails the release bars, and the own
@@ -87,3 +87,78 @@ SPEF of each extraction corner and SDC of each mode for both levels, and read ea
 (every ``handoff_check`` passed). The slice's views are those that the top was routed and
 signed off with. The views are built, not committed. Note that the hand-off's check against the
 sign-off compares checksums only, so it takes the top's views from a run whose verdict is FAIL.
+
+Release 1.1
+===========
+
+Release 1.1 is the layout of route 28 (commit 66819a3, runs/route28.rst). Like 1.0 it is released
+as the best routed database and is not signed off: the top's static IR drop fails the release
+bars. Every own check passes.
+
+Runs
+----
+
+1. The record: route 28, a clean clone of commit 66819a3 with ``make -k -j 2 signoff
+   SIGNOFF_FLAGS=--record FLOW_THREADS=8`` (runs/route28.rst).
+2. The release: a clean clone of commit 842522d, which holds that record and changes no layout
+   input, ran ``make -k -j 2 signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8`` on 2026-12-22
+   (02:37 to 04:04). It built both levels again from the committed files. The ``record`` check of
+   each sign-off found every recorded figure reproduced (18 at the slice, 19 at the top), and both
+   levels' final DEFs are byte for byte those of the record run (the GDS files differ in bytes,
+   not compared further). The top's failed sign-off then ran the own checks. The machine's disk
+   filled up during them, and ``check-layer-rc`` and both ``check-stage-margins-<level>`` failed
+   on "no space left on device". After space was freed, ``make -k own-checks`` ran again in the
+   same clone and every check passed. ``make handoff`` then ran in the same clone.
+
+Verdicts
+--------
+
+================  ==============================================  ==============================================
+Level             ``signoff run --release``                       Checks
+================  ==============================================  ==============================================
+``ren_slice``     SIGNOFF PASS                                    28 passed; not applicable: lock, frozen,
+                                                                  antenna, rebuilt, levels, faults
+``ren_top``       SIGNOFF FAIL (not signed off)                   28 passed; failed: ir; not applicable: lock,
+                                                                  frozen, antenna, rebuilt, faults
+================  ==============================================  ==============================================
+
+The top's ``ir`` check reads 2.082% on VSS at ``u_slice0``'s terminal node (31.796, 93.008 um)
+against 2.0%, and 1.967% on VDD, which passes. The row in signoff/pending and the own check
+``check-ir-share`` stand as for release 1.0.
+
+Figures
+-------
+
+====================================  ======================  ======================
+Figure (release runs)                 ``ren_slice``           ``ren_top``
+====================================  ======================  ======================
+Setup, worst of all                   +55.5 ps (SS)           +21.7 ps (SS)
+Hold, worst of all                    +12.8 ps (FF)           +7.4 ps (FF)
+Static IR drop                        0.828%                  2.082% VSS (fails)
+Power                                 24.80 mW                232.13 mW
+Die                                   7,742.3 um2             96,488.7 um2
+Wire                                  274,057 um              1,610,147 um
+DRC markers                           0                       0
+====================================  ======================  ======================
+
+Own checks
+----------
+
+=================================  ================================================  ========
+Check (release clone, second run)  Figure                                            Verdict
+=================================  ================================================  ========
+``scan-shift``                     every chain of the slice and of the top after     PASS
+                                   its ECO shifts with no error
+``flat-timing``                    func: setup +12.83 ps (SS), hold +8.27 ps (FF);   PASS
+                                   shift: setup +5,465.85 ps, hold +8.27 ps
+``check-utilization``              slice start 61.8% against 62%                     PASS
+``check-channels``                 every channel 10.8 um, at most 12 um              PASS
+``check-slvt-<level>``             slice 2.85%, top 20.26%, at most 28%              PASS
+``check-layer-rc``                 slice within 0.6%, top within 4.6% (M2) on        PASS
+                                   every layer; R within 0.1%
+``check-stage-margins-ren_slice``  placement 39.4 ps optimistic against 44 ps        PASS
+``check-stage-margins-ren_top``    CTS 10.8 ps optimistic against 21 ps              PASS
+``check-ir-share``                 the top's own cells 0.848% VDD, 0.910% VSS        PASS
+=================================  ================================================  ========
+
+Every figure matches the own checks of the record run. The reset check (``xcheck``) passed in both runs.
