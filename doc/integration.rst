@@ -2,7 +2,7 @@
 Piombino-REN Integration Guide
 ================================
 
-``ren_top`` is the rename unit as one hard block in the ASAP7 kit, 603.072 x 160.11 um. It holds
+``ren_top`` is the rename unit as one hard block in the ASAP7 kit, 602.64 x 160.11 um. It holds
 the rename pipeline, the map tables, the allocation and recovery logic, the register port, and
 eight copies of the hardened partition ``ren_slice``, each with two ``fakeregfile_64x64``
 checkpoint macros. The block routes signals on M2 to M7, carries its supply grid up to M9, and
@@ -11,20 +11,28 @@ eight scan chains. Behaviour and ports are given in the *Piombino-REN
 Rename Unit Plan* and the *Piombino-REN Interface Specification*. This guide gives what you need
 to place the block in a parent, connect it, time it and feed it.
 
-The measured figures in this guide come from the final layouts of route 23: the slice of run
-``route23`` and the top of run ``top_eco23``, the timing ECO on run 23, both laid out from commit
-``3213776``. They are recorded in *Route 20 to 23: fitted RC and derived margins in the set-up,
-then each level's own RC*, section Route 23. Each figure below names its run and the report it
-comes from. Figures marked *estimate* rest on the checkpoint macro, whose only view in the kit is
-typical.
+The measured figures in this guide come from the final layouts of route 28: the slice of run
+``route28`` and the top of run ``top_eco28``, the timing ECO on route 28, both laid out from
+commit ``66819a3``. Each level is built on the capacitance of each layer as measured on an
+earlier route (the slice on route 23, the top on route 26). They are recorded in *Route 28: the
+slice on its measured capacitance, with a register-array guide*, section Route 28. Each figure
+below names its run and the report it comes from. Figures marked *estimate* rest on the
+checkpoint macro, whose only view in the kit is typical.
 
-Release 1.0 is this layout. Its release runs (``signoff run --release``, *Release 1.0*) give
-SIGNOFF PASS for the slice, with 28 checks passed, and SIGNOFF FAIL for the top, with 28 checks
-passed and static IR drop failed (see IR drop). The drop is a fault of the analysis, which draws
-each slice's whole current at one node, and the own check ``check-ir-share`` stands in for it.
-The top's DRC deck ran on 208 of the die's 1,037 windows and found no violation. The block is
-therefore not signed off, and you should treat the top's views as those of the best routed
-database, not of a signed-off one.
+The sign-off runs of route 28 (``signoff run --record``) give SIGNOFF PASS for the slice, with
+27 checks passed, and SIGNOFF OPEN for the top, reported as not signed off, with 27 checks passed
+and the static IR drop check open (see IR drop). The drop is a fault of the analysis, which draws
+each slice's whole current at one node. The sign-off therefore lists it as pending, with a reason
+that begins with "tool:", and the own check ``check-ir-share`` stands in for it. The top's DRC
+deck ran on 208 of the die's 1,037 windows and found no violation. The block is not signed off,
+and you should treat the top's views as those of the best routed database, not of a signed-off
+one.
+
+Release 1.1 is this layout. Its release run, of commit ``842522d``, which has the same layout
+inputs as ``66819a3``, rebuilt both final DEFs byte for byte and gives SIGNOFF PASS for the slice
+with 28 checks passed, and SIGNOFF FAIL for the top with 28 checks passed and the IR drop failed
+(*Release 1.0 and 1.1*, section Release 1.1). Release 1.0 is the layout of route 23 (commit
+``3213776``).
 
 Hand-off views
 ==============
@@ -80,9 +88,10 @@ Note the following about the views.
   and with the kit's via resistance set as the sign-off sets it. The rules hold one model, so
   the SS, TT and FF files are the same extraction, as in the sign-off. The same extraction of
   the final DEFs (``check-layer-rc``) gives each level's total wire capacitance exactly as the
-  sign-off's SPEF, 53.83 pF for the slice and 314.11 pF for the top on route 23. The views of
-  route 23 (the slice) and ``top_eco23`` (the top) were built with ``make handoff`` and each was
-  read back.
+  sign-off's SPEF, 54.20 pF for the slice of route 28 and 310.60 pF for the top of
+  ``top_eco28``, and the hand-off SPEF files of release 1.1 hold the same 54.20 pF and
+  310.60 pF. The views of release 1.1 were built with ``make handoff`` in its release clone, and
+  each was read back.
 - The SDC files are the committed constraints as read on the built tree, written out whole, so
   they need no helper script. Each port budget counts from a reference register, the one
   nearest the mean clock arrival at SS on the hand-off SPEF. The sign-off picks its own on its
@@ -98,23 +107,23 @@ Note the following about the views.
 Outline and placement
 =====================
 
-The figures are from route 23, the top's from run ``top_eco23``. "Top DEF" is
+The figures are from route 28, the top's from run ``top_eco28``. "Top DEF" is
 ``build/ren_top/final/ren_top.def``.
 
 ============================  =========================================================  ========================
 Item                          Value                                                      Source
 ============================  =========================================================  ========================
-Top die                       603.072 x 160.11 um (96,557.9 um\ :sup:`2`)                ``build/signoff_top``
-Top core                      598.752 x 155.79 um, 73.2% used                            ``build/signoff_top``
+Top die                       602.64 x 160.11 um (96,488.7 um\ :sup:`2`)                 ``build/signoff_top``
+Top core                      598.32 x 155.79 um, 73.3% used                             ``build/signoff_top``
 Slice die                     59.616 x 129.87 um (7,742.3 um\ :sup:`2`)                  ``build/signoff_slice``
 Slices                        ``u_slice0`` to ``u_slice7`` at y = 28.08 um, R0, at       top DEF
-                              x = 2.160, 72.576, 142.992, 213.408, 330.048, 400.464,
-                              470.880 and 541.296 um
+                              x = 2.160, 72.576, 142.992, 213.408, 329.616, 400.032,
+                              470.448 and 540.864 um
 Channels between slices       10.8 um                                                    top DEF
-Allocation column             273.024 to 330.048 um (57.024 um), between ``u_slice3``    top DEF
+Allocation column             273.024 to 329.616 um (56.592 um), between ``u_slice3``    top DEF
                               and ``u_slice4``
 Band under the slices         up to y = 28.08 um                                         top DEF
-Placed cells                  48,600 at the top (taps, fill and decap aside), 34,703     both sign-offs
+Placed cells                  48,407 at the top (taps, fill and decap aside), 34,750     both sign-offs
                               a slice
 ============================  =========================================================  ========================
 
@@ -127,21 +136,21 @@ Pins
 
 Every signal pin lies on the south or west edge, on the edge itself, on two layers along each
 edge. M3 pins are 0.018 x 0.038 um, M5 pins 0.024 x 0.084 um, M4 pins 0.084 x 0.024 um and M6
-pins 0.07 x 0.032 um. The table is read from the top DEF of ``top_eco23``, with each span
+pins 0.07 x 0.032 um. The table is read from the top DEF of ``top_eco28``, with each span
 between pin centres.
 
 =======================================================  =====  =====  =====  ==========  ======================
 Ports                                                    Dir    Bits   Edge   Layers      Span along the edge
 =======================================================  =====  =====  =====  ==========  ======================
-``dec_valid``, ``dec_group``                             in     185    south  M3, M5      x = 273.07 to 326.27 um
-``dec_ready``                                            out    1      south  M5          x = 290.70 um
-``dsp_valid``, ``dsp_group``                             out    283    south  M3, M5      x = 275.20 to 330.02 um
-``dsp_ready``                                            in     1      south  M3          x = 312.45 um
-``iss_tag``                                              in     160    south  M3, M5      x = 293.16 to 305.72 um
-``cmt_prev``, ``cmt_flush``                              in     81     south  M3, M5      x = 305.97 to 312.31 um
-``bru_valid``, ``bru_mispredict``, ``bru_ckpt``          in     8      south  M3, M5      x = 292.51 to 293.05 um
-``core_clk``                                             in     1      south  M3          x = 305.79 um
-``rst_core_n``                                           in     1      south  M5          x = 305.87 um
+``dec_valid``, ``dec_group``                             in     185    south  M3, M5      x = 273.07 to 325.88 um
+``dec_ready``                                            out    1      south  M5          x = 290.56 um
+``dsp_valid``, ``dsp_group``                             out    283    south  M3, M5      x = 275.20 to 329.59 um
+``dsp_ready``                                            in     1      south  M3          x = 312.17 um
+``iss_tag``                                              in     160    south  M3, M5      x = 293.01 to 305.48 um
+``cmt_prev``, ``cmt_flush``                              in     81     south  M3, M5      x = 305.72 to 311.99 um
+``bru_valid``, ``bru_mispredict``, ``bru_ckpt``          in     8      south  M3, M5      x = 292.37 to 292.91 um
+``core_clk``                                             in     1      south  M3          x = 305.54 um
+``rst_core_n``                                           in     1      south  M5          x = 305.63 um
 ``reg_clk``                                              in     1      west   M4          y = 2.27 um
 ``rst_reg_n``                                            in     1      west   M6          y = 2.51 um
 ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``      in     38     west   M4, M6      y = 2.70 to 10.91 um
@@ -151,8 +160,8 @@ Ports                                                    Dir    Bits   Edge   La
 =======================================================  =====  =====  =====  ==========  ======================
 
 The south pins lie under the allocation column, with the issue and commit tags in the middle,
-as the plan gives. The top DEF holds 812 signal pins, and the top's sign-off of ``top_eco23``
-found every one labelled on its pin in the GDS. The hand-off read-back of ``top_eco23`` found
+as the plan gives. The top DEF holds 812 signal pins, and the top's sign-off of ``top_eco28``
+found every one labelled on its pin in the GDS. The hand-off read-back of release 1.1 found
 the 812 pins of the LEF, the netlist and each Liberty view alike.
 
 Routing over the block
@@ -169,7 +178,7 @@ The slice's abstract
 ====================
 
 The slice is placed only inside ``ren_top``, and its layout is part of the top's GDS. Its views
-serve a parent that times the top flat or checks it again. The views are described as route 23
+serve a parent that times the top flat or checks it again. The views are described as route 28
 wrote them (``build/ren_slice/abstract``).
 
 ========================  ===========================================================================
@@ -182,12 +191,19 @@ LEF                       59.616 x 129.87 um, 803 signal pins, all area pins on 
 Liberty                   one cell at SS, TT and FF, written from the routed slice on its extracted
                           wires, one corner a session, without input drivers
 GDS                       the routed slice, with the two checkpoint macros as empty cells
+Clock arrival             ``ren_slice_slow.arrival``, ``ren_slice_typical.arrival`` and
+                          ``ren_slice_fast.arrival``, each with the count of the slice's registers on
+                          ``core_clk`` and their mean clock arrival from its clock pin, timed as the
+                          Liberty view of the corner
 ========================  ===========================================================================
 
 Every slice input is captured by a register at the slice edge and every output is driven from
-one. The slice's own clock tree reaches its registers at a mean of 180.6 ps at SS, 133.3 ps at
-TT and 106.5 ps at FF, with 16.1 ps of port skew at SS (route 23, ``build/signoff_slice``). The
-slice's Liberty views carry that latency in their arcs.
+one. The slice's own clock tree reaches its registers at a mean of 190.7 ps at SS, 142.0 ps at
+TT and 114.5 ps at FF, with 12.1 ps of port skew at SS (route 28, ``build/signoff_slice``). The
+slice's Liberty views carry that latency in their arcs. The arrival files of route 28 give 3,646
+registers at 184.1 ps (SS), 137.2 ps (TT) and 110.9 ps (FF), timed on the flow's parasitics of
+the routed slice (``6_final.spef``) rather than on the sign-off's extraction. The top's routed
+repair reads these files (see Port budgets).
 
 Clocks
 ======
@@ -196,20 +212,20 @@ Both clocks enter at their pins with no source latency in the views. The inserti
 is the mean clock arrival at the top's own registers, the point from which every port budget
 counts. The port skew is the largest distance of a register on a port path from that mean, which
 the sign-off holds to 5% of the period or 30 ps, whichever is larger. The figures are from the
-top's sign-off of ``top_eco23`` (``build/signoff_top``), in the ``func`` mode.
+top's sign-off of ``top_eco28`` (``build/signoff_top``), in the ``func`` mode.
 
 ==========  ======  =========================  ============================
 Clock       Corner  Insertion delay (mean)     Port skew
 ==========  ======  =========================  ============================
-core_clk    SS      360.6 ps                   21.5 ps (limit 46.85 ps)
-core_clk    TT      270.7 ps                   17.2 ps
-core_clk    FF      220.0 ps                   16.5 ps
-reg_clk     SS      97.0 ps                    2.1 ps (limit 200 ps)
-reg_clk     TT      70.2 ps                    2.5 ps
-reg_clk     FF      54.9 ps                    2.6 ps
+core_clk    SS      375.0 ps                   14.6 ps (limit 46.85 ps)
+core_clk    TT      280.6 ps                   11.6 ps
+core_clk    FF      227.5 ps                   14.5 ps
+reg_clk     SS      101.0 ps                   2.2 ps (limit 200 ps)
+reg_clk     TT      73.6 ps                    1.9 ps
+reg_clk     FF      58.2 ps                    1.8 ps
 ==========  ======  =========================  ============================
 
-On ``top_eco23`` the top's clock skew is 51.2 ps, and its worst clock slew is 39.4 ps at TT
+On ``top_eco28`` the top's clock skew is 55.2 ps, and its worst clock slew is 33.2 ps at TT
 against a limit of 60 ps. The two clocks are asynchronous. Every path between them ends on a
 synchronizer or on a register loaded under the register port's handshake, and it is bounded to
 one ``core_clk`` period. In the ``shift`` mode both clocks run at 10 ns.
@@ -264,30 +280,36 @@ Ports                                                Clock     Input (outside)  
 ===================================================  ========  ==================  ==================
 
 In ``shift`` every port has 40% of the 10 ns period each way. The top's sign-off of
-``top_eco23`` meets every budget in ``func`` (``build/signoff_top``):
+``top_eco28`` meets every budget in ``func`` (``build/signoff_top``):
 
 =======================================  =========  ======  ==============================================================
 Figure                                   Slack      Corner  Path
 =======================================  =========  ======  ==============================================================
-Worst setup, all paths (an input path)   +38.5 ps   SS      ``dec_group[81]`` to ``u_decode.dec_ready``
-Worst output setup                       +198.5 ps  SS      ``u_recovery.bru_mispredict_q`` to ``dsp_valid``
-Worst output hold                        +39.0 ps   FF      ``u_regport.reg_hold_wdata[16]`` to ``scan_out[7]``
-Worst hold, all paths                    +8.7 ps    FF      inside the top, ``u_broadcast.bc_arch[28]`` to the
-                                                            scan input of ``u_station_west.valid_q[21]``
+Worst setup, all paths (an input path)   +21.7 ps   SS      ``dec_group[37]`` to ``u_decode.parity_error``
+Worst output setup                       +136.6 ps  SS      ``u_recovery.cmt_flush_q`` to ``dsp_valid``
+Worst output hold                        +41.3 ps   FF      ``u_regport.reg_hold_wdata[16]`` to ``scan_out[7]``
+Worst hold, all paths                    +7.4 ps    FF      inside the top, ``u_regport.g_counter[1].count[16]`` to the
+                                                            scan input of ``u_regport.g_counter[4].count[25]``
 =======================================  =========  ======  ==============================================================
 
 Note that the mean arrival counts the top's registers only. Timed flat, with the slices'
-registers counted, the reference moves into a slice. The own check ``flat-timing`` times the
-top of ``top_eco23`` flat with the slice of route 23 (``build/checks/flat_timing/summary.txt``),
-and every path meets in both modes:
+registers counted, the mean is earlier and the reference register can lie inside a slice. The
+top's routed repair therefore also times hold at every ``core_clk`` input from the whole unit's
+mean, the slices' registers included, and repairs it there, as *Constraints and technology
+set-up*, section Port budgets, describes. On ``top_eco28`` the unit's mean came 24.2 ps before
+the top's at SS and 9.3 ps before it at FF, and the repair raised the worst FF hold so timed from
+3.7 ps to 8.3 ps on the flow's extraction
+(``build/ren_top/pnr/results/asap7/ren_top/eco/routed_repair.log``). The own check
+``flat-timing`` times the top of ``top_eco28`` flat with the slice of route 28
+(``build/checks/flat_timing/summary.txt``), and every path meets in both modes:
 
 ======  ======  ==================  ==================
 Mode    Corner  Worst setup         Worst hold
 ======  ======  ==================  ==================
-func    SS      +11.25 ps           +22.79 ps
-func    FF      +206.68 ps          +9.38 ps
-shift   SS      +5,477.08 ps        +22.79 ps
-shift   FF      +5,690.53 ps        +9.38 ps
+func    SS      +12.83 ps           +14.29 ps
+func    FF      +205.84 ps          +8.27 ps
+shift   SS      +5,465.85 ps        +14.29 ps
+shift   FF      +5,684.49 ps        +8.27 ps
 ======  ======  ==================  ==================
 
 Scan
@@ -300,7 +322,7 @@ so a chain of odd length returns its pattern inverted. Chain *n* runs from ``sca
 ``scan_out[n]``. Every chain begins and ends on a flop of the register port next to the west
 edge (``u_regport.core_wdata`` for ``core_clk``, ``u_regport.reg_hold_wdata`` for ``reg_clk``),
 and each synchronizer's first stage is followed in its chain by its own second stage. The table
-is from the top of route 23. Lengths come from the top's placement report
+is from the top of route 28. Lengths come from the top's placement report
 (``build/ren_top/place/scan_chains.rpt``) and the counts of segments from its scan stitch log
 (``3_1_place_gp_skip_io.log``). Each slice segment is one of the slice's own two chains of 1,822
 flops.
@@ -308,43 +330,44 @@ flops.
 =====  ========  =======  ===============  ==========  =========
 Chain  Clock     Flops    Slice segments   Top flops   Odd length
 =====  ========  =======  ===============  ==========  =========
-0      core_clk  5,644    3                178         no
-1      core_clk  3,734    2                90          no
-2      core_clk  5,583    3                117         yes
-3      core_clk  3,831    0                3,831       yes
-4      core_clk  5,590    3                124         no
-5      core_clk  3,674    2                30          no
-6      core_clk  5,485    3                19          yes
+0      core_clk  5,666    3                200         no
+1      core_clk  3,708    2                64          no
+2      core_clk  5,585    3                119         yes
+3      core_clk  3,804    0                3,804       no
+4      core_clk  5,609    3                143         yes
+5      core_clk  3,678    2                34          no
+6      core_clk  5,491    3                25          yes
 7      reg_clk   82       0                82          no
 =====  ========  =======  ===============  ==========  =========
 
 The scan ports are declared in the RTL, where ``scan_out`` is tied low until the flow stitches
 the chains. The own check ``scan-shift`` shifts a pattern through every chain of both levels.
 It takes the top's netlist from its timing ECO's final database, and it passed on the slice of
-route 23 and the top of ``top_eco23`` with no error on any chain
+route 28 and the top of ``top_eco28`` with no error on any chain
 (``build/checks/scan/<level>/sim.log``).
 
 Supply
 ======
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V typical. The top's grid is fed from an
-area array of bumps on its M9 straps. The sign-off of ``top_eco23`` takes 56 ``VDD`` and 56
+area array of bumps on its M9 straps. The sign-off of ``top_eco28`` takes 56 ``VDD`` and 56
 ``VSS`` bumps, 16 um pads with five feed points each on the strap of their rail, on every other
 strap of the rail in four rows (``signoff/ren_top.power.toml``, written from the routed DEF by
 ``flow/scripts/bump_sources.py``). The top's hand-off LEF gives each rail's M9 straps as its
-pin. The top DEF of ``top_eco23`` holds 28 straps of 1.6 um a rail, every 21.6 um, ``VDD`` from
+pin. The top DEF of ``top_eco28`` holds 28 straps of 1.6 um a rail, every 21.6 um, ``VDD`` from
 x = 8.76 um and ``VSS`` from x = 6.16 um (centres), 2.6 um apart.
 
 Grid
 ----
 
 The tables follow the committed power grid scripts, ``flow/ren_top/pdn.tcl`` and
-``flow/ren_slice/pdn.tcl``, which built route 23. The top's script is unchanged since routes 18
-and 19. After route 19 the slice's script joined the checkpoint macros' M4 rails to its straps
-by via arrays at most two cuts wide, and the top's DRC of route 23 found no violation in the
-windows it ran. When a script changes, update its table from it, and ``make handoff`` writes the
-LEF's supply pins from the new top layer's straps. Widths, spacings, pitches and offsets are in
-um, and the share is each layer's metal share.
+``flow/ren_slice/pdn.tcl``. Neither has changed since route 23, so they built route 23 and route
+28 (``top_eco28`` included) alike. The top's script is unchanged since routes 18 and 19. After
+route 19 the slice's script joined the checkpoint macros' M4 rails to its straps by via arrays at
+most two cuts wide, and the top's DRC of ``top_eco28`` found no violation in the windows it ran.
+When a script changes, update its table from it, and ``make handoff`` writes the LEF's supply
+pins from the new top layer's straps. Widths, spacings, pitches and offsets are in um, and the
+share is each layer's metal share.
 
 ======  ==========================  =======  ========  =======  =======  ======  ================================
 Layer   Top grid                    Width    Spacing   Pitch    Offset   Share   Connected to
@@ -379,32 +402,33 @@ IR drop
 
 The static drop limit is 3% of the supply per rail for both levels together, divided as 1.0%
 in the slice and 2.0% at the top (7 mV and 14 mV at 0.7 V). Each checkpoint macro is counted
-with the power of its Liberty view plus an assumed 2 mW (5.87 mW a macro on route 23, in
+with the power of its Liberty view plus an assumed 2 mW (5.87 mW a macro on route 28, in
 ``build/signoff_slice/power/instances.tsv``), so every power and drop figure here is an estimate.
 
 ==============================  =========================  =========================  ====================================
 Figure                          VDD                        VSS                        Source
 ==============================  =========================  =========================  ====================================
-Slice, limit 1.0%               0.72%, 5.02 mV (estimate)  0.83%, 5.80 mV (estimate)  route 23, ``build/signoff_slice``
-Top at the slices' terminal     1.987%, 13.9 mV            2.065%, 14.5 mV            ``top_eco23``, ``build/signoff_top``
+Slice, limit 1.0%               0.72%, 5.02 mV (estimate)  0.83%, 5.80 mV (estimate)  route 28, ``build/signoff_slice``
+Top at the slices' terminal     1.967%, 13.8 mV            2.082%, 14.6 mV            ``top_eco28``, ``build/signoff_top``
 nodes, limit 2.0%               (estimate)                 (estimate, open)
-Top's own cells, limit 2.0%     1.073% (estimate)          1.045% (estimate)          ``top_eco23``, own check
+Top's own cells, limit 2.0%     0.848% (estimate)          0.910% (estimate)          ``top_eco28``, own check
                                                                                       ``check-ir-share`` on
                                                                                       ``build/signoff_top``
 ==============================  =========================  =========================  ====================================
 
-The analysis draws each slice's whole current (24.6 mW) at one terminal node in the slice's
-middle row, at y = 93.0 um. The worst ``VDD`` node is that of ``u_slice7``, and the worst ``VSS``
-node that of ``u_slice0``, whose 2.065% is over the limit. A slice draws its current over the
-whole length of its straps, not at one row, so the top's drop is listed as open in the sign-off,
-as a fault of the analysis (``signoff/pending``). The own check ``check-ir-share`` stands in for
-it. It reads the sign-off's own node voltages and holds the top's own cells to the top's 2.0%.
-The grid was chosen by the probes of *Top static IR drop and the slice's supply interface*.
+The analysis draws each slice's whole current (24.8 mW on route 28) at one terminal node in the
+slice's middle row, at y = 93.0 um. The worst ``VDD`` node is that of ``u_slice7``, and the worst
+``VSS`` node that of ``u_slice0``, whose 2.082% is over the limit. A slice draws its current over
+the whole length of its straps, not at one row, so the top's drop is listed as open in the
+sign-off, as a fault of the analysis (``signoff/pending``). The own check ``check-ir-share``
+stands in for it. It reads the sign-off's own node voltages and holds the top's own cells to the
+top's 2.0%. The grid was chosen by the probes of *Top static IR drop and the slice's supply interface*.
 
 Power
 -----
 
-On ``top_eco23`` the sign-off's workload at 937 ps and TT draws 230.3 mW, of which the eight
-slices take 196.8 mW (24.60 mW each, from the slice's sign-off of route 23) and the top's clock
-network 3.0 mW (``build/signoff_top``). Both figures are estimates, since they hold the
-checkpoint macros' assumed 2 mW each. The top's own cells leak 0.21 mW at TT.
+On ``top_eco28`` the sign-off's workload at TT draws 232.1 mW, of which the eight slices take
+198.4 mW (24.80 mW each, from the slice's sign-off of route 28) and the top's clock network
+3.0 mW (``build/signoff_top``). The workload runs ``core_clk`` at 938 ps, against the 937 ps that
+the ``func`` mode signs off. Both figures are estimates, since they hold the checkpoint macros'
+assumed 2 mW each. The top's own cells leak 0.23 mW at TT.

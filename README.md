@@ -16,17 +16,17 @@ current. That row stands in signoff/pending as a fault of the analysis ('tool:')
 own cells at 0.848% and 0.910% by the own check `check-ir-share` standing in. Every own check
 passes, `check-layer-rc` among them: both levels are built on each layer's capacitance measured
 from the extractor's own segments on an earlier route, and hold it within 5% (route 28). **Release
-1.0** is the layout of route 23, released from commit `1c6161d` as the best routed database of
-its day and not signed off: `signoff run --release` gives SIGNOFF PASS for the slice and
-SIGNOFF FAIL for the top on the IR drop alone (runs/release.rst). Route 28 is newer and was not
-released.
+1.1** is the layout of route 28, released from commit `842522d` as the best routed database and
+not signed off: `signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for
+the top on the IR drop alone, and every own check passes (runs/release.rst). Release 1.0 was
+route 23's layout.
 
 The figures come from route 28, made from commit `66819a3` in a clean clone by
 `make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route28` and the top after its
 timing ECO, `top_eco28`, with their whole sign-off runs (`build/signoff_slice`,
-`build/signoff_top`) and own checks; the record is runs/route28.rst. Release 1.0 stays route
-23's layout: its release run rebuilt both layouts byte for byte from commit `1c6161d`
-(runs/release.rst), and route 23's figures are in runs/route20.rst and runs/route25.rst.
+`build/signoff_top`) and own checks; the record is runs/route28.rst. The release run of 1.1
+rebuilt both final DEFs byte for byte and reproduced every recorded figure (runs/release.rst).
+Route 23's figures (release 1.0) are in runs/route20.rst and runs/route25.rst.
 
 ## Targets and results
 
@@ -86,8 +86,9 @@ Closed:
 - Flat timing, scan shift, utilization, channels, SLVT share, stage margins and the IR share of
   the top's cells.
 - Hand-off views of both levels (`make handoff`), each read back, built in the release clone.
-- Release 1.0 from a clean checkout (`make -k signoff SIGNOFF_FLAGS=--release`, then
-  `make own-checks` and `make handoff`), not signed off (runs/release.rst).
+- Releases 1.0 (route 23) and 1.1 (route 28) from clean checkouts (`make -k signoff
+  SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
+  (runs/release.rst).
 - CI in three lanes side by side (`.ci/run`): 24.9 minutes on a clean clone of `66819a3`
   (27.1 minutes at `21a51c3` on the same lanes; runs/ci_time.rst).
 
