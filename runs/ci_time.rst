@@ -93,3 +93,11 @@ equiv-ren_slice     9:29    15:04   5:35    slice
 ==================  ======  ======  ======  ======
 
 The top's function lane still sets the wall time.
+
+Run of commit 51aa553
+---------------------
+
+``.ci/run`` on a clean clone of commit 51aa553 (the flow of 66819a3 with the technology
+set-up's report naming each level's run, and release 1.1's records), with an empty build folder
+and no ``HOME``, nothing else running, passed in 1,554 s (25.9 minutes; wall time of the targets
+25:51, the top's function lane again the longest).

@@ -80,3 +80,4 @@ top_eco28,ren_top,final,5.2,0.0,8.3,,0,,48415,66819a3,"ECO with the input ports'
 rc_check28,both,check,,,,,,,,66819a3,"check-layer-rc on route 28: PASS (slice within 0.6% on every layer; top M2 +4.6%, others within 2.1%); see runs/route28.rst"
 ci_66819a3,both,ci,,,,,,,,66819a3,.ci/run on a clean clone with no HOME: passed in 1492 s; see runs/ci_time.rst
 release11,both,release,21.7,0.0,7.4,,0,,,842522d,"signoff --release: slice SIGNOFF PASS (record 18 of 18), top SIGNOFF FAIL on ir alone (record 19 of 19); final DEFs byte for byte route 28; own checks pass on a second run after the disk filled; handoff read back; see runs/release.rst"
+ci_51aa553,both,ci,,,,,,,,51aa553,.ci/run on a clean clone with no HOME: passed in 1554 s; see runs/ci_time.rst

@@ -54,7 +54,7 @@ Route 23's figures (release 1.0) are in runs/route20.rst and runs/route25.rst.
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 39.4 ps (slice) against 44 ps, CTS 10.8 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 28 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 28 |
 | Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 28 |
-| CI time on a clean clone | about 30 min, at most 60 | 24.9 min, passed (27.1 min at `21a51c3`) | runs/ci_time.rst, commit `66819a3` |
+| CI time on a clean clone | about 30 min, at most 60 | 25.9 min, passed (24.9 min at `66819a3`) | runs/ci_time.rst, commit `51aa553` |
 
 ## Status
 
@@ -89,8 +89,8 @@ Closed:
 - Releases 1.0 (route 23) and 1.1 (route 28) from clean checkouts (`make -k signoff
   SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
   (runs/release.rst).
-- CI in three lanes side by side (`.ci/run`): 24.9 minutes on a clean clone of `66819a3`
-  (27.1 minutes at `21a51c3` on the same lanes; runs/ci_time.rst).
+- CI in three lanes side by side (`.ci/run`): 25.9 minutes on a clean clone of `51aa553`
+  (24.9 minutes at `66819a3` on the same lanes; runs/ci_time.rst).
 
 Open, with its row in signoff/pending:
 
