@@ -25,7 +25,7 @@ flow_make = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A change to a hook script reruns the level from its first database
 FLOW_HOOKS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl build/tech/layer_rc_ren_slice.tcl \
-  build/tech/layer_rc_ren_top.tcl build/tech/stage_margins.tcl flow/ren_slice/array_guide.tcl
+  build/tech/layer_rc_ren_top.tcl build/tech/stage_margins.tcl flow/ren_slice/array_guide.tcl flow/ren_top/fastroute.tcl
 
 $(FLOW_BUILD)/%/pnr/hooks.stamp: $(FLOW_HOOKS)
 	mkdir -p $(call flow_results,$*)

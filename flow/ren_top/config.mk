@@ -39,6 +39,8 @@ export POST_TAPCELL_TCL = $(LEVEL_BUILD)/floorplan/channels.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(REPO)/flow/ren_top/fastroute.tcl
+# Read again before the global route, whose north strip needs the drawn die
+export LEVEL_ROUTING_TCL = $(REPO)/flow/ren_top/fastroute.tcl
 
 # Placement; chain 7 is the register port's, the others run on core_clk and take in the slices' chains
 # The column's logic is spread further than the slice's, because the global router found M2 and M4
