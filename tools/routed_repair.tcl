@@ -32,15 +32,18 @@ set cells_before [llength [$block getInsts]]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_slack before
 
-# Input ports' hold from the whole unit's mean clock arrival
+# Port budgets also from the whole unit's mean clock arrival
 # The SDC counts port budgets from the register nearest the mean clock arrival of the registers
-# that the session sees. At the top those are the top's own, which the tree clocks later than the
-# slices' registers inside their views, so flat timing, which sees every register, counts from an
-# earlier mean (route 26: 35.1 ps at SS, 15.8 ps at FF) and read hold misses at input ports that the
-# top met. Each block's views come with its registers' count and mean arrival from its clock pin at
+# that the session sees. At the top those are the top's own, which the tree may clock after or before
+# the slices' registers inside their views, so flat timing, which sees every register, counts from
+# another mean (route 26: 35.1 ps earlier at SS, 15.8 ps at FF) and read hold misses at input ports
+# that the top met. Each block's views come with its registers' count and mean arrival from its clock pin at
 # each corner (ECO_BLOCK_ARRIVALS, corner:file pairs); the unit's mean adds them to the top's, and
-# a top register, its arrival offset to the unit's mean, becomes a second reference for each input
-# port's minimum delay, so that the repair below meets hold from the earlier of the two.
+# a top register, its arrival offset to the unit's mean, becomes a second reference for each port
+# delay on the clock, so that the repair below meets each port's setup and hold from both. Flat
+# timing of an experiment on 2026-12-22, whose top registers were reached before the unit's mean
+# (13.6 ps at SS, 10.7 ps at FF), missed setup at an input (dec_group[79], -3.8 ps) and hold at an
+# output (dsp_group[279], -5.0 ps) where the top met both, as route 26 had missed hold at an input.
 proc eco_pin_arrival {pin clock corner} {
   set head "($clock ^) r "
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
@@ -52,7 +55,7 @@ proc eco_pin_arrival {pin clock corner} {
   return [expr {($early + $late) / 2 - $rise}]
 }
 
-proc eco_port_hold_reference {clock master arrivals} {
+proc eco_port_unit_reference {clock master arrivals} {
   set block [ord::get_db_block]
   set instances {}
   foreach inst [$block getInsts] {
@@ -115,31 +118,36 @@ proc eco_port_hold_reference {clock master arrivals} {
   if {$best eq ""} {
     error "routed_repair: no top register with a clock arrival at every corner"
   }
-  # A second minimum delay at each input port that the SDC times from this clock
+  # A second delay of each kind at each port that the SDC times from this clock: the budget counts
+  # from the reference's arrival less the offset, so an input's delay falls by the offset and an
+  # output's rises by it
   write_sdc $::env(ECO_OUT)/eco_level.sdc
   set channel [open $::env(ECO_OUT)/eco_level.sdc]
   set lines [split [read $channel] "\n"]
   close $channel
-  set ports 0
+  set counts {input,min 0 input,max 0 output,min 0 output,max 0}
   foreach line $lines {
-    if {[regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min .*\[get_ports \{([^\}]*)\}\]$} $line -> \
-          value line_clock port_name] && $line_clock eq $clock} {
-      set_input_delay [expr {$value - $offset}] -clock [get_clocks $clock] -min -add_delay -reference_pin $best \
-        [get_ports $port_name]
-      incr ports
+    if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{([^\}]*)\}\]$} $line -> \
+          direction value line_clock side port_name] && $line_clock eq $clock} {
+      set value [expr {$direction eq "input" ? $value - $offset : $value + $offset}]
+      set_${direction}_delay $value -clock [get_clocks $clock] -$side -add_delay -reference_pin $best [get_ports $port_name]
+      dict incr counts $direction,$side
     }
   }
-  if {$ports == 0} {
-    error "routed_repair: no input port with a minimum delay on $clock in the SDC"
+  dict for {kind count} $counts {
+    if {$count == 0} {
+      error "routed_repair: no [lindex [split $kind ,] 0] port with a [lindex [split $kind ,] 1] delay on $clock in the SDC"
+    }
   }
   foreach corner $corners {
-    puts [format "routed_repair: %s, %d input ports' hold also timed from %s less %.1f ps, %+.1f ps from the unit's mean" \
-      $corner $ports [get_full_name $best] $offset [expr {[dict get $top $corner $best] - $offset - [dict get $unit $corner]}]]
+    puts [format "routed_repair: %s, port delays also timed from %s less %.1f ps (%s), %+.1f ps from the unit's mean" \
+      $corner [get_full_name $best] $offset [join [lmap {kind count} $counts { format "%d %s" $count $kind }] {, }] \
+      [expr {[dict get $top $corner $best] - $offset - [dict get $unit $corner]}]]
   }
 }
 
 if {[info exists ::env(ECO_BLOCK_ARRIVALS)] && $::env(ECO_BLOCK_ARRIVALS) ne ""} {
-  eco_port_hold_reference core_clk $::env(ECO_BLOCK_MASTER) $::env(ECO_BLOCK_ARRIVALS)
+  eco_port_unit_reference core_clk $::env(ECO_BLOCK_MASTER) $::env(ECO_BLOCK_ARRIVALS)
   eco_slack "ports from the unit's mean"
 }
 
