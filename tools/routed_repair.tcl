@@ -127,12 +127,19 @@ proc eco_port_unit_reference {clock master arrivals} {
   close $channel
   set counts {input,min 0 input,max 0 output,min 0 output,max 0}
   foreach line $lines {
-    if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{([^\}]*)\}\]$} $line -> \
-          direction value line_clock side port_name] && $line_clock eq $clock} {
-      set value [expr {$direction eq "input" ? $value - $offset : $value + $offset}]
-      set_${direction}_delay $value -clock [get_clocks $clock] -$side -add_delay -reference_pin $best [get_ports $port_name]
-      dict incr counts $direction,$side
+    if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]*)\}\]} $line -> direction line_clock] ||
+        $line_clock ne $clock} {
+      continue
     }
+    # write_sdc splits a delay by edge where a port's edges differ
+    if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\]( -rise| -fall)? -(min|max) .*\[get_ports \{([^\}]*)\}\]$} $line -> \
+          direction value line_clock edge side port_name]} {
+      error "routed_repair: unread port delay in the SDC: $line"
+    }
+    set value [expr {$direction eq "input" ? $value - $offset : $value + $offset}]
+    set_${direction}_delay $value -clock [get_clocks $clock] {*}[string trim $edge] -$side -add_delay -reference_pin $best \
+      [get_ports $port_name]
+    dict incr counts $direction,$side
   }
   dict for {kind count} $counts {
     if {$count == 0} {
