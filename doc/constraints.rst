@@ -57,16 +57,18 @@ every port of both levels has 40% of the 10 ns period (4000 ps) each way.
 
 The mean arrival that a session sees counts only the registers it holds. In the top's sessions
 those are the top's own: the slices' registers sit inside their views. Timed flat, the slices'
-29,168 registers come in, and the clock reaches them earlier than most of the top's, so flat
-timing counts the port budgets from an earlier point (35.1 ps earlier at SS and 15.8 ps at FF on
-route 26, where it failed hold at ``dec_group[165]`` by 9.25 ps). So the top's routed repair
-(``tools/routed_repair.tcl``) also times hold at every ``core_clk`` input from the whole unit's
+29,168 registers come in, and the clock may reach them before or after most of the top's, so
+flat timing counts the port budgets from another point: 35.1 ps earlier at SS and 15.8 ps at FF
+on route 26, where it failed hold at ``dec_group[165]`` by 9.25 ps, and 13.6 ps and 10.7 ps later
+in an experiment of route 29, where it failed setup at ``dec_group[79]`` by 3.78 ps and hold at
+``dsp_group[279]`` by 5.04 ps. So the top's routed repair (``tools/routed_repair.tcl``) also
+times every ``core_clk`` port delay, input and output, minimum and maximum, from the whole unit's
 mean. Each slice view comes with the count of its registers and their mean arrival from its
 clock pin at each corner (``build/ren_slice/abstract/ren_slice_<corner>.arrival``). The repair
 adds each slice's registers at its clock pin's arrival plus that mean, finds the top register
-whose gaps to the unit's mean are most nearly equal at SS and FF, and gives every such input a
-second minimum delay from it, less the middle of those gaps. Where two references meet, the
-earlier holds. The sign-off reads only the SDC.
+whose gaps to the unit's mean are most nearly equal at SS and FF, and gives every such port a
+second delay of each kind from it: an input's less the middle of those gaps, an output's plus it.
+The repair then meets both references; the sign-off reads only the SDC.
 
 Slice boundary
 ~~~~~~~~~~~~~~

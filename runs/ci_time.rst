@@ -101,3 +101,29 @@ Run of commit 51aa553
 set-up's report naming each level's run, and release 1.1's records), with an empty build folder
 and no ``HOME``, nothing else running, passed in 1,554 s (25.9 minutes; wall time of the targets
 25:51, the top's function lane again the longest).
+
+Run of commit 5ce526f
+---------------------
+
+``.ci/run`` on a clean clone of commit 5ce526f (route 29's flow: the slice's macro clock taps,
+the top's closed north strip and the routed repair's port references), with an empty build
+folder and no ``HOME``, nothing else running, passed in 1,416 s (23.6 minutes; wall time of the
+targets 23:34). Each target from ``build/ci/times.txt``:
+
+==================  ======  ======  ======  ======
+Target              Start   End     Took    Lane
+==================  ======  ======  ======  ======
+place               0:00    5:16    5:16    layout
+route               5:16    12:38   7:22    layout
+ci-gate-ren_top     12:39   12:44   0:05    layout
+equiv-ren_top       12:44   13:04   0:20    layout
+early               13:04   17:28   4:24    layout
+ci-fn-ren_top       0:00    23:34   23:34   top
+model               0:00    0:07    0:07    slice
+xcheck              0:07    0:11    0:04    slice
+ci-fn-ren_slice     0:11    8:36    8:25    slice
+ci-gate-bad         8:36    8:38    0:02    slice
+ci-gate-ren_slice   8:39    8:42    0:03    slice
+check-floorplan     8:43    8:46    0:03    slice
+equiv-ren_slice     8:46    13:28   4:42    slice
+==================  ======  ======  ======  ======

@@ -81,3 +81,16 @@ rc_check28,both,check,,,,,,,,66819a3,"check-layer-rc on route 28: PASS (slice wi
 ci_66819a3,both,ci,,,,,,,,66819a3,.ci/run on a clean clone with no HOME: passed in 1492 s; see runs/ci_time.rst
 release11,both,release,21.7,0.0,7.4,,0,,,842522d,"signoff --release: slice SIGNOFF PASS (record 18 of 18), top SIGNOFF FAIL on ir alone (record 19 of 19); final DEFs byte for byte route 28; own checks pass on a second run after the disk filled; handoff read back; see runs/release.rst"
 ci_51aa553,both,ci,,,,,,,,51aa553,.ci/run on a clean clone with no HOME: passed in 1554 s; see runs/ci_time.rst
+ir_retry29,ren_top,signoff,,,,,,,,66819a3,"signoff run --only ir on route 28's top again on 2026-12-22 (signoff 1.6d): 2.0821% VSS at u_slice0; row stays 'tool:'; see runs/route29.rst"
+macro_exp29a,ren_slice,final,52.8,,13.1,85,0,,34197,4cf2eac,"experiment (8 threads) on route 28's placement: one macro clock buffer at the macro's pins, fed from its leaf's branch; see runs/route29.rst"
+macro_exp29b,ren_slice,final,53.2,,13.4,49,0,,33884,4cf2eac,"experiment (8 threads): one buffer at the macro's pins fed from the trunk (50 ps lead); the registers' mean arrival rose 8.0 ps at SS; see runs/route29.rst"
+macro_exp29b_top,ren_top,final,-1.8,0.0,13.2,111,0,,50405,4cf2eac,"experiment (8 threads): top on macro_exp29b's slice; global route 121 tracks over, -76.6 ps after its repair; routed -48.1 ps before its ECO; see runs/route29.rst"
+macro_exp29c,ren_slice,route,,,,,2,,,4cf2eac,"experiment (4 threads): tap and macro buffers, tap for a 50 ps lead; detailed routing stopped with 2 violations at the macros' pin-edge corners; see runs/route29.rst"
+macro_exp29d,ren_slice,final,48.4,,13.0,70,0,5165,33751,4cf2eac,"experiment (4 threads): tap no later than the registers' mean (the committed rule); hold buffers 3145 (82 at the macros); sign-off slack alone +51.8 ps setup, +11.2 ps hold; see runs/route29.rst"
+strip_exp29_top,ren_top,final,12.8,0.0,11.8,9,0,,49571,d880463,"experiment (8 threads): top on macro_exp29d's slice with the north strip closed; global route 0 before its repair, 9 after; routed +4.5 ps, 11.5 ps FF hold (+3.3 and 6.5 ps without the strip closed); sign-off slack alone +12.5 ps, +11.0 ps; flat timing FAIL (-3.78 ps SS setup, -5.04 ps FF hold); see runs/route29.rst"
+port_exp29_top,ren_top,eco,13.4,0.0,12.5,,0,,49586,280cb58,"experiment: strip_exp29_top's ECO again with every port delay also timed from the unit's mean; flat timing PASS (+2.00 ps SS setup, +7.24 ps FF hold); see runs/route29.rst"
+route29,ren_slice,final,48.4,,13.0,70,0,5165,33751,dd6acdb,"route 28's placement with the macros' clock taps; hold buffers 3145; --record SIGNOFF PASS (setup +51.8 ps, hold +11.2 ps); see runs/route29.rst"
+top_route29,ren_top,final,4.5,,11.5,9,0,,,dd6acdb,"top with the north strip closed; global route 0 tracks over before its repair, 9 after; -79.1 ps after its repair; see runs/route29.rst"
+top_eco29,ren_top,final,13.4,0.0,12.5,,0,,49586,dd6acdb,"ECO with every core_clk port delay also from the unit's mean (reference within 0.1 ps); --record SIGNOFF OPEN on ir alone (setup +14.7 ps, hold +11.9 ps, IR VSS 2.072%); every own check passes, flat timing +2.00 ps setup, +7.24 ps hold; see runs/route29.rst"
+rc_check29,both,check,,,,,,,,dd6acdb,"check-layer-rc on route 29: PASS (slice within 1.1%; top M2 -3.8%, M6 +3.2%, others within 2.6%); see runs/route29.rst"
+ci_5ce526f,both,ci,,,,,,,,5ce526f,.ci/run on a clean clone with no HOME: passed in 1416 s; see runs/ci_time.rst

@@ -11,50 +11,51 @@ two 64x64 checkpoint macros (16 in all).
 
 **Not signed off.** The slice's whole sign-off gives SIGNOFF PASS. The top's passes every
 check of the layout, timing, function and DRC, and its static IR drop stays open: it reads
-2.082% on VSS against the top's 2.0% at the one node where the analysis draws each slice's whole
+2.072% on VSS against the top's 2.0% at the one node where the analysis draws each slice's whole
 current. That row stands in signoff/pending as a fault of the analysis ('tool:'), with the top's
-own cells at 0.848% and 0.910% by the own check `check-ir-share` standing in. Every own check
+own cells at 0.896% and 0.877% by the own check `check-ir-share` standing in. Every own check
 passes, `check-layer-rc` among them: both levels are built on each layer's capacitance measured
-from the extractor's own segments on an earlier route, and hold it within 5% (route 28). **Release
+from the extractor's own segments on an earlier route, and hold it within 5% (route 29). **Release
 1.1** is the layout of route 28, released from commit `842522d` as the best routed database and
 not signed off: `signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for
 the top on the IR drop alone, and every own check passes (runs/release.rst). Release 1.0 was
-route 23's layout.
+route 23's layout. Route 29, the layout that the flow at HEAD makes, is not released.
 
-The figures come from route 28, made from commit `66819a3` in a clean clone by
-`make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route28` and the top after its
-timing ECO, `top_eco28`, with their whole sign-off runs (`build/signoff_slice`,
-`build/signoff_top`) and own checks; the record is runs/route28.rst. The release run of 1.1
-rebuilt both final DEFs byte for byte and reproduced every recorded figure (runs/release.rst).
-Route 23's figures (release 1.0) are in runs/route20.rst and runs/route25.rst.
+The figures come from route 29, made from commit `dd6acdb` in a clean clone by
+`make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route29` and the top after its
+timing ECO, `top_eco29`, with their whole sign-off runs (`build/signoff_slice`,
+`build/signoff_top`) and own checks; the record is runs/route29.rst. Route 28's figures (release
+1.1) are in runs/route28.rst, and the release run of 1.1 rebuilt route 28's final DEFs byte for
+byte and reproduced every recorded figure (runs/release.rst). The integration notes
+(doc/integration.rst) describe release 1.1.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rename rate, sustained workload | >= 5.95 a cycle | 6.000 | top whole sign-off, bench `+test=workload`, route 28 |
-| Rename latency, groups of up to four branches | <= 6 cycles | 6 | top whole sign-off, every bench run, route 28 |
-| Mispredict to first correct-path group | <= 9 cycles | 8 | top whole sign-off, every bench run, route 28 |
-| Size, 8 slices and the top | about 275,000 cells | 249,751 synthesized cells at both levels | top whole sign-off, `levels`, route 28 |
-| Die area | slice <= 7,750 um2, top <= 96,800 um2 | 7,742.3 and 96,488.7 um2 | both whole sign-offs, `goals`, route 28 |
-| Slice starting utilization | 62% | 61.8% | own check `check-utilization`, route 28 |
-| Slice setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +55.5 ps, hold +12.8 ps | slice whole sign-off, route 28 |
-| Slice clock skew and slew | <= 60 ps slew | skew 22.7 ps, slew 40.7 ps | slice whole sign-off, route 28 |
-| Slice static IR drop | <= 1.0% | 0.828% | slice whole sign-off, route 28 |
-| Top setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +21.7 ps, hold +7.4 ps | top whole sign-off, route 28 |
-| Top clocks, slew, capacitance and port budgets | the sign-off's limits | pass (clock skew 55.2 ps, clock slew 33.2 ps) | top whole sign-off, route 28 |
-| Top static IR drop | <= 2.0% | 1.967% VDD, 2.082% VSS at the slices' terminal nodes (VSS listed, 'tool:'); top's own cells 0.848% and 0.910% | top whole sign-off and own check `check-ir-share`, route 28 |
-| Power, workload at 937 ps | none set | 232.1 mW (a slice 24.8 mW) | top whole sign-off, route 28 |
-| Router, DRC and LVS | clean | 0 router violations, 0 DRC markers and LVS pass at both levels | both whole sign-offs, route 28 |
-| SLVT share | <= 28% of cells | slice 2.85%, top 20.26% | own check `check-slvt-<level>`, route 28 |
-| Top aspect ratio | about 4:1 | 3.76:1 (602.64 x 160.11 um) | top whole sign-off, route 28 |
-| Channels between slices | <= 12 um | 10.8 um | own check `check-channels`, route 28 |
-| Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +12.83 ps (func, SS), hold +8.27 ps (FF) | own check `flat-timing`, route 28 |
-| R and C before routing against extraction, M2 to M7, each level | within 5% | pass: R within 0.1%; C measured by layer, slice within 0.6% on every layer, top within 2.1% but M2 (+4.6%) | own check `check-layer-rc`, route 28 |
-| Stage WNS against sign-off WNS | within each stage's margin | pass: placement 39.4 ps (slice) against 44 ps, CTS 10.8 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 28 |
-| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 28 |
-| Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 28 |
-| CI time on a clean clone | about 30 min, at most 60 | 25.9 min, passed (24.9 min at `66819a3`) | runs/ci_time.rst, commit `51aa553` |
+| Rename rate, sustained workload | >= 5.95 a cycle | 6.000 | top whole sign-off, bench `+test=workload`, route 29 |
+| Rename latency, groups of up to four branches | <= 6 cycles | 6 | top whole sign-off, every bench run, route 29 |
+| Mispredict to first correct-path group | <= 9 cycles | 8 | top whole sign-off, every bench run, route 29 |
+| Size, 8 slices and the top | about 275,000 cells | 249,751 synthesized cells at both levels | top whole sign-off, `levels`, route 29 |
+| Die area | slice <= 7,750 um2, top <= 96,800 um2 | 7,742.3 and 96,488.7 um2 | both whole sign-offs, `goals`, route 29 |
+| Slice starting utilization | 62% | 61.8% | own check `check-utilization`, route 29 |
+| Slice setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +51.8 ps, hold +11.2 ps | slice whole sign-off, route 29 |
+| Slice clock skew and slew | <= 60 ps slew | skew 23.4 ps, slew 31.8 ps | slice whole sign-off, route 29 |
+| Slice static IR drop | <= 1.0% | 0.828% | slice whole sign-off, route 29 |
+| Top setup and hold, extracted, SS/TT/FF, both modes | no violation | setup +14.7 ps, hold +11.9 ps | top whole sign-off, route 29 |
+| Top clocks, slew, capacitance and port budgets | the sign-off's limits | pass (clock skew 54.3 ps, clock slew 48.4 ps) | top whole sign-off, route 29 |
+| Top static IR drop | <= 2.0% | 1.957% VDD, 2.072% VSS at the slices' terminal nodes (VSS listed, 'tool:'); top's own cells 0.896% and 0.877% | top whole sign-off and own check `check-ir-share`, route 29 |
+| Power, workload at 937 ps | none set | 231.2 mW (a slice 24.7 mW) | top whole sign-off, route 29 |
+| Router, DRC and LVS | clean | 0 router violations, 0 DRC markers and LVS pass at both levels | both whole sign-offs, route 29 |
+| SLVT share | <= 28% of cells | slice 3.34%, top 21.68% | own check `check-slvt-<level>`, route 29 |
+| Top aspect ratio | about 4:1 | 3.76:1 (602.64 x 160.11 um) | top whole sign-off, route 29 |
+| Channels between slices | <= 12 um | 10.8 um | own check `check-channels`, route 29 |
+| Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +2.00 ps (func, SS), hold +7.24 ps (FF) | own check `flat-timing`, route 29 |
+| R and C before routing against extraction, M2 to M7, each level | within 5% | pass: R within 0.1%; C measured by layer, slice within 1.1% on every layer, top within 3.8% (M2 -3.8%, M6 +3.2%) | own check `check-layer-rc`, route 29 |
+| Stage WNS against sign-off WNS | within each stage's margin | pass: placement 43.2 ps (slice) against 44 ps, CTS 6.5 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 29 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 29 |
+| Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 29 |
+| CI time on a clean clone | about 30 min, at most 60 | 23.6 min, passed (25.9 min at `51aa553`) | runs/ci_time.rst, commit `5ce526f` |
 
 ## Status
 
@@ -74,13 +75,19 @@ Closed:
 - Top DRC: the two-cut via arrays at the checkpoint macros' M4 rails cleared the 108 markers of
   M4.W.3 that route 19 read.
 - The layout flow with each level's own layer R and C, measured by layer on an earlier route
-  and held within 5% on route 28 at both levels (`check-layer-rc`), stage margins derived from
+  and held within 5% on route 29 at both levels (`check-layer-rc`), stage margins derived from
   the sign-off that each stage's repair closes to and that hold at both levels, a placement
   guide for the slice's register array (`make array-guide`), setup and design repair on the
   top's global routes, and a scripted timing ECO on the top's routed wires (`make top-eco`) that
-  also repairs the input ports' hold from the whole unit's mean clock arrival, as flat timing
-  counts it. The top reads +8.0 ps routed before its ECO and +5.2 ps after it in the flow's
-  report, +21.7 ps at sign-off (route 28), where it read -103.3 ps routed on route 15.
+  also times every port delay from the whole unit's mean clock arrival, as flat timing counts
+  it. The top reads +4.5 ps routed before its ECO and +13.4 ps after it in the flow's report,
+  +14.7 ps at sign-off (route 29), where it read -103.3 ps routed on route 15.
+- The slice's checkpoint macros clocked from a tap of the register tree through a buffer at
+  their clock pins, no later than the registers' mean: 82 hold buffers at the macros where route
+  28 had 704 (the buffer had stood 79 um from the pins), 1,001 cells fewer in the slice.
+- The top's global route converges before its repair (0 tracks over on route 29) with M2 to M5
+  closed in the strip between the core's north edge and the die's, where the router had run the
+  slices' buses to the column and converged or not by chance (runs/route29.rst).
 - The supply interface of runs/top_ir.rst: slice straps of 0.408 um, the top's M6 and M7 every
   5.4 um and M8 every 10.8 um.
 - Flat timing, scan shift, utilization, channels, SLVT share, stage margins and the IR share of
@@ -89,14 +96,17 @@ Closed:
 - Releases 1.0 (route 23) and 1.1 (route 28) from clean checkouts (`make -k signoff
   SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
   (runs/release.rst).
-- CI in three lanes side by side (`.ci/run`): 25.9 minutes on a clean clone of `51aa553`
-  (24.9 minutes at `66819a3` on the same lanes; runs/ci_time.rst).
+- CI in three lanes side by side (`.ci/run`): 23.6 minutes on a clean clone of `5ce526f`
+  (25.9 minutes at `51aa553` on the same lanes; runs/ci_time.rst).
 
 Open, with its row in signoff/pending:
 
-- Top IR drop (row `ren_top:ir`, 'tool:'): 2.082% on VSS at `u_slice0`'s terminal node, where
-  the analysis draws the slice's whole 24.8 mW (VDD reads 1.967%, within the 2.0%); retried with
-  the sign-off's version 1.6d on routes 23, 25 and 28. See runs/top_ir.rst.
+- Top IR drop (row `ren_top:ir`, 'tool:'): 2.072% on VSS at `u_slice0`'s terminal node, where
+  the analysis draws the slice's whole 24.7 mW (VDD reads 1.957%, within the 2.0%); retried with
+  the sign-off's version 1.6d on routes 23, 25, 28 (again on 2026-12-22: 2.082%) and 29. See
+  runs/top_ir.rst.
+- Release of route 29: the releases are of route 23 and route 28; the flow at HEAD makes route
+  29, which has had its whole sign-off and own checks (runs/route29.rst) but no release run.
 
 Closed since route 25: the layer R and C. After three least-squares fits, whose M2 and M3 traded
 capacitance from route to route, the check measures each layer's C from the extractor's own
@@ -108,21 +118,31 @@ within 0.6% and the top within 4.6% (M2) of the values it was built with.
 
 Known weaknesses, not rows of the sign-off:
 
-- The top gave back slack on route 28: sign-off setup +21.7 ps and hold +7.4 ps, against +40.6
-  and +11.4 ps on route 25, with the new slice and the top's values measured on route 26.
-- The top's M2 holds its measured C by 4.6%, nearest the 5% bar; the top's wire moved off M2
-  with the new slice (179,428 um against 190,448 um on route 27), and its C per um with it.
-- The second reference for the input ports' hold lies within half the spread of its gaps to the
-  unit's mean at SS and FF (0.4 ps on route 28, 9.5 ps on route 25), after the mean at SS; flat
-  timing can read up to that much less hold at SS on a port path that only SS binds.
+- The top's sign-off setup is +14.7 ps on route 29 (+21.7 ps on route 28, +40.6 ps on route 25),
+  and flat timing's setup +2.00 ps (route 28: +12.83 ps), on the input `dec_group[146]` to
+  `u_decode.parity_error`, less than the +10.6 ps that the top's repair read with its own
+  reference to the unit's mean; the difference was not traced further. The top's layout moves
+  by tens of picoseconds with small changes of the slice's views (an experiment's top routed at
+  -48.1 ps before its ECO; runs/route29.rst).
+- The slice's placement stage reads 43.2 ps more setup than its sign-off (route 29), against the
+  44 ps margin that its repair closes to; the sign-off fell from +55.5 to +51.8 ps on the same
+  placement.
+- The layer C measured on the top moves by up to 4% between routes of the same values (M2 +4.6%
+  on route 28, -3.8% on route 29).
+- The second reference for the port delays lies within half the spread of its gaps to the
+  unit's mean at SS and FF (0.1 ps on route 29, 0.4 ps on route 28, 9.5 ps on route 25).
 - The slice's placement depends on the guide, which is taken from route 23's placement; a netlist
   whose register array changes shape needs the guide written again (`make array-guide`).
-- The slice's global route reads 57 tracks over the derated capacity (route 28; 187 on route
-  23), so its detailed routing starts with overflow (the router leaves no violation). On route
-  23, 155 of its 169 congested edges lay between y 80 and 120 um, where the slice's area pins are
-  densest and beside the checkpoint macros' pin edges (runs/route24.rst).
-- The top's global route reads 6 tracks over the derated capacity on route 28 (50 on route 25).
-- The top's global route reads 39 ps worse than its routed slack (route 28; 77 ps on route 25),
+- The slice's global route reads 61 tracks over the derated capacity, and 70 after its repair
+  (route 29; 57 on route 28, 187 on route 23), so its detailed routing starts with overflow (the
+  router leaves no violation). Most of it lies in the gcell row under the bottom of
+  `u_ram_free`'s pin edge, where the nets to its 208 M4 pins, one every 0.096 um from the
+  macro's bottom corner up, cross from the logic below; an experiment's routing stopped there
+  with two violations (runs/route29.rst). More global routing rounds and a longer placement did
+  not remove it.
+- The top's global route reads 9 tracks over the derated capacity after its repair on route 29
+  (0 before it; 6 after it on route 28).
+- The top's global route reads 84 ps worse than its routed slack (route 29; 39 ps on route 28),
   so its repair on global routes adds cells that the routes do not need. Its causes, read on
   route 23: the estimate gives the clock trunk, routed with double spacing, 23% to 85% more
   capacitance than extraction, so the slices' clock arrives about 70 ps later than routed; and
