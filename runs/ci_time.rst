@@ -127,3 +127,32 @@ ci-gate-ren_slice   8:39    8:42    0:03    slice
 check-floorplan     8:43    8:46    0:03    slice
 equiv-ren_slice     8:46    13:28   4:42    slice
 ==================  ======  ======  ======  ======
+
+Run of commit f785480
+---------------------
+
+``.ci/run`` on a clean clone of commit f785480 (route 29's flow with its records), with an empty
+build folder and no ``HOME``, nothing else running, passed in 1,276 s (21.3 minutes; wall time
+of the targets 21:14) on 2026-12-22. Each target from ``build/ci/times.txt``:
+
+==================  ======  ======  ======  ======
+Target              Start   End     Took    Lane
+==================  ======  ======  ======  ======
+place               0:00    3:09    3:09    layout
+route               3:09    7:35    4:26    layout
+ci-gate-ren_top     7:35    7:38    0:03    layout
+equiv-ren_top       7:38    7:49    0:11    layout
+early               7:49    10:44   2:55    layout
+ci-fn-ren_top       0:00    21:14   21:14   top
+model               0:00    0:03    0:03    slice
+xcheck              0:03    0:06    0:03    slice
+ci-fn-ren_slice     0:06    6:13    6:07    slice
+ci-gate-bad         6:13    6:14    0:01    slice
+ci-gate-ren_slice   6:14    6:17    0:03    slice
+check-floorplan     6:17    6:19    0:02    slice
+equiv-ren_slice     6:19    9:07    2:48    slice
+==================  ======  ======  ======  ======
+
+The same steps ran faster than on ``5ce526f`` throughout (the layout lane 10:44 against 17:28,
+from the same flow); the machine's speed, not the project, differs. The top's function lane
+sets the wall time.

@@ -173,3 +173,13 @@ the top, but neither was proved equivalent.
   released after a younger branch and then restored by that branch's mispredict. The
   released bit is then cleared wrongly and the redefiner's commit frees the register a
   second time. No phase builds that case, and the control share passes without it.
+
+Survivors of route 29
+---------------------
+
+The top's ``mutants`` check of the rebuild of route 29 (runs/route29.rst, *Rebuild of route 29
+from commit f785480*) passed at 93.3% of all and 100% of control, and named two survivors.
+Survivor 18 holds the read enable of slice 6's free-bit macro at 1, the case of survivor 17
+above. Survivor 7 inverts ``head_avail[2*q +: 2] == 2'd2`` in the allocation buffer's
+``pop_for_room`` (``rtl/ren_alloc_buffer.sv:84``). No bench phase was written for it: it stands
+as a miss of the bench, and was not reproduced by hand.

@@ -226,3 +226,54 @@ same placement; flat timing's setup margin is +2.00 ps (route 28: +12.83 ps), on
 28: +21.7 ps), while its hold rose from +7.4 to +11.9 ps. The slice's global route overflow rose
 from 57 to 70 tracks after its repair. Route 29 is not released: release 1.1 (route 28) stays
 the released database.
+
+Rebuild of route 29 from commit f785480
+---------------------------------------
+
+A clean clone of commit ``f785480`` (route 29's flow with its records) ran ``make -k -j 2
+signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8`` on 2026-12-22 (run ``rebuild29``). It wrote
+runs/signoff.csv identical to route 29's: the slice gave SIGNOFF PASS (setup +51.8 ps, hold
++11.2 ps), the top SIGNOFF OPEN on ``ir`` alone (setup +14.7 ps, hold +11.9 ps, power 231.23 mW),
+and every own check passed with route 29's figures (flat timing: func SS setup +2.00 ps, FF hold
++7.24 ps). The top's ``ir`` check, retried in that run with the sign-off's version 1.6d, read
+2.0719% (14.5 mV) on VSS at ``u_slice0``'s terminal node (31.796, 93.008 um), as before.
+
+The top's ``mutants`` check in that run passed (93.3% of all, 100% of control) and named two
+survivors that no record had listed:
+
+- Survivor 7 (all): ``rtl/ren_alloc_buffer.sv:84``, the test ``head_avail[2*q +: 2] == 2'd2``
+  inverted in ``u_alloc_buffer.pop_for_room``. No bench phase was written for it; it stands as
+  a miss of the bench.
+- Survivor 18 (all): the read enable of slice 6's free-bit macro held at 1. It is the case of
+  survivor 17 in runs/mutant_bench.rst (*Not caught*), argued there to change no port and not
+  proved equivalent.
+
+The slice's overflow at the free-bit macro's pin face
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route's congestion report of the rebuilt slice (the first route, 61 tracks over the
+derated capacity) puts 44 of the 61 tracks within x < 26 um and y 60 to 125 um, in front of and
+under ``u_ram_free`` (x 1.08 to 9.44 um, y 100.79 to 128.79 um, pins on its east face from the
+bottom corner up over 20 um): horizontal overflow on M2 and M4 along x 15 to 25 um, y 65 to 115
+um, where the macro's 208 nets run east, and vertical overflow at y about 100 um under the pin
+corner. Cell density there is not the cause: the cells in x 10.5 to 25 um, y 65 to 115 um fill
+62.0% of it, against 63.4% over the core and 74.4% in the lower half. Two floorplan experiments,
+each from the committed netlist in a clone of ``f785480``, 8 threads:
+
+==============================================  ==========================  =======  ========
+Slice experiment                                Global route overflow       Cells    SS setup
+                                                (first / after repair)               (final)
+==============================================  ==========================  =======  ========
+Route 29 (rebuilt)                              61 / 70 tracks              33,751   +48.4 ps
+chan_exp30a: cells held to 45% over 11.5 um     stopped in detailed         
+in front of each pin face and 10.8 um under     placement (DPL-0033)
+the macro
+chan_exp30b: soft blockages, 3 um in front of   86 / 88 tracks              34,666   +45.1 ps
+the pin span and 2.16 um under the pin corner
+==============================================  ==========================  =======  ========
+
+Experiment a stopped because the fixed taps and row-end cells inside a blockage with a density
+limit fail the placement check (DPL-9532). Experiment b cleared the channels, and the overflow
+moved outwards (x 20 to 30 um, y 115 to 125 um, and under the corner at x 5 to 15 um), 36 of its
+86 tracks still near the macro; setup fell by 3.3 ps and the slice gained 915 cells. Neither was
+taken. The overflow stays a weakness.

@@ -94,3 +94,7 @@ top_route29,ren_top,final,4.5,,11.5,9,0,,,dd6acdb,"top with the north strip clos
 top_eco29,ren_top,final,13.4,0.0,12.5,,0,,49586,dd6acdb,"ECO with every core_clk port delay also from the unit's mean (reference within 0.1 ps); --record SIGNOFF OPEN on ir alone (setup +14.7 ps, hold +11.9 ps, IR VSS 2.072%); every own check passes, flat timing +2.00 ps setup, +7.24 ps hold; see runs/route29.rst"
 rc_check29,both,check,,,,,,,,dd6acdb,"check-layer-rc on route 29: PASS (slice within 1.1%; top M2 -3.8%, M6 +3.2%, others within 2.6%); see runs/route29.rst"
 ci_5ce526f,both,ci,,,,,,,,5ce526f,.ci/run on a clean clone with no HOME: passed in 1416 s; see runs/ci_time.rst
+rebuild29,both,final,,,,61,0,,,f785480,"clean clone of f785480 with --record: runs/signoff.csv identical to route 29's; slice SIGNOFF PASS; top SIGNOFF OPEN on ir alone (VSS 2.0719% at u_slice0, sign-off 1.6d); every own check passes; top survivors 7 and 18 listed; see runs/route29.rst"
+chan_exp30a,ren_slice,place,,,,,,,,f785480,"cells held to 45% in front of and under each checkpoint macro's pin face: stopped in detailed placement (DPL-0033, fixed taps under a density-limited blockage); see runs/route29.rst"
+chan_exp30b,ren_slice,final,45.1,,13.8,88,0,5232,34666,f785480,"soft blockages 3 um in front of each macro's pin span and 2.16 um under its pin corner: overflow 86 first / 88 after repair (route 29: 61 / 70), not taken; see runs/route29.rst"
+ci_f785480,both,ci,,,,,,,,f785480,.ci/run on a clean clone with no HOME: passed in 1276 s; see runs/ci_time.rst

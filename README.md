@@ -19,7 +19,9 @@ from the extractor's own segments on an earlier route, and hold it within 5% (ro
 1.1** is the layout of route 28, released from commit `842522d` as the best routed database and
 not signed off: `signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for
 the top on the IR drop alone, and every own check passes (runs/release.rst). Release 1.0 was
-route 23's layout. Route 29, the layout that the flow at HEAD makes, is not released.
+route 23's layout. Route 29, the layout that the flow at HEAD makes, is not released; a clean
+clone of `f785480` rebuilt it with the same recorded figures (runs/route29.rst, *Rebuild of route
+29 from commit f785480*).
 
 The figures come from route 29, made from commit `dd6acdb` in a clean clone by
 `make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route29` and the top after its
@@ -55,7 +57,7 @@ byte and reproduced every recorded figure (runs/release.rst). The integration no
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 43.2 ps (slice) against 44 ps, CTS 6.5 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 29 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 29 |
 | Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 29 |
-| CI time on a clean clone | about 30 min, at most 60 | 23.6 min, passed (25.9 min at `51aa553`) | runs/ci_time.rst, commit `5ce526f` |
+| CI time on a clean clone | about 30 min, at most 60 | 21.3 min, passed (23.6 min at `5ce526f`) | runs/ci_time.rst, commit `f785480` |
 
 ## Status
 
@@ -96,15 +98,15 @@ Closed:
 - Releases 1.0 (route 23) and 1.1 (route 28) from clean checkouts (`make -k signoff
   SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
   (runs/release.rst).
-- CI in three lanes side by side (`.ci/run`): 23.6 minutes on a clean clone of `5ce526f`
-  (25.9 minutes at `51aa553` on the same lanes; runs/ci_time.rst).
+- CI in three lanes side by side (`.ci/run`): 21.3 minutes on a clean clone of `f785480`
+  (23.6 minutes at `5ce526f` on the same lanes; runs/ci_time.rst).
 
 Open, with its row in signoff/pending:
 
 - Top IR drop (row `ren_top:ir`, 'tool:'): 2.072% on VSS at `u_slice0`'s terminal node, where
   the analysis draws the slice's whole 24.7 mW (VDD reads 1.957%, within the 2.0%); retried with
-  the sign-off's version 1.6d on routes 23, 25, 28 (again on 2026-12-22: 2.082%) and 29. See
-  runs/top_ir.rst.
+  the sign-off's version 1.6d on routes 23, 25, 28 (again on 2026-12-22: 2.082%) and 29 (again in
+  its rebuild from `f785480`: 2.0719%). See runs/top_ir.rst.
 - Release of route 29: the releases are of route 23 and route 28; the flow at HEAD makes route
   29, which has had its whole sign-off and own checks (runs/route29.rst) but no release run.
 
@@ -139,7 +141,10 @@ Known weaknesses, not rows of the sign-off:
   `u_ram_free`'s pin edge, where the nets to its 208 M4 pins, one every 0.096 um from the
   macro's bottom corner up, cross from the logic below; an experiment's routing stopped there
   with two violations (runs/route29.rst). More global routing rounds and a longer placement did
-  not remove it.
+  not remove it, and neither did channels cleared in front of the pin face and under its corner
+  (86 tracks, the overflow moved outwards) nor a density limit there (the placement check stops
+  on the taps under it; runs/route29.rst, *The slice's overflow at the free-bit macro's pin
+  face*). The cells there fill 62% of it, less than the core's mean.
 - The top's global route reads 9 tracks over the derated capacity after its repair on route 29
   (0 before it; 6 after it on route 28).
 - The top's global route reads 84 ps worse than its routed slack (route 29; 39 ps on route 28),
@@ -147,6 +152,11 @@ Known weaknesses, not rows of the sign-off:
   route 23: the estimate gives the clock trunk, routed with double spacing, 23% to 85% more
   capacitance than extraction, so the slices' clock arrives about 70 ps later than routed; and
   the global routes are 11.7% longer than the detailed routes (runs/route24.rst).
+
+- The top's mutant runs leave two survivors (route 29's rebuild): one inverts a test of the
+  allocation buffer's `pop_for_room` and has no bench phase yet, a miss of the bench; the other
+  holds a free-bit macro's read enable at 1 and is argued, not proved, to change no port
+  (runs/mutant_bench.rst).
 
 ## Using the repository
 
