@@ -162,3 +162,29 @@ Check (release clone, second run)  Figure                                       
 =================================  ================================================  ========
 
 Every figure matches the own checks of the record run. The reset check (``xcheck``) passed in both runs.
+
+Release run of route 29
+=======================
+
+A release run of route 29, not a release: the hand-off views were not built and checked in
+time, so release 1.1 stays the released database.
+
+The clean clone of ``f785480`` that rebuilt route 29 (runs/route29.rst, *Rebuild of route 29
+from commit f785480*) was brought to commit ``00229d0``, which changes no layout input (make
+found every stage up to date), and ran ``make -k -j 2 signoff SIGNOFF_FLAGS=--release
+FLOW_THREADS=8`` on 2026-12-22. The ``record`` check of each sign-off found every recorded figure
+reproduced (18 at the slice, 19 at the top).
+
+================  ==============================================  ==============================================
+Level             ``signoff run --release``                       Checks
+================  ==============================================  ==============================================
+``ren_slice``     SIGNOFF PASS                                    28 passed; not applicable: lock, frozen,
+                                                                  antenna, rebuilt, levels, faults
+``ren_top``       SIGNOFF FAIL (not signed off)                   28 passed; failed: ir; not applicable: lock,
+                                                                  frozen, antenna, rebuilt, faults
+================  ==============================================  ==============================================
+
+The figures are route 29's: slice setup +51.8 ps, hold +11.2 ps, IR drop 0.828%, 24.68 mW; top
+setup +14.7 ps, hold +11.9 ps, 231.23 mW, IR drop 2.0719% on VSS at ``u_slice0``'s terminal node
+(fails, the row of signoff/pending). ``make -k own-checks`` then ran in the same clone and every
+own check passed.

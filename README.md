@@ -108,7 +108,8 @@ Open, with its row in signoff/pending:
   the sign-off's version 1.6d on routes 23, 25, 28 (again on 2026-12-22: 2.082%) and 29 (again in
   its rebuild from `f785480`: 2.0719%). See runs/top_ir.rst.
 - Release of route 29: the releases are of route 23 and route 28; the flow at HEAD makes route
-  29, which has had its whole sign-off and own checks (runs/route29.rst) but no release run.
+  29, which has had its whole sign-off and own checks (runs/route29.rst) and a release run with
+  the same verdicts as release 1.1's, but whose hand-off views were not built (runs/release.rst).
 
 Closed since route 25: the layer R and C. After three least-squares fits, whose M2 and M3 traded
 capacitance from route to route, the check measures each layer's C from the extractor's own
