@@ -270,10 +270,24 @@ in front of each pin face and 10.8 um under     placement (DPL-0033)
 the macro
 chan_exp30b: soft blockages, 3 um in front of   86 / 88 tracks              34,666   +45.1 ps
 the pin span and 2.16 um under the pin corner
+macro_exp31: the west macro lowered to y        176 (first)                          +25.1 ps
+69.12 um, its data pins facing their loads                                           (global
+                                                                                     route)
 ==============================================  ==========================  =======  ========
 
 Experiment a stopped because the fixed taps and row-end cells inside a blockage with a density
 limit fail the placement check (DPL-9532). Experiment b cleared the channels, and the overflow
 moved outwards (x 20 to 30 um, y 115 to 125 um, and under the corner at x 5 to 15 um), 36 of its
 86 tracks still near the macro; setup fell by 3.3 ps and the slice gained 915 cells. Neither was
-taken. The overflow stays a weakness.
+taken.
+
+A third experiment (``macro_exp31``, a clone of ``3a1a739`` with route 29's netlists, 4 threads,
+run to global route) moved the cause rather than the cells. The free-bit macro's read-data pins
+(the bottom 6 um of its face) drive flops at a mean height of 66 um (40 to 120 um), and its
+write-data pins are driven from a mean of 86 um, so 126 nets leave a 13 um span at y 101 to 114 um
+and run south. The macro was lowered to y 69.12 um, its halo blockage kept to its own outline, so
+that those pins face their loads. The register array then settled around it differently: the first
+global route read 176 tracks over (M4 and M5 most), now at x 30 to 50 um, y 90 to 100 um and in
+front of the east macro, and the slack at global route fell from +31.2 ps to +25.1 ps (placement
++89.0 ps against +95.0 ps). It was stopped at global route and not taken. The overflow stays a
+weakness.

@@ -99,3 +99,4 @@ chan_exp30a,ren_slice,place,,,,,,,,f785480,"cells held to 45% in front of and un
 chan_exp30b,ren_slice,final,45.1,,13.8,88,0,5232,34666,f785480,"soft blockages 3 um in front of each macro's pin span and 2.16 um under its pin corner: overflow 86 first / 88 after repair (route 29: 61 / 70), not taken; see runs/route29.rst"
 ci_f785480,both,ci,,,,,,,,f785480,.ci/run on a clean clone with no HOME: passed in 1276 s; see runs/ci_time.rst
 release29,both,final,,,,,,,,00229d0,"release run of route 29 in the rebuild clone: slice SIGNOFF PASS, top SIGNOFF FAIL on ir alone, record reproduced (18 and 19 figures), own checks PASS; hand-off not built; see runs/release.rst"
+macro_exp31,ren_slice,global route,25.1,,,176,,,,3a1a739,"west checkpoint macro lowered to y 69.12 um so that its data pins face their loads: overflow 176 at the first global route (route 29: 61), slack at global route +25.1 ps (route 29: +31.2), stopped there, not taken; see runs/route29.rst"
