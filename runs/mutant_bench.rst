@@ -181,5 +181,30 @@ The top's ``mutants`` check of the rebuild of route 29 (runs/route29.rst, *Rebui
 from commit f785480*) passed at 93.3% of all and 100% of control, and named two survivors.
 Survivor 18 holds the read enable of slice 6's free-bit macro at 1, the case of survivor 17
 above. Survivor 7 inverts ``head_avail[2*q +: 2] == 2'd2`` in the allocation buffer's
-``pop_for_room`` (``rtl/ren_alloc_buffer.sv:84``). No bench phase was written for it: it stands
-as a miss of the bench, and was not reproduced by hand.
+``pop_for_room`` (``rtl/ren_alloc_buffer.sv:84``).
+
+Survivor 7 is equivalent, and no bench phase can catch it. Synthesis unrolls the loops over the
+room and the slice, and the mutant inverts one copy of the compare: the one at the room
+multiplexer's index 7 for slice 1 (its mutated netlist compares ``head_avail[1:0] + 1`` against
+7). The buffer holds six registers, and a group stalls in R1 unless the buffer holds all its
+destinations (Rename Unit Plan, *Pipeline*), which ``rtl/ren_rename.sv:125-130`` does by taking
+only when ``dst_total <= alloc_count``. What the buffer keeps and refills never passes six, so
+the room lies between 0 and 6 and index 7 is never selected, and ``pop_for_room`` drives only the
+pops. Three runs on copies outside the repository (``build/tb_mut7``) back the argument:
+
+- A bounded and a k-induction proof (depth 4) of the original buffer against the mutant, with
+  one assumption, that a take never asks for more than the buffer holds, showed equal pops,
+  count and held registers and a count of at most six. Without the assumption, or with the
+  whole line inverted, the same proof fails at its first step.
+- A copy of the buffer with a room monitor ran the twelve runs and ``reset_ports``: every room
+  from 0 to 6 was seen, room 7 in no cycle, and every run passed.
+- Each copy of the compare was inverted in turn, for rooms 2 to 7 and slices 0 to 7. Every copy
+  at rooms 2 to 6 (40) failed all thirteen runs, and every copy at room 7 (8) passed them, as
+  the exact mutant did. Inverting the whole line fails every run (register p0.0 handed out
+  twice at cycle 47).
+
+The proof was written for this question and is not kept in the repository. The top's mutants
+check of that run (``signoff run signoff/ren_top.toml -j 4 --only lock,design,bench,mutants``)
+caught 28 of 30 (93.3%) and 19 of 20 in control logic; its third survivor was survivor 110
+above (slice 2's held retire), and the sign-off's own proof left survivor 7 undecided with an
+empty log.

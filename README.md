@@ -145,7 +145,8 @@ Known weaknesses, not rows of the sign-off:
   not remove it, and neither did channels cleared in front of the pin face and under its corner
   (86 tracks, the overflow moved outwards) nor a density limit there (the placement check stops
   on the taps under it; runs/route29.rst, *The slice's overflow at the free-bit macro's pin
-  face*). The cells there fill 62% of it, less than the core's mean.
+  face*). The cells there fill 62% of it, less than the core's mean. Lowering the macro so that
+  its data pins face their loads raised the first global route's overflow to 176 tracks.
 - The top's global route reads 9 tracks over the derated capacity after its repair on route 29
   (0 before it; 6 after it on route 28).
 - The top's global route reads 84 ps worse than its routed slack (route 29; 39 ps on route 28),
@@ -154,10 +155,13 @@ Known weaknesses, not rows of the sign-off:
   capacitance than extraction, so the slices' clock arrives about 70 ps later than routed; and
   the global routes are 11.7% longer than the detailed routes (runs/route24.rst).
 
-- The top's mutant runs leave two survivors (route 29's rebuild): one inverts a test of the
-  allocation buffer's `pop_for_room` and has no bench phase yet, a miss of the bench; the other
-  holds a free-bit macro's read enable at 1 and is argued, not proved, to change no port
-  (runs/mutant_bench.rst).
+- The top's mutant runs leave two survivors (route 29's rebuild). One inverts a test of the
+  allocation buffer's `pop_for_room` in the copy for a room of seven, which the buffer of six
+  never reaches: a k-induction proof outside the repository, a room monitor over every run and
+  a sweep over each copy of the test show it equivalent. The other holds a free-bit macro's read
+  enable at 1 and is argued, not proved, to change no port. Runs draw different mutants. The
+  slice's survivors 9 and 92 and the top's 110 are argued in the same way, not proved, and the
+  slice's 94 (control) has no bench phase, a miss of the bench (runs/mutant_bench.rst).
 
 ## Using the repository
 
