@@ -1,5 +1,5 @@
-Release 1.0 and 1.1
-===================
+Releases 1.0, 1.1 and 1.2
+=========================
 
 Release 1.0 is the layout of route 23 (commit 3213776). It is released as the best routed
 database, and it is not signed off: the top's static IR drop fails the release bars, and the own
@@ -163,11 +163,11 @@ Check (release clone, second run)  Figure                                       
 
 Every figure matches the own checks of the record run. The reset check (``xcheck``) passed in both runs.
 
-Release run of route 29
-=======================
+First release run of route 29
+=============================
 
 A release run of route 29, not a release: the hand-off views were not built and checked in
-time, so release 1.1 stays the released database.
+time, so release 1.1 stayed the released database until release 1.2 below.
 
 The clean clone of ``f785480`` that rebuilt route 29 (runs/route29.rst, *Rebuild of route 29
 from commit f785480*) was brought to commit ``00229d0``, which changes no layout input (make
@@ -188,3 +188,81 @@ The figures are route 29's: slice setup +51.8 ps, hold +11.2 ps, IR drop 0.828%,
 setup +14.7 ps, hold +11.9 ps, 231.23 mW, IR drop 2.0719% on VSS at ``u_slice0``'s terminal node
 (fails, the row of signoff/pending). ``make -k own-checks`` then ran in the same clone and every
 own check passed.
+
+Release 1.2
+===========
+
+Release 1.2 is the layout of route 29 (commit ``dd6acdb``, runs/route29.rst). Like 1.0 and 1.1
+it is released as the best routed database and is not signed off: the top's static IR drop
+fails the release bars. Every own check passes.
+
+Runs
+----
+
+1. The record: route 29, a clean clone of commit ``dd6acdb`` with ``make -k -j 2 signoff
+   SIGNOFF_FLAGS=--record FLOW_THREADS=8``, and its rebuild from a clean clone of ``f785480``,
+   which wrote the same record (runs/route29.rst).
+2. The release: a clean clone of commit ``3a1a739``, whose layout inputs are those of
+   ``dd6acdb``, ran ``make -k -j 2 signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8`` on
+   2026-12-22 (17:33 to 18:27, 54 minutes). It built both levels from the committed files. The
+   ``record`` check of each sign-off found every recorded figure reproduced (18 at the slice,
+   19 at the top). The final DEFs were not compared with those of the record run, whose build
+   no longer exists. The top's failed sign-off then ran the own checks, and every one passed.
+   ``make handoff`` then ran in the same clone (18:27 to 18:29) and read back every view.
+
+Verdicts
+--------
+
+================  ==============================================  ==============================================
+Level             ``signoff run --release``                       Checks
+================  ==============================================  ==============================================
+``ren_slice``     SIGNOFF PASS                                    28 passed; not applicable: lock, frozen,
+                                                                  antenna, rebuilt, levels, faults
+``ren_top``       SIGNOFF FAIL (not signed off)                   28 passed; failed: ir; not applicable: lock,
+                                                                  frozen, antenna, rebuilt, faults
+================  ==============================================  ==============================================
+
+The top's ``ir`` check reads 2.0719% (14.5 mV) on VSS at ``u_slice0``'s terminal node (31.796,
+93.008 um) against 2.0%, and 1.957% on VDD, which passes. It was tried again in this run as a
+row whose reason begins with 'tool:', with the sign-off's version 1.6d, and gave the same
+figure. The row in signoff/pending and the own check ``check-ir-share`` stand as for release
+1.0. The mutants checks named the slice's survivors 9, 92 and 94 and the top's 7 and 18
+(runs/mutant_bench.rst).
+
+Figures
+-------
+
+====================================  ======================  ======================
+Figure (release run)                  ``ren_slice``           ``ren_top``
+====================================  ======================  ======================
+Setup, worst of all                   +51.8 ps (SS)           +14.7 ps (SS)
+Hold, worst of all                    +11.2 ps (FF)           +11.9 ps (FF)
+Static IR drop                        0.828%                  2.072% VSS (fails)
+Power                                 24.68 mW                231.23 mW
+Die                                   7,742.3 um2             96,488.7 um2
+Wire                                  271,056 um              1,648,904 um
+DRC markers                           0                       0
+====================================  ======================  ======================
+
+Own checks
+----------
+
+=================================  ================================================  ========
+Check (release clone)              Figure                                            Verdict
+=================================  ================================================  ========
+``scan-shift``                     every chain of the slice and of the top after     PASS
+                                   its ECO shifts with no error
+``flat-timing``                    func: setup +2.00 ps (SS), hold +7.24 ps (FF);    PASS
+                                   shift: setup +5,439.80 ps, hold +7.24 ps
+``check-utilization``              slice start 61.8% against 62%                     PASS
+``check-channels``                 every channel 10.8 um, at most 12 um              PASS
+``check-slvt-<level>``             slice 3.34%, top 21.68%, at most 28%              PASS
+``check-layer-rc``                 slice within 1.1%, top within 3.8% (M2) on        PASS
+                                   every layer; R within 0.1%
+``check-stage-margins-ren_slice``  placement 43.2 ps optimistic against 44 ps        PASS
+``check-stage-margins-ren_top``    CTS 6.5 ps optimistic against 21 ps               PASS
+``check-ir-share``                 the top's own cells 0.896% VDD, 0.877% VSS        PASS
+=================================  ================================================  ========
+
+Every figure matches the own checks of the record run (runs/route29.rst). The reset check
+(``xcheck``) passed.

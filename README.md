@@ -16,19 +16,17 @@ current. That row stands in signoff/pending as a fault of the analysis ('tool:')
 own cells at 0.896% and 0.877% by the own check `check-ir-share` standing in. Every own check
 passes, `check-layer-rc` among them: both levels are built on each layer's capacitance measured
 from the extractor's own segments on an earlier route, and hold it within 5% (route 29). **Release
-1.1** is the layout of route 28, released from commit `842522d` as the best routed database and
+1.2** is the layout of route 29, released from commit `3a1a739` as the best routed database and
 not signed off: `signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for
-the top on the IR drop alone, and every own check passes (runs/release.rst). Release 1.0 was
-route 23's layout. Route 29, the layout that the flow at HEAD makes, is not released; a clean
-clone of `f785480` rebuilt it with the same recorded figures (runs/route29.rst, *Rebuild of route
-29 from commit f785480*).
+the top on the IR drop alone, every own check passes, and the hand-off views were built and read
+back (runs/release.rst). Releases 1.0 and 1.1 were the layouts of routes 23 and 28.
 
 The figures come from route 29, made from commit `dd6acdb` in a clean clone by
 `make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route29` and the top after its
 timing ECO, `top_eco29`, with their whole sign-off runs (`build/signoff_slice`,
 `build/signoff_top`) and own checks; the record is runs/route29.rst. Route 28's figures (release
-1.1) are in runs/route28.rst, and the release run of 1.1 rebuilt route 28's final DEFs byte for
-byte and reproduced every recorded figure (runs/release.rst). The integration notes
+1.1) are in runs/route28.rst. The release run of 1.2 rebuilt route 29 and reproduced every
+recorded figure (runs/release.rst). The integration notes
 (doc/integration.rst) describe release 1.1.
 
 ## Targets and results
@@ -95,8 +93,8 @@ Closed:
 - Flat timing, scan shift, utilization, channels, SLVT share, stage margins and the IR share of
   the top's cells.
 - Hand-off views of both levels (`make handoff`), each read back, built in the release clone.
-- Releases 1.0 (route 23) and 1.1 (route 28) from clean checkouts (`make -k signoff
-  SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
+- Releases 1.0 (route 23), 1.1 (route 28) and 1.2 (route 29) from clean checkouts (`make -k
+  signoff SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
   (runs/release.rst).
 - CI in three lanes side by side (`.ci/run`): 21.3 minutes on a clean clone of `f785480`
   (23.6 minutes at `5ce526f` on the same lanes; runs/ci_time.rst).
@@ -106,10 +104,7 @@ Open, with its row in signoff/pending:
 - Top IR drop (row `ren_top:ir`, 'tool:'): 2.072% on VSS at `u_slice0`'s terminal node, where
   the analysis draws the slice's whole 24.7 mW (VDD reads 1.957%, within the 2.0%); retried with
   the sign-off's version 1.6d on routes 23, 25, 28 (again on 2026-12-22: 2.082%) and 29 (again in
-  its rebuild from `f785480`: 2.0719%). See runs/top_ir.rst.
-- Release of route 29: the releases are of route 23 and route 28; the flow at HEAD makes route
-  29, which has had its whole sign-off and own checks (runs/route29.rst) and a release run with
-  the same verdicts as release 1.1's, but whose hand-off views were not built (runs/release.rst).
+  its rebuild from `f785480` and in the release run of 1.2: 2.0719%). See runs/top_ir.rst.
 
 Closed since route 25: the layer R and C. After three least-squares fits, whose M2 and M3 traded
 capacitance from route to route, the check measures each layer's C from the extractor's own
