@@ -2984,6 +2984,164 @@ module ren_tb;
     drain();
   endtask
 
+  // count the registers the model holds free
+  function automatic int free_now();
+    int n;
+    n = 0;
+    for (int p = 0; p < NPREG; p++) if (valid_preg(9'(p)) && !r_alloc[p]) n++;
+    return n;
+  endfunction
+
+  // Every free register is freed under an older checkpoint, taken again for a value that the
+  // next write reads and replaces, and released once a younger checkpoint is taken. The released
+  // life began before the younger checkpoint, so its mispredict must keep every released bit
+  // and the replacing writes' commits must skip. The registers are taken a third time before
+  // those commits, so a register freed twice is handed out while in use, and its lookup
+  // writes the third life's pair into the committed map, which a flush reads back.
+  task automatic seq_released_restore();
+    knobs_t saved;
+    bit first_life [NPREG];
+    bit second_life [NPREG];
+    bit third_life [NPREG];
+    int rewrites [$];
+    int older;
+    int younger;
+    int except_id;
+    int avail;
+    int through;
+    int singles;
+    int reused0;
+    logic [31:0] base;
+    string missing;
+
+    $display("PHASE registers freed under an older checkpoint, released after a younger one, then its mispredict");
+    saved = kn;
+    kn.commit = 1000;
+    kn.commit_max = 8;
+    drain();
+    hold_issue = 1'b1;
+    hold_commit = 1'b1;
+    hold_resolve = 1'b1;
+    ready_force = 1;
+    dec_mode = DEC_SCRIPT;
+    for (int p = 0; p < NPREG; p++) begin
+      first_life[p] = 1'b0;
+      second_life[p] = 1'b0;
+      third_life[p] = 1'b0;
+    end
+
+    // Write every architectural register once before the chain on r24. Their commits then
+    // free the committed mappings that earlier traffic left in the middles of the upper
+    // slices, and the new ones come from the first registers handed out.
+    avail = free_now();
+    for (int n = 0; n < avail; n += SLOTS) begin
+      logic [SLOTS*DEC_SLOT_W-1:0] g;
+      g = '0;
+      for (int s = 0; s < SLOTS && n + s < avail; s++) g[DEC_SLOT_W*s +: DEC_SLOT_W] = mk((n + s < 32) ? n + s : 24);
+      script_q.push_back(g);
+    end
+    script_q.push_back(grp(mk(-1, -1, -1, -1, 1'b1)));
+    while (script_q.size() > 0) step(1);
+    older = script_first_id;
+    wait_disp(older);
+    step(2);
+
+    // commit the writes with the older branch unresolved
+    foreach (rob[t]) if (rob[t] < older && valid_preg(i_prev[ix(rob[t])])) first_life[i_prev[ix(rob[t])]] = 1'b1;
+    commit_limit_id = older;
+    hold_commit = 1'b0;
+    wait_rob_head(older);
+    hold_commit = 1'b1;
+    commit_limit_id = FAR;
+    $display("  %0d registers freed under checkpoint %0d", free_now(), i_ckpt[ix(older)]);
+
+    // take them again for r25, each read by the write that replaces it
+    avail = free_now();
+    for (int n = 0; n < avail; n += SLOTS) begin
+      logic [SLOTS*DEC_SLOT_W-1:0] g;
+      g = '0;
+      for (int s = 0; s < SLOTS && n + s < avail; s++) g[DEC_SLOT_W*s +: DEC_SLOT_W] = mk(25, 25);
+      script_q.push_back(g);
+    end
+    script_q.push_back(grp(mk(-1, -1, -1, -1, 1'b1)));
+    while (script_q.size() > 0) step(1);
+    younger = script_first_id;
+    wait_disp(younger);
+    foreach (rob[t]) if (rob[t] > older && rob[t] < younger) rewrites.push_back(rob[t]);
+    foreach (rewrites[t]) if (t > 0) second_life[i_prev[ix(rewrites[t])]] = 1'b1;
+    step(2);
+
+    // issue the reads with both branches unresolved
+    rp_read(A_RELEASES, base);
+    reused0 = cnt_rel_known;
+    foreach (rewrites[t]) req_issue.push_back(rewrites[t] * 4);
+    while (req_issue.size() > 0) step(1);
+    step(16);
+    audit_releases(base, reused0, "after the younger checkpoint");
+
+    // mispredict the younger branch, the older one still unresolved
+    req_resolve_id = younger;
+    req_resolve = 2;
+    step(12);
+
+    // take every free register a third time for r26, behind a may-except slot
+    avail = free_now() + releasable_now();
+    script_q.push_back(grp(mk(-1, -1, -1, -1, 1'b0, 1'b1)));
+    for (int n = 0; n < avail; n += SLOTS) begin
+      logic [SLOTS*DEC_SLOT_W-1:0] g;
+      g = '0;
+      for (int s = 0; s < SLOTS && n + s < avail; s++) g[DEC_SLOT_W*s +: DEC_SLOT_W] = mk(26);
+      script_q.push_back(g);
+    end
+    while (script_q.size() > 0) step(1);
+    wait_disp(next_id - 1);
+    except_id = -1;
+    foreach (rob[t]) begin
+      if (rob[t] > younger && except_id < 0) except_id = rob[t];
+      if (rob[t] > younger && i_dv[ix(rob[t])]) third_life[i_new[ix(rob[t])]] = 1'b1;
+    end
+
+    // count the registers that went through all three lives
+    through = 0;
+    missing = "";
+    for (int p = 0; p < NPREG; p++) if (first_life[p] && second_life[p] && third_life[p]) through++;
+    for (int s = 0; s < SLICES; s++)
+      if (!(first_life[64*s + 29] && second_life[64*s + 29] && third_life[64*s + 29])) missing = {missing, " ", rn(9'(64*s + 29))};
+    $display("  %0d registers freed, released and taken again, %0d free", through, free_now());
+    if (missing != "") fail($sformatf("sequence: the released restore did not take%s through all three lives", missing));
+
+    // resolve the older branch and commit the rewrites
+    req_resolve_id = older;
+    req_resolve = 1;
+    step(2);
+    commit_limit_id = except_id;
+    hold_commit = 1'b0;
+    wait_rob_head(except_id);
+    hold_commit = 1'b1;
+    commit_limit_id = FAR;
+
+    // offer more single writes than registers are free
+    avail = free_now();
+    singles = rob.size();
+    for (int n = 0; n < avail + 8; n++) script_q.push_back(grp(mk(27)));
+    step(30);
+    singles = rob.size() - singles;
+    $display("  %0d single writes renamed with %0d registers free after the commits", singles, avail);
+    if (singles != avail) fail($sformatf("free count after the rewrites' commits: %0d single writes renamed, %0d registers free", singles, avail));
+
+    // flush at the may-except slot and read the committed map back
+    script_q.delete();
+    req_flush = 1'b1;
+    step(3);
+    probe_map();
+    hold_issue = 1'b0;
+    hold_commit = 1'b0;
+    hold_resolve = 1'b0;
+    ready_force = -1;
+    kn = saved;
+    drain();
+  endtask
+
   // ---------------------------------------------------------------------------
   // tests
 
@@ -3261,6 +3419,7 @@ module ren_tb;
     if (st_early == early0) fail("no early release seen as reuse with release enabled");
     if (v == 0) fail("RELEASES stayed 0 with release enabled");
     seq_restore_window();
+    seq_released_restore();
   endtask
 
   task automatic test_reset_core();
