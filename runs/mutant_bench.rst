@@ -172,7 +172,8 @@ the top, but neither was proved equivalent.
   valid tag, for example a register freed under an unresolved checkpoint, taken again,
   released after a younger branch and then restored by that branch's mispredict. The
   released bit is then cleared wrongly and the redefiner's commit frees the register a
-  second time. No phase builds that case, and the control share passes without it.
+  second time. No phase built that case, and the control share passed without it. A phase
+  added later catches it (*Survivor 94 at the slice* below).
 
 Survivors of route 29
 ---------------------
@@ -208,3 +209,49 @@ check of that run (``signoff run signoff/ren_top.toml -j 4 --only lock,design,be
 caught 28 of 30 (93.3%) and 19 of 20 in control logic; its third survivor was survivor 110
 above (slice 2's held retire), and the sign-off's own proof left survivor 7 undecided with an
 empty log.
+
+Survivor 94 at the slice
+------------------------
+
+Survivor 94 (control, ``rtl/slice_register.sv:159``) loads a register's previous-free tag from
+the restore register on every tag step. The restore register is a two-cycle copy of the last
+beat's checkpoint, so with the mutant a release made after branch B's beat records B as the
+tag of the register's earlier free, where it should record the older checkpoint A under which
+the register was freed. B's mispredict then takes the released life as begun after B and
+clears ``released``, which the plan's rule (Rename Unit Plan, *Checkpoints and recovery*) and
+the reference model keep. The redefiner's commit then frees a register that is in use. No
+phase released a register whose earlier free was older than the mispredicted checkpoint. The
+restore-window phase frees and releases under one checkpoint, where the stale tag gives the
+right answer by chance.
+
+The phase *registers freed under an older checkpoint, released after a younger one, then its
+mispredict* (``seq_released_restore`` in ``tb/ren_tb.sv``, at the end of ``regport``) builds
+the case on every free register:
+
+1. Take every free register for writes that nobody reads, then branch A, and commit the
+   writes, so that each register is freed under A.
+2. Take them again for r25, each read by the write that replaces it, then branch B.
+3. Issue the reads, so that the registers are released after B, and check that ``RELEASES``
+   rises by exactly their count (319).
+4. Mispredict B, take every register a third time behind a may-except slot, resolve A and
+   commit the rewrites.
+5. Offer more single writes than the model holds free registers: exactly as many must be
+   renamed. Then flush at the may-except slot and read the whole committed map back.
+
+The phase fails unless index 29 of every slice goes through all three lives. It adds 512
+cycles to ``regport`` (5,672 to 6,184), and the other runs keep their cycle counts. On a copy
+of the RTL with the mutant made by hand outside the repository, every run passed with the old
+bench, and ``regport`` failed with the new one (15 errors, the other runs passing). In the
+slice's mutants check (``signoff run signoff/ren_slice.toml -j 4 --only
+lock,design,bench,coverage,mutants``) mutant 94 failed ``regport`` with eight registers (p0.29 to
+p7.29) handed out while in use, the free count and a wrong committed mapping of r26. That run
+caught 29 of 30 over all modules (one more proved equivalent) and 19 of 20 in control logic;
+survivors 9 and 92 remain, as argued above. The top's bench and coverage passed with the phase
+(lines 99.47%, branches 98.08%); the top's mutants check was not run on it.
+
+The phase has these limits. Whether index 29 of each slice is reached depends on the order in
+which the allocation buffer hands out registers; the coverage guard turns a miss into a failure,
+so a change of that order could fail the phase with no fault in the design. It leaves out the
+32 new committed mappings and the last register of the r25 chain, exercises only a gap of one
+between the two checkpoints with no wrap of the index past 63, and gives a wrongly freed
+register 30 cycles to be handed out.

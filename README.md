@@ -155,8 +155,9 @@ Known weaknesses, not rows of the sign-off:
   never reaches: a k-induction proof outside the repository, a room monitor over every run and
   a sweep over each copy of the test show it equivalent. The other holds a free-bit macro's read
   enable at 1 and is argued, not proved, to change no port. Runs draw different mutants. The
-  slice's survivors 9 and 92 and the top's 110 are argued in the same way, not proved, and the
-  slice's 94 (control) has no bench phase, a miss of the bench (runs/mutant_bench.rst).
+  slice's survivors 9 and 92 and the top's 110 are argued in the same way, not proved. The slice's
+  94 (control) is caught by a phase of `regport` added for it, whose coverage of the case rests
+  on the order in which registers are handed out (runs/mutant_bench.rst).
 
 ## Using the repository
 
