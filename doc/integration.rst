@@ -11,15 +11,18 @@ eight scan chains. Behaviour and ports are given in the *Piombino-REN
 Rename Unit Plan* and the *Piombino-REN Interface Specification*. This guide gives what you need
 to place the block in a parent, connect it, time it and feed it.
 
-The measured figures in this guide come from the final layouts of route 28: the slice of run
-``route28`` and the top of run ``top_eco28``, the timing ECO on route 28, both laid out from
-commit ``66819a3``. Each level is built on the capacitance of each layer as measured on an
-earlier route (the slice on route 23, the top on route 26). They are recorded in *Route 28: the
-slice on its measured capacitance, with a register-array guide*, section Route 28. Each figure
-below names its run and the report it comes from. Figures marked *estimate* rest on the
-checkpoint macro, whose only view in the kit is typical.
+The measured figures in this guide come from the final layouts of route 29: the slice of run
+``route29`` and the top of run ``top_eco29``, the timing ECO on route 29, both laid out from
+commit ``dd6acdb``. Each level is built on the capacitance of each layer as measured on an
+earlier route (the slice on route 23, the top on route 26). They are recorded in *Route 29: the
+macros' clock taps, the top's north strip and port budgets from the unit's mean*, section Route
+29 (commit dd6acdb). A rebuild from commit ``f785480`` gave the same recorded figures (same
+record, section Rebuild of route 29 from commit f785480). The figures below are read from the
+build of the release run of release 1.2, which laid out both levels again from the committed
+files. Each figure names its run and the report it comes from. Figures marked *estimate* rest on
+the checkpoint macro, whose only view in the kit is typical.
 
-The sign-off runs of route 28 (``signoff run --record``) give SIGNOFF PASS for the slice, with
+The sign-off runs of route 29 (``signoff run --record``) give SIGNOFF PASS for the slice, with
 27 checks passed, and SIGNOFF OPEN for the top, reported as not signed off, with 27 checks passed
 and the static IR drop check open (see IR drop). The drop is a fault of the analysis, which draws
 each slice's whole current at one node. The sign-off therefore lists it as pending, with a reason
@@ -28,11 +31,14 @@ deck ran on 208 of the die's 1,037 windows and found no violation. The block is 
 and you should treat the top's views as those of the best routed database, not of a signed-off
 one.
 
-Release 1.1 is this layout. Its release run, of commit ``842522d``, which has the same layout
-inputs as ``66819a3``, rebuilt both final DEFs byte for byte and gives SIGNOFF PASS for the slice
-with 28 checks passed, and SIGNOFF FAIL for the top with 28 checks passed and the IR drop failed
-(*Release 1.0 and 1.1*, section Release 1.1). Release 1.0 is the layout of route 23 (commit
-``3213776``).
+Release 1.2 is this layout. Its release run, a clean clone of commit ``3a1a739``, which has the
+same layout inputs as ``dd6acdb``, ran ``make -k -j 2 signoff SIGNOFF_FLAGS=--release
+FLOW_THREADS=8`` on 2026-12-22 and then ``make handoff``. The ``record`` check of each sign-off
+found every recorded figure of route 29 reproduced (18 at the slice, 19 at the top). The slice
+gave SIGNOFF PASS with 28 checks passed, and the top SIGNOFF FAIL with 28 checks passed and the
+IR drop failed. Every own check passed, and every hand-off view was read back. Release 1.1 was
+the layout of route 28, released from commit ``842522d``, and release 1.0 that of route 23
+(commit ``3213776``). *Releases 1.0, 1.1 and 1.2* records each release run.
 
 Hand-off views
 ==============
@@ -83,14 +89,14 @@ Note the following about the views.
   parent. They are timed on that corner's SPEF with the functional constraints, without the
   input drivers, whose delay the model would otherwise count into every arc, and with no clock
   source latency.
-- The SPEF files are extracted from each level's signed-off DEF
+- The SPEF files are extracted from the final DEF that each level's sign-off read
   (``build/<level>/final/<level>.def``) by the sign-off's open extractor with the kit's rules,
   and with the kit's via resistance set as the sign-off sets it. The rules hold one model, so
   the SS, TT and FF files are the same extraction, as in the sign-off. The same extraction of
   the final DEFs (``check-layer-rc``) gives each level's total wire capacitance exactly as the
-  sign-off's SPEF, 54.20 pF for the slice of route 28 and 310.60 pF for the top of
-  ``top_eco28``, and the hand-off SPEF files of release 1.1 hold the same 54.20 pF and
-  310.60 pF. The views of release 1.1 were built with ``make handoff`` in its release clone, and
+  sign-off's SPEF, 53.16 pF for the slice of route 29 and 313.10 pF for the top of
+  ``top_eco29``, and the hand-off SPEF files of release 1.2 hold the same 53.16 pF and
+  313.10 pF. The views of release 1.2 were built with ``make handoff`` in its release clone, and
   each was read back.
 - The SDC files are the committed constraints as read on the built tree, written out whole, so
   they need no helper script. Each port budget counts from a reference register, the one
@@ -107,7 +113,7 @@ Note the following about the views.
 Outline and placement
 =====================
 
-The figures are from route 28, the top's from run ``top_eco28``. "Top DEF" is
+The figures are from route 29, the top's from run ``top_eco29``. "Top DEF" is
 ``build/ren_top/final/ren_top.def``.
 
 ============================  =========================================================  ========================
@@ -123,7 +129,7 @@ Channels between slices       10.8 um                                           
 Allocation column             273.024 to 329.616 um (56.592 um), between ``u_slice3``    top DEF
                               and ``u_slice4``
 Band under the slices         up to y = 28.08 um                                         top DEF
-Placed cells                  48,407 at the top (taps, fill and decap aside), 34,750     both sign-offs
+Placed cells                  49,578 at the top (taps, fill and decap aside), 33,749     both sign-offs
                               a slice
 ============================  =========================================================  ========================
 
@@ -136,7 +142,7 @@ Pins
 
 Every signal pin lies on the south or west edge, on the edge itself, on two layers along each
 edge. M3 pins are 0.018 x 0.038 um, M5 pins 0.024 x 0.084 um, M4 pins 0.084 x 0.024 um and M6
-pins 0.07 x 0.032 um. The table is read from the top DEF of ``top_eco28``, with each span
+pins 0.07 x 0.032 um. The table is read from the top DEF of ``top_eco29``, with each span
 between pin centres.
 
 =======================================================  =====  =====  =====  ==========  ======================
@@ -160,8 +166,8 @@ Ports                                                    Dir    Bits   Edge   La
 =======================================================  =====  =====  =====  ==========  ======================
 
 The south pins lie under the allocation column, with the issue and commit tags in the middle,
-as the plan gives. The top DEF holds 812 signal pins, and the top's sign-off of ``top_eco28``
-found every one labelled on its pin in the GDS. The hand-off read-back of release 1.1 found
+as the plan gives. The top DEF holds 812 signal pins, and the top's sign-off of ``top_eco29``
+found every one labelled on its pin in the GDS. The hand-off read-back of release 1.2 found
 the 812 pins of the LEF, the netlist and each Liberty view alike.
 
 Routing over the block
@@ -178,7 +184,7 @@ The slice's abstract
 ====================
 
 The slice is placed only inside ``ren_top``, and its layout is part of the top's GDS. Its views
-serve a parent that times the top flat or checks it again. The views are described as route 28
+serve a parent that times the top flat or checks it again. The views are described as route 29
 wrote them (``build/ren_slice/abstract``).
 
 ========================  ===========================================================================
@@ -198,10 +204,10 @@ Clock arrival             ``ren_slice_slow.arrival``, ``ren_slice_typical.arriva
 ========================  ===========================================================================
 
 Every slice input is captured by a register at the slice edge and every output is driven from
-one. The slice's own clock tree reaches its registers at a mean of 190.7 ps at SS, 142.0 ps at
-TT and 114.5 ps at FF, with 12.1 ps of port skew at SS (route 28, ``build/signoff_slice``). The
-slice's Liberty views carry that latency in their arcs. The arrival files of route 28 give 3,646
-registers at 184.1 ps (SS), 137.2 ps (TT) and 110.9 ps (FF), timed on the flow's parasitics of
+one. The slice's own clock tree reaches its registers at a mean of 191.6 ps at SS, 142.6 ps at
+TT and 114.9 ps at FF, with 12.4 ps of port skew at SS (route 29, ``build/signoff_slice``). The
+slice's Liberty views carry that latency in their arcs. The arrival files of route 29 give 3,646
+registers at 184.9 ps (SS), 137.7 ps (TT) and 111.4 ps (FF), timed on the flow's parasitics of
 the routed slice (``6_final.spef``) rather than on the sign-off's extraction. The top's routed
 repair reads these files (see Port budgets).
 
@@ -212,20 +218,20 @@ Both clocks enter at their pins with no source latency in the views. The inserti
 is the mean clock arrival at the top's own registers, the point from which every port budget
 counts. The port skew is the largest distance of a register on a port path from that mean, which
 the sign-off holds to 5% of the period or 30 ps, whichever is larger. The figures are from the
-top's sign-off of ``top_eco28`` (``build/signoff_top``), in the ``func`` mode.
+top's sign-off of ``top_eco29`` (``build/signoff_top``), in the ``func`` mode.
 
 ==========  ======  =========================  ============================
 Clock       Corner  Insertion delay (mean)     Port skew
 ==========  ======  =========================  ============================
-core_clk    SS      375.0 ps                   14.6 ps (limit 46.85 ps)
-core_clk    TT      280.6 ps                   11.6 ps
-core_clk    FF      227.5 ps                   14.5 ps
-reg_clk     SS      101.0 ps                   2.2 ps (limit 200 ps)
-reg_clk     TT      73.6 ps                    1.9 ps
-reg_clk     FF      58.2 ps                    1.8 ps
+core_clk    SS      340.9 ps                   22.5 ps (limit 46.85 ps)
+core_clk    TT      257.6 ps                   11.0 ps
+core_clk    FF      211.3 ps                   9.9 ps
+reg_clk     SS      83.6 ps                    0.9 ps (limit 200 ps)
+reg_clk     TT      59.8 ps                    1.7 ps
+reg_clk     FF      46.6 ps                    2.0 ps
 ==========  ======  =========================  ============================
 
-On ``top_eco28`` the top's clock skew is 55.2 ps, and its worst clock slew is 33.2 ps at TT
+On ``top_eco29`` the top's clock skew is 54.3 ps, and its worst clock slew is 48.4 ps at TT
 against a limit of 60 ps. The two clocks are asynchronous. Every path between them ends on a
 synchronizer or on a register loaded under the register port's handshake, and it is bounded to
 one ``core_clk`` period. In the ``shift`` mode both clocks run at 10 ns.
@@ -280,36 +286,38 @@ Ports                                                Clock     Input (outside)  
 ===================================================  ========  ==================  ==================
 
 In ``shift`` every port has 40% of the 10 ns period each way. The top's sign-off of
-``top_eco28`` meets every budget in ``func`` (``build/signoff_top``):
+``top_eco29`` meets every budget in ``func`` (``build/signoff_top``):
 
 =======================================  =========  ======  ==============================================================
 Figure                                   Slack      Corner  Path
 =======================================  =========  ======  ==============================================================
-Worst setup, all paths (an input path)   +21.7 ps   SS      ``dec_group[37]`` to ``u_decode.parity_error``
-Worst output setup                       +136.6 ps  SS      ``u_recovery.cmt_flush_q`` to ``dsp_valid``
-Worst output hold                        +41.3 ps   FF      ``u_regport.reg_hold_wdata[16]`` to ``scan_out[7]``
-Worst hold, all paths                    +7.4 ps    FF      inside the top, ``u_regport.g_counter[1].count[16]`` to the
-                                                            scan input of ``u_regport.g_counter[4].count[25]``
+Worst setup, all paths (into a slice)    +14.7 ps   SS      ``u_broadcast.bc_arch[18]`` to ``u_slice0/bc_arch[18]``
+Worst output setup                       +156.0 ps  SS      ``u_dispatch.main_slot_body[5][34]`` to ``dsp_group[270]``
+Worst output hold                        +41.0 ps   FF      ``u_regport.reg_hold_wdata[16]`` to ``scan_out[7]``
+Worst hold, all paths                    +11.9 ps   FF      inside the top, ``u_tag_pins.reg_q[169]`` to
+                                                            ``u_station_west.reg_q[169]``
 =======================================  =========  ======  ==============================================================
 
 Note that the mean arrival counts the top's registers only. Timed flat, with the slices'
-registers counted, the mean is earlier and the reference register can lie inside a slice. The
-top's routed repair therefore also times hold at every ``core_clk`` input from the whole unit's
-mean, the slices' registers included, and repairs it there, as *Constraints and technology
-set-up*, section Port budgets, describes. On ``top_eco28`` the unit's mean came 24.2 ps before
-the top's at SS and 9.3 ps before it at FF, and the repair raised the worst FF hold so timed from
-3.7 ps to 8.3 ps on the flow's extraction
+registers counted, the mean can come earlier or later, and the reference register can lie inside
+a slice. The top's routed repair therefore also times every ``core_clk`` port delay, input and
+output, minimum and maximum, from the whole unit's mean, the slices' registers included, and
+repairs it there, as *Constraints and technology set-up*, section Port budgets, describes. On
+``top_eco29`` the unit's mean came 13.6 ps after the top's at SS and 10.7 ps after it at FF
+(353.8 against 340.2 ps, and 220.7 against 210.0 ps). The repair timed the ports from
+``u_dispatch.main_slot_body[5][33]``, offset to the unit's mean at both corners, and raised the
+worst FF hold so timed from 1.4 ps to 12.4 ps on the flow's extraction
 (``build/ren_top/pnr/results/asap7/ren_top/eco/routed_repair.log``). The own check
-``flat-timing`` times the top of ``top_eco28`` flat with the slice of route 28
+``flat-timing`` times the top of ``top_eco29`` flat with the slice of route 29
 (``build/checks/flat_timing/summary.txt``), and every path meets in both modes:
 
 ======  ======  ==================  ==================
 Mode    Corner  Worst setup         Worst hold
 ======  ======  ==================  ==================
-func    SS      +12.83 ps           +14.29 ps
-func    FF      +205.84 ps          +8.27 ps
-shift   SS      +5,465.85 ps        +14.29 ps
-shift   FF      +5,684.49 ps        +8.27 ps
+func    SS      +2.00 ps            +28.75 ps
+func    FF      +173.24 ps          +7.24 ps
+shift   SS      +5,439.80 ps        +28.75 ps
+shift   FF      +5,648.66 ps        +7.24 ps
 ======  ======  ==================  ==================
 
 Scan
@@ -322,7 +330,7 @@ so a chain of odd length returns its pattern inverted. Chain *n* runs from ``sca
 ``scan_out[n]``. Every chain begins and ends on a flop of the register port next to the west
 edge (``u_regport.core_wdata`` for ``core_clk``, ``u_regport.reg_hold_wdata`` for ``reg_clk``),
 and each synchronizer's first stage is followed in its chain by its own second stage. The table
-is from the top of route 28. Lengths come from the top's placement report
+is from the top of route 29. Lengths come from the top's placement report
 (``build/ren_top/place/scan_chains.rpt``) and the counts of segments from its scan stitch log
 (``3_1_place_gp_skip_io.log``). Each slice segment is one of the slice's own two chains of 1,822
 flops.
@@ -343,28 +351,28 @@ Chain  Clock     Flops    Slice segments   Top flops   Odd length
 The scan ports are declared in the RTL, where ``scan_out`` is tied low until the flow stitches
 the chains. The own check ``scan-shift`` shifts a pattern through every chain of both levels.
 It takes the top's netlist from its timing ECO's final database, and it passed on the slice of
-route 28 and the top of ``top_eco28`` with no error on any chain
+route 29 and the top of ``top_eco29`` with no error on any chain
 (``build/checks/scan/<level>/sim.log``).
 
 Supply
 ======
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V typical. The top's grid is fed from an
-area array of bumps on its M9 straps. The sign-off of ``top_eco28`` takes 56 ``VDD`` and 56
+area array of bumps on its M9 straps. The sign-off of ``top_eco29`` takes 56 ``VDD`` and 56
 ``VSS`` bumps, 16 um pads with five feed points each on the strap of their rail, on every other
 strap of the rail in four rows (``signoff/ren_top.power.toml``, written from the routed DEF by
 ``flow/scripts/bump_sources.py``). The top's hand-off LEF gives each rail's M9 straps as its
-pin. The top DEF of ``top_eco28`` holds 28 straps of 1.6 um a rail, every 21.6 um, ``VDD`` from
+pin. The top DEF of ``top_eco29`` holds 28 straps of 1.6 um a rail, every 21.6 um, ``VDD`` from
 x = 8.76 um and ``VSS`` from x = 6.16 um (centres), 2.6 um apart.
 
 Grid
 ----
 
 The tables follow the committed power grid scripts, ``flow/ren_top/pdn.tcl`` and
-``flow/ren_slice/pdn.tcl``. Neither has changed since route 23, so they built route 23 and route
-28 (``top_eco28`` included) alike. The top's script is unchanged since routes 18 and 19. After
+``flow/ren_slice/pdn.tcl``. Neither has changed since route 23, so they built routes 23, 28 and
+29 (``top_eco29`` included) alike. The top's script is unchanged since routes 18 and 19. After
 route 19 the slice's script joined the checkpoint macros' M4 rails to its straps by via arrays at
-most two cuts wide, and the top's DRC of ``top_eco28`` found no violation in the windows it ran.
+most two cuts wide, and the top's DRC of ``top_eco29`` found no violation in the windows it ran.
 When a script changes, update its table from it, and ``make handoff`` writes the LEF's supply
 pins from the new top layer's straps. Widths, spacings, pitches and offsets are in um, and the
 share is each layer's metal share.
@@ -402,33 +410,33 @@ IR drop
 
 The static drop limit is 3% of the supply per rail for both levels together, divided as 1.0%
 in the slice and 2.0% at the top (7 mV and 14 mV at 0.7 V). Each checkpoint macro is counted
-with the power of its Liberty view plus an assumed 2 mW (5.87 mW a macro on route 28, in
+with the power of its Liberty view plus an assumed 2 mW (5.87 mW a macro on route 29, in
 ``build/signoff_slice/power/instances.tsv``), so every power and drop figure here is an estimate.
 
 ==============================  =========================  =========================  ====================================
 Figure                          VDD                        VSS                        Source
 ==============================  =========================  =========================  ====================================
-Slice, limit 1.0%               0.72%, 5.02 mV (estimate)  0.83%, 5.80 mV (estimate)  route 28, ``build/signoff_slice``
-Top at the slices' terminal     1.967%, 13.8 mV            2.082%, 14.6 mV            ``top_eco28``, ``build/signoff_top``
-nodes, limit 2.0%               (estimate)                 (estimate, open)
-Top's own cells, limit 2.0%     0.848% (estimate)          0.910% (estimate)          ``top_eco28``, own check
+Slice, limit 1.0%               0.72%, 5.02 mV (estimate)  0.83%, 5.80 mV (estimate)  route 29, ``build/signoff_slice``
+Top at the slices' terminal     1.957%, 13.7 mV            2.072%, 14.5 mV            ``top_eco29``, ``build/signoff_top``
+nodes, limit 2.0%               (estimate)                 (estimate, fails)
+Top's own cells, limit 2.0%     0.896% (estimate)          0.877% (estimate)          ``top_eco29``, own check
                                                                                       ``check-ir-share`` on
                                                                                       ``build/signoff_top``
 ==============================  =========================  =========================  ====================================
 
-The analysis draws each slice's whole current (24.8 mW on route 28) at one terminal node in the
+The analysis draws each slice's whole current (24.7 mW on route 29) at one terminal node in the
 slice's middle row, at y = 93.0 um. The worst ``VDD`` node is that of ``u_slice7``, and the worst
-``VSS`` node that of ``u_slice0``, whose 2.082% is over the limit. A slice draws its current over
+``VSS`` node that of ``u_slice0``, whose 2.072% is over the limit. A slice draws its current over
 the whole length of its straps, not at one row, so the top's drop is listed as open in the
-sign-off, as a fault of the analysis (``signoff/pending``). The own check ``check-ir-share``
-stands in for it. It reads the sign-off's own node voltages and holds the top's own cells to the
-top's 2.0%. The grid was chosen by the probes of *Top static IR drop and the slice's supply interface*.
+sign-off, as a fault of the analysis (``signoff/pending``). A run with the release bars admits
+nothing open and reports it as failed. The own check ``check-ir-share`` stands in for it. It
+reads the sign-off's own node voltages and holds the top's own cells to the top's 2.0%. The grid was chosen by the probes of *Top static IR drop and the slice's supply interface*.
 
 Power
 -----
 
-On ``top_eco28`` the sign-off's workload at TT draws 232.1 mW, of which the eight slices take
-198.4 mW (24.80 mW each, from the slice's sign-off of route 28) and the top's clock network
+On ``top_eco29`` the sign-off's workload at TT draws 231.2 mW, of which the eight slices take
+197.4 mW (24.68 mW each, from the slice's sign-off of route 29) and the top's clock network
 3.0 mW (``build/signoff_top``). The workload runs ``core_clk`` at 938 ps, against the 937 ps that
 the ``func`` mode signs off. Both figures are estimates, since they hold the checkpoint macros'
-assumed 2 mW each. The top's own cells leak 0.23 mW at TT.
+assumed 2 mW each. The top's own cells leak 0.25 mW at TT.

@@ -27,7 +27,7 @@ timing ECO, `top_eco29`, with their whole sign-off runs (`build/signoff_slice`,
 `build/signoff_top`) and own checks; the record is runs/route29.rst. Route 28's figures (release
 1.1) are in runs/route28.rst. The release run of 1.2 rebuilt route 29 and reproduced every
 recorded figure (runs/release.rst). The integration notes
-(doc/integration.rst) describe release 1.1.
+(doc/integration.rst) describe release 1.2.
 
 ## Targets and results
 
