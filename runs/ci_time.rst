@@ -156,3 +156,33 @@ equiv-ren_slice     6:19    9:07    2:48    slice
 The same steps ran faster than on ``5ce526f`` throughout (the layout lane 10:44 against 17:28,
 from the same flow); the machine's speed, not the project, differs. The top's function lane
 sets the wall time.
+
+Run of commit 15f2b27
+---------------------
+
+``.ci/run`` on a clean clone of commit 15f2b27, which adds a phase of 512 cycles to the bench's
+``regport`` run, with an empty build folder and no ``HOME``, passed in 1,262 s (21.0 minutes;
+wall time of the targets 21:01) on 2026-12-22. It was not alone on the machine: a sign-off DRC
+run of the top on two threads, and for its first eight minutes two of the slice on one thread
+each, ran beside it. Each target from ``build/ci/times.txt``:
+
+==================  ======  ======  ======  ======
+Target              Start   End     Took    Lane
+==================  ======  ======  ======  ======
+place               0:00    4:21    4:21    layout
+route               4:21    8:59    4:38    layout
+ci-gate-ren_top     8:59    9:03    0:04    layout
+equiv-ren_top       9:03    9:16    0:13    layout
+early               9:16    12:39   3:23    layout
+ci-fn-ren_top       0:00    21:01   21:01   top
+model               0:00    0:04    0:04    slice
+xcheck              0:04    0:06    0:02    slice
+ci-fn-ren_slice     0:07    7:01    6:54    slice
+ci-gate-bad         7:01    7:02    0:01    slice
+ci-gate-ren_slice   7:03    7:05    0:02    slice
+check-floorplan     7:06    7:08    0:02    slice
+equiv-ren_slice     7:09    9:58    2:49    slice
+==================  ======  ======  ======  ======
+
+The top's function lane again sets the wall time. The layout lane took 12:39 against 10:44 on
+``f785480``, with the DRC runs beside it.

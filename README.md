@@ -55,7 +55,7 @@ recorded figure (runs/release.rst). The integration notes
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 43.2 ps (slice) against 44 ps, CTS 6.5 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 29 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 29 |
 | Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 29 |
-| CI time on a clean clone | about 30 min, at most 60 | 21.3 min, passed (23.6 min at `5ce526f`) | runs/ci_time.rst, commit `f785480` |
+| CI time on a clean clone | about 30 min, at most 60 | 21.0 min, passed (21.3 min at `f785480`) | runs/ci_time.rst, commit `15f2b27` |
 
 ## Status
 
@@ -96,8 +96,8 @@ Closed:
 - Releases 1.0 (route 23), 1.1 (route 28) and 1.2 (route 29) from clean checkouts (`make -k
   signoff SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
   (runs/release.rst).
-- CI in three lanes side by side (`.ci/run`): 21.3 minutes on a clean clone of `f785480`
-  (23.6 minutes at `5ce526f` on the same lanes; runs/ci_time.rst).
+- CI in three lanes side by side (`.ci/run`): 21.0 minutes on a clean clone of `15f2b27`
+  (21.3 minutes at `f785480` on the same lanes; runs/ci_time.rst).
 
 Open, with its row in signoff/pending:
 
