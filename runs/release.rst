@@ -266,3 +266,25 @@ Check (release clone)              Figure                                       
 
 Every figure matches the own checks of the record run (runs/route29.rst). The reset check
 (``xcheck``) passed.
+
+Further DRC draws
+-----------------
+
+The sign-off's DRC runs the deck on a draw of 10 um windows: 36 of the slice's 78 and 208 of the
+top's 1,037, the same draw in every run with the default seed. To check more of the released
+layout, the DRC alone ran again in the release clone with other draws (``signoff run ... -j N
+--only drc --seed S --out build/drc_<level>_seed<S>``) on 2026-12-22:
+
+==========  ======  ============  ================  ==============================  ========
+Level       Seed    Windows       Judged markers    Markers in rules stock blocks   Time
+                                                    break too (not judged)
+==========  ======  ============  ================  ==============================  ========
+ren_slice   1       36 of 78      0 (PASS)          16,411 in 10 rules              1,489 s
+ren_slice   2       36 of 78      0 (PASS)          16,717 in 11 rules              1,467 s
+ren_top     1       208 of 1,037  0 (PASS)          256,066 in 14 rules             4,206 s
+==========  ======  ============  ================  ==============================  ========
+
+Runs of the top with seeds 2 and 3 were started beside it and stopped after about 25 minutes,
+to leave the cores to CI, and gave no verdict. How far the draws overlap was not counted, so
+the share of each die checked in all is not given; each draw is a different sample of the same
+layout, and none found a judged marker.
