@@ -291,3 +291,30 @@ global route read 176 tracks over (M4 and M5 most), now at x 30 to 50 um, y 90 t
 front of the east macro, and the slack at global route fell from +31.2 ps to +25.1 ps (placement
 +89.0 ps against +95.0 ps). It was stopped at global route and not taken. The overflow stays a
 weakness.
+
+Whole sign-off at commit 54c99d7
+--------------------------------
+
+A clean clone of commit ``54c99d7``, whose layout inputs are route 29's and whose bench has the
+``regport`` phase for the slice's survivor 94 (runs/mutant_bench.rst, *Survivor 94 at the
+slice*), ran ``make -k -j 2 signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8`` on 2026-12-22 (run
+``signoff54c99d7``, 48.5 minutes). It wrote runs/signoff.csv unchanged. The slice gave SIGNOFF
+PASS and the top SIGNOFF OPEN on ``ir`` alone, at route 29's figures, and every own check passed
+(flat timing: func SS setup +2.00 ps, FF hold +7.24 ps). The function groups changed with the
+bench:
+
+====================================  ======================  ======================
+Figure                                Release run of 1.2      ``54c99d7``
+                                      (``3a1a739``)
+====================================  ======================  ======================
+Slice mutants, all / control          96.67% / 90.0%          96.67% / 95.0%
+Slice survivors                       9, 92, 94               9, 92
+Top mutants, all / control            93.33% / 100.0%         93.33% / 100.0%
+Top survivors                         7, 18 (110 set aside    7, 18 (110 set aside
+                                      by rule)                by rule)
+Top lines / branches                  99.37% / 97.76%         99.47% / 98.08%
+Slice lines / branches                98.84% / 97.32%         98.84% / 97.32%
+====================================  ======================  ======================
+
+The new phase raised the top's line and branch coverage by 0.10 and 0.32 points. The sign-off
+sets the top's control mutant 110 aside by its own rule, without proof, and draws another.

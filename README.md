@@ -26,7 +26,9 @@ The figures come from route 29, made from commit `dd6acdb` in a clean clone by
 timing ECO, `top_eco29`, with their whole sign-off runs (`build/signoff_slice`,
 `build/signoff_top`) and own checks; the record is runs/route29.rst. Route 28's figures (release
 1.1) are in runs/route28.rst. The release run of 1.2 rebuilt route 29 and reproduced every
-recorded figure (runs/release.rst). The integration notes
+recorded figure (runs/release.rst). A whole `make signoff` of a clean clone of `54c99d7`, the
+same layout with the bench's newest phase, gave the same verdicts and record, and the mutant and
+coverage figures of the table (runs/route29.rst, *Whole sign-off at commit 54c99d7*). The integration notes
 (doc/integration.rst) describe release 1.2.
 
 ## Targets and results
@@ -53,8 +55,8 @@ recorded figure (runs/release.rst). The integration notes
 | Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +2.00 ps (func, SS), hold +7.24 ps (FF) | own check `flat-timing`, route 29 |
 | R and C before routing against extraction, M2 to M7, each level | within 5% | pass: R within 0.1%; C measured by layer, slice within 1.1% on every layer, top within 3.8% (M2 -3.8%, M6 +3.2%) | own check `check-layer-rc`, route 29 |
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 43.2 ps (slice) against 44 ps, CTS 6.5 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 29 |
-| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 90%; top 93.3% and 95.0% | both whole sign-offs, route 29 |
-| Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs, route 29 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 95.0%; top 93.3% and 100% | both whole sign-offs of `54c99d7` (route 29's layout, run `signoff54c99d7`) |
+| Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs of `54c99d7`, run `signoff54c99d7` |
 | CI time on a clean clone | about 30 min, at most 60 | 21.0 min, passed (21.3 min at `f785480`) | runs/ci_time.rst, commit `15f2b27` |
 
 ## Status
