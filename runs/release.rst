@@ -282,9 +282,10 @@ Level       Seed    Windows       Judged markers    Markers in rules stock block
 ren_slice   1       36 of 78      0 (PASS)          16,411 in 10 rules              1,489 s
 ren_slice   2       36 of 78      0 (PASS)          16,717 in 11 rules              1,467 s
 ren_top     1       208 of 1,037  0 (PASS)          256,066 in 14 rules             4,206 s
+ren_top     2       208 of 1,037  0 (PASS)          254,765 in 14 rules             2,892 s
 ==========  ======  ============  ================  ==============================  ========
 
-Runs of the top with seeds 2 and 3 were started beside it and stopped after about 25 minutes,
-to leave the cores to CI, and gave no verdict. How far the draws overlap was not counted, so
+First runs of the top with seeds 2 and 3 were started beside seed 1 and stopped after about 25
+minutes, to leave the cores to CI, and gave no verdict; seed 2 then ran again on three threads. How far the draws overlap was not counted, so
 the share of each die checked in all is not given; each draw is a different sample of the same
 layout, and none found a judged marker.

@@ -102,5 +102,5 @@ release29,both,final,,,,,,,,00229d0,"release run of route 29 in the rebuild clon
 macro_exp31,ren_slice,global route,25.1,,,176,,,,3a1a739,"west checkpoint macro lowered to y 69.12 um so that its data pins face their loads: overflow 176 at the first global route (route 29: 61), slack at global route +25.1 ps (route 29: +31.2), stopped there, not taken; see runs/route29.rst"
 release12,both,final,14.7,,11.9,,0,96488.7,,3a1a739,"release 1.2: clean clone of 3a1a739 with --release (54 min), record reproduced (18 and 19 figures), slice SIGNOFF PASS, top SIGNOFF FAIL on ir alone (VSS 2.0719% at u_slice0, tried again as tool:), own checks PASS, hand-off built and read back in 1.6 min; see runs/release.rst"
 ci_15f2b27,both,ci,,,,,,,,15f2b27,".ci/run on a clean clone with no HOME, a sign-off DRC run beside it: passed in 1262 s; see runs/ci_time.rst"
-drc_draws12,both,final,,,,,0,,,3a1a739,"release 1.2 DRC on other window draws: slice seeds 1 and 2 (36 of 78 windows each), top seed 1 (208 of 1037): no judged marker; top seeds 2 and 3 stopped; see runs/release.rst"
+drc_draws12,both,final,,,,,0,,,3a1a739,"release 1.2 DRC on other window draws: slice seeds 1 and 2 (36 of 78 windows each), top seeds 1 and 2 (208 of 1037 each): no judged marker; first top seeds 2 and 3 stopped; see runs/release.rst"
 signoff54c99d7,both,final,14.7,,11.9,61,0,96488.7,,54c99d7,"clean clone, make -k -j 2 signoff --record (48.5 min): runs/signoff.csv unchanged, slice SIGNOFF PASS, top SIGNOFF OPEN on ir alone, own checks PASS; slice mutants 96.7%/95.0% (survivors 9, 92), top 93.3%/100%; see runs/route29.rst"

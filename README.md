@@ -99,8 +99,8 @@ Closed:
   signoff SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
   (runs/release.rst).
 - DRC of release 1.2 on further draws of windows: the sign-off's deck checks a draw of 10 um
-  windows (36 of the slice's 78, 208 of the top's 1,037), and two more draws of the slice and one
-  more of the top found no judged marker (runs/release.rst, *Further DRC draws*).
+  windows (36 of the slice's 78, 208 of the top's 1,037), and two more draws at each level found
+  no judged marker (runs/release.rst, *Further DRC draws*).
 - CI in three lanes side by side (`.ci/run`): 21.0 minutes on a clean clone of `15f2b27`
   (21.3 minutes at `f785480` on the same lanes; runs/ci_time.rst).
 
