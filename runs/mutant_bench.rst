@@ -255,3 +255,53 @@ so a change of that order could fail the phase with no fault in the design. It l
 32 new committed mappings and the last register of the r25 chain, exercises only a gap of one
 between the two checkpoints with no wrap of the index past 63, and gives a wrongly freed
 register 30 cycles to be handed out.
+
+Proofs of the argued survivors
+------------------------------
+
+Four survivors stand above on an argument alone: 17 and 18 (the free-bit macro's read enable at
+1), 110 (``retire_held`` without its reset), 9 (``read_now`` ignores the flush) and 92
+(``any_active`` without its reset). Each was put to a formal check outside the repository
+(``build/surv_proofs``): a miter of ``slice_checkpoint`` (with the macro's model for 17 and 18)
+against a copy with the exact mutation, every state element equal at the start and every
+output compared, the clock gates' latches modelled, from reset. Each ran a bounded check of 20
+cycles and a k-induction of 8 cycles (16 solver steps). Each holds under one assumption on the
+slice's inputs, and fails without it:
+
+===========  ==========================================  ===================  ====================
+Survivor     Assumption at the slice's inputs            Result               Without it
+===========  ==========================================  ===================  ====================
+110          a flush beat in the second cycle after      proved (induction)   fails at step 6
+             the slice's reset is released
+92           the same, and no beat flag in the cycle     proved (induction)   fails at step 4
+             after a reset cycle
+9            no beat carries a restore and a flush       proved (induction)   fails at step 2
+             together
+17, 18       ``scan_en`` low (functional mode)           proved (induction)   ``restore_map``
+                                                                              differs at step 4
+===========  ==========================================  ===================  ====================
+
+What the proofs do not cover:
+
+- The assumptions are properties of the top, read from its RTL and not proved there. The flush
+  after reset rests on ``rtl/ren_broadcast.sv:86,97`` and ``rtl/ren_recovery.sv:158-161,176``.
+  The exclusion of restore and flush rests on ``rtl/ren_recovery.sv:103,176,178`` (a mispredict
+  needs no commit flush and no flush in progress) and ``rtl/ren_broadcast.sv:96-97``.
+- For 92, 17 and 18 the proof leaves some outputs different, and their equivalence at the
+  slice's ports rests on ``slice_register`` reading them only under conditions that exclude the
+  difference, read from the RTL and not proved. For 92, ``any_active``, ``youngest_valid`` and
+  ``restore_youngest_after`` differ only in reset and the two cycles after it, while the slice is
+  in reset, in a flush beat, or in its first cycle out of reset with no restore and nothing
+  retired; ``slice_register`` reads them only through ``freed`` and ``restore``
+  (``rtl/slice_register.sv:151,153``). For 17 and 18, ``ckpt_free`` differs after every reset,
+  because the read register loads during reset, and equals the original in every cycle that
+  applies a restore; ``slice_register`` reads it only under ``restore``
+  (``rtl/slice_register.sv:201,208``).
+- A miter of two whole slices stopped at its 15-minute limit on step 2 of the bounded check,
+  undecided. No proof ran on ``ren_top``.
+
+The proofs also correct two arguments above. For 92, a retire beat can arrive with the first
+flush beat after reset, harmless only because the flush overrides it. For 17 and 18, the
+macro's output register differs after every reset, not only outside restore reads, and the
+mutant is hidden by how ``slice_register`` reads it; with ``scan_en`` high the slice's port
+``restore_map`` differs while ``restore_valid`` is low, which the top was not checked to ignore.
