@@ -161,9 +161,9 @@ Known weaknesses, not rows of the sign-off:
   a sweep over each copy of the test show it equivalent. The other holds a free-bit macro's read
   enable at 1. It and the slice's survivors 9 and 92 and the top's 110 are proved equivalent by
   induction at the scope of the slice's checkpoint logic, each under one assumption on the
-  slice's inputs that the top's RTL holds by reading but that was not proved there, and for
-  three of them with a last step in the register logic read, not proved; none is proved at a
-  port of the top. The slice's 94 (control) is caught by a phase of `regport` added for it,
+  slice's inputs that the top's RTL holds by reading but that was not proved there, and for 92
+  and the read enable with a last step in the register logic read, not proved; none is proved
+  at a port of the top. The slice's 94 (control) is caught by a phase of `regport` added for it,
   whose coverage of the case rests on the order in which registers are handed out
   (runs/mutant_bench.rst).
 
