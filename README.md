@@ -125,8 +125,11 @@ Known weaknesses, not rows of the sign-off:
   and flat timing's setup +2.00 ps (route 28: +12.83 ps), on the input `dec_group[146]` to
   `u_decode.parity_error`, less than the +10.6 ps that the top's repair read with its own
   reference to the unit's mean; the difference was not traced further. That path carries four
-  hold buffers (93 ps at SS) from the hold repair on the input's stem ahead of its input buffer;
-  which hold end needs them was not traced (flat timing's func SS report, release 1.2). The top's layout moves
+  hold buffers (93 ps at SS) from the hold repair on the input's stem ahead of its input buffer.
+  Their hold end is `u_decode.skid_slots[146]`, which flat timing at FF reads at +41.7 ps with
+  them (a scratch report on the build of `54c99d7`), so flat timing would keep its hold with
+  fewer; the repair placed them against its own port reference, and which reference needs all
+  four was not traced. The top's layout moves
   by tens of picoseconds with small changes of the slice's views (an experiment's top routed at
   -48.1 ps before its ECO; runs/route29.rst).
 - The slice's placement stage reads 43.2 ps more setup than its sign-off (route 29), against the
