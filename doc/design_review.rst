@@ -71,10 +71,16 @@ scenario for each of R1 to R8 and S1 to S4, and its tests pass.
 |     | branch gave about 3.3 a      |      | branch's slot, cut only      | and latency figures),       |
 |     | cycle with one branch in six |      | before a second branch,      | ``+test=directed_b`` (six   |
 |     | slots, and a group with      |      | latency measured to the last | branches in one group)      |
-|     | branches in slots 0 to 4     |      | part for groups of up to     |                             |
-|     | reached ``dsp_`` in cycle 8  |      | four branches                |                             |
-|     | while the latency figure     |      |                              |                             |
-|     | stopped at the first part    |      |                              |                             |
+|     | branches in slots 0 to 4     |      | part of every decode group.  |                             |
+|     | reached ``dsp_`` in cycle 8  |      | The 6-cycle latency target   |                             |
+|     | while the latency figure     |      | stands for every group. It   |                             |
+|     | stopped at the first part    |      | is missed by groups of five  |                             |
+|     |                              |      | and six branches (7 and 8    |                             |
+|     |                              |      | cycles), because a renamed   |                             |
+|     |                              |      | group holds one checkpoint   |                             |
+|     |                              |      | and ``dsp_`` takes one group |                             |
+|     |                              |      | a cycle. The miss is listed  |                             |
+|     |                              |      | in ``signoff/pending``       |                             |
 +-----+------------------------------+------+------------------------------+-----------------------------+
 | R8  | With dispatch stalled for    | med. | Credits returned as the top  | ``+test=directed_b``,       |
 |     | four cycles, a depth-6 offer |      | pops each queue, depth 8,    | ``+test=backpressure``      |

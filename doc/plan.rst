@@ -73,9 +73,12 @@ Cycle  Stage  Work
 3      R3     Dispatch register drives ``dsp_group``
 =====  =====  ===============================================================
 
-The part of a cut group after its *j*-th cut leaves in cycle 3 + *j*. A decode
-group with up to four branches therefore leaves completely within six cycles,
-and each further branch adds a cycle. Both handshakes use skid registers, so no
+The part of a cut group after its *j*-th cut leaves in cycle 3 + *j*, so a
+decode group with *n* branches leaves completely in cycle *n* + 2. Groups of
+five and six branches take 7 and 8 cycles and miss the 6-cycle latency target.
+The miss is structural, because each renamed group holds at most one
+checkpoint and ``dsp_`` takes one renamed group a cycle. It is listed in
+``signoff/pending``. Both handshakes use skid registers, so no
 combinational path runs from ``dsp_ready`` to ``dec_ready``.
 
 The allocation buffer holds six registers drawn ahead from eight per-slice
@@ -609,7 +612,7 @@ Slice starting utilization                             62%
 SLVT cells                                             at most 28% of cells
 Static IR drop                                         1.0% slice, 2.0% top
 Rename rate, workload steady window                    at least 5.95 a cycle
-Rename latency, groups of up to four branches          at most 6 cycles
+Rename latency, decode group in to renamed group out   at most 6 cycles
 Recovery latency                                       at most 9 cycles
 Pre-route R and C against extraction, M2 to M7         within 5%
 =====================================================  ============================
@@ -619,7 +622,9 @@ instructions renamed a cycle in its steady window, with full groups of at most
 one branch each, dispatch always ready and no mispredict. It also prints the
 rate under its full branch mix for the record. Every run that measures them
 prints ``FIGURE rename_latency``, the largest number of cycles from a decode
-handshake to the ``dsp_valid`` of the group's last part, and
+handshake to the ``dsp_valid`` of the group's last part, over every decode
+group that meets no stall, squash or low ``dsp_ready``, whatever its number of
+branches, and
 ``FIGURE recovery_latency``, the largest number of cycles from
 ``bru_mispredict`` to the first correct-path group on ``dsp_`` with decode
 presenting it from the next cycle. The sign-off's bench reads 6.000, 6 and 8

@@ -891,7 +891,7 @@ module ren_tb;
         fail($sformatf("group on dsp in cycle %0d, before its decode handshake in %0d allows (a squashed group?)", cyc, p_hs[part]));
       if (p_fixed[part] && cyc != earliest)
         fail($sformatf("dispatch latency: part %0d of %0d on dsp %0d cycles after its decode handshake, expected %0d", p_j[part] + 1, p_n[part], cyc - p_hs[part], earliest - p_hs[part]));
-      if (p_j[part] == p_n[part] - 1 && meas_lat && p_nbr[part] <= 4 && p_hs[part] > last_squash + 12 && last_ready_low < p_hs[part]) begin
+      if (p_j[part] == p_n[part] - 1 && meas_lat && p_hs[part] > last_squash + 12 && last_ready_low < p_hs[part]) begin
         if (cyc - p_hs[part] > lat_max) begin
           lat_max = cyc - p_hs[part];
           lat_where = $sformatf("decode handshake in cycle %0d, %0d branches, %0d parts", p_hs[part], p_nbr[part], p_n[part]);

@@ -36,7 +36,7 @@ coverage figures of the table (runs/route29.rst, *Whole sign-off at commit 54c99
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Rename rate, sustained workload | >= 5.95 a cycle | 6.000 | top whole sign-off, bench `+test=workload`, route 29 |
-| Rename latency, groups of up to four branches | <= 6 cycles | 6 | top whole sign-off, every bench run, route 29 |
+| Rename latency, decode group in to renamed group out | <= 6 cycles | **missed**: 8 for a group of six branches, 7 for five, 6 for up to four | top sign-off `bench` and `goals` on the testbench of the commit that counts every group (`+test=directed_b`, phase R7) |
 | Mispredict to first correct-path group | <= 9 cycles | 8 | top whole sign-off, every bench run, route 29 |
 | Size, 8 slices and the top | about 275,000 cells | 249,751 synthesized cells at both levels | top whole sign-off, `levels`, route 29 |
 | Die area | slice <= 7,750 um2, top <= 96,800 um2 | 7,742.3 and 96,488.7 um2 | both whole sign-offs, `goals`, route 29 |
@@ -105,6 +105,13 @@ Closed:
   (21.3 minutes at `f785480` on the same lanes; runs/ci_time.rst).
 
 Open, with its row in signoff/pending:
+
+- Rename latency (row `ren_top:goals:bench_max_rename_latency`): a decode group of six branches
+  leaves completely 8 cycles after its handshake, and one of five in 7, against at most 6. Each
+  renamed group holds at most one checkpoint and `dsp_` takes one renamed group a cycle, so a
+  group of n branches leaves in n parts in cycles 3 to n + 2. The design is kept: 6 cycles for
+  six branches would need the first part on `dsp_` in cycle 1, or more than one checkpoint or
+  renamed group a cycle.
 
 - Top IR drop (row `ren_top:ir`, 'tool:'): 2.072% on VSS at `u_slice0`'s terminal node, where
   the analysis draws the slice's whole 24.7 mW (VDD reads 1.957%, within the 2.0%); retried with
