@@ -240,8 +240,11 @@ module ren_regport
     endcase
   end
 
-  // The read data is loaded in CORE_ACCESS and the acknowledge rises two
-  // cycles later, so the data is settled before its qualifier moves.
+  // The read data is loaded at the edge that ends CORE_ACCESS and the
+  // acknowledge rises one core cycle later, so the data is settled before its
+  // qualifier moves. The reg side loads reg_rdata only on reg_capture, at
+  // least two reg_clk edges after the first synchronizer stage can see the
+  // acknowledge.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_state <= CORE_IDLE;

@@ -59,7 +59,7 @@ reason = "the request is held from before the request level rises until after th
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.core_rdata_hold"]
-reason = "the read data is loaded two core cycles before the acknowledge rises and held until the request falls, and the reg side loads it only on the synchronized acknowledge"
+reason = "the read data is loaded one core cycle before the acknowledge rises and held until the request falls, and the reg side loads it into reg_rdata only on reg_capture, at least two reg_clk edges after the acknowledge's first synchronizer stage can see it"
 
 [[inserted]]
 hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
