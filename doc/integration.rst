@@ -254,7 +254,7 @@ Reset          Domain     Assertion and release                         Effect
 Each raw reset passes through two flops of its own domain that sample it as data, so assertion
 and release each take two edges of that clock. The resets are independent, and no order between
 them is required. ``rp_ack`` is low while either domain is in reset, and a core reset drops a
-register access in flight (``rp_ack`` falls within four ``reg_clk`` cycles). Transfers on
+register access in flight (``rp_ack`` falls within five ``reg_clk`` cycles). Transfers on
 ``iss_``, ``cmt_`` and ``bru_`` are ignored during a core reset and the flush sequence after it,
 so you start the core afresh once ``dec_ready`` rises. The slices take the synchronized core
 reset on their ``rst_n``. The path from each reset pin to its synchronizer is bounded to one

@@ -234,8 +234,9 @@ the checkpoint resolved. Indices are given out in order, one for each renamed
 group that holds a branch, from 0 after reset or an exception flush and from
 *k* + 1 after a mispredict of *k*. You learn a branch's index by counting the
 branch groups handed over on ``dsp_``, and you resolve it from the cycle after
-that handshake. ``bru_valid`` must name an active checkpoint that has not been
-resolved. ``bru_mispredict`` and ``bru_ckpt`` are ignored while ``bru_valid``
+that handshake. Resolutions in the ten cycles after ``cmt_flush`` are ignored
+(see Requests that meet). Outside those cycles, a resolution must name an
+active checkpoint that has not been resolved. ``bru_mispredict`` and ``bru_ckpt`` are ignored while ``bru_valid``
 is low. ``MISPREDICTS`` counts every cycle with ``bru_valid`` and
 ``bru_mispredict`` high, including mispredicts that are ignored.
 
@@ -258,6 +259,11 @@ high, and a write returns the register's value from before the write. An
 access takes at least five ``reg_clk`` cycles from ``rp_req`` to ``rp_ack``,
 and its latency is otherwise not fixed. The unit starts a new request once the
 core side has seen the previous one drop, so you need no gap between accesses.
+The figures in ``reg_clk`` cycles hold for the rated periods, 937 ps for
+``core_clk`` and 4.0 ns for ``reg_clk``.
+
+``reg_clk`` may stop while ``rp_req`` and ``rp_ack`` are low. Renaming goes on,
+and the port works again once ``reg_clk`` runs.
 
 +------+-------------------+--------+-------+---------------------------------------+
 | Addr | Name              | Access | Reset | Meaning                               |
@@ -271,7 +277,7 @@ core side has seen the previous one drop, so you need no gap between accesses.
 +------+-------------------+--------+-------+---------------------------------------+
 | 2    | ``STATUS``        | RO     |       | Bits [6:0] active checkpoints, bit 8  |
 |      |                   |        |       | a recovery, flush or reset sequence   |
-|      |                   |        |       | under way                             |
+|      |                   |        |       | under way. Other bits read 0          |
 +------+-------------------+--------+-------+---------------------------------------+
 | 3    | ``RELEASES``      | RW     | 0     | Early releases applied                |
 +------+-------------------+--------+-------+---------------------------------------+
@@ -293,7 +299,7 @@ retired nor been discarded by a mispredict or flush. The counters at addresses 3
 
 The unit performs each access in one ``core_clk`` cycle. A change of
 ``CONTROL`` applies to the groups broadcast after that cycle, squashed groups
-included, and the slices go on releasing under the old value until the first
+and groups with no valid slot included, and the slices go on releasing under the old value until the first
 such group reaches them. A new ``CKPT_LIMIT`` applies to the branch groups
 renamed after that cycle. Lowering it below the active count discards nothing,
 and branch groups then stall until enough checkpoints retire.
@@ -631,8 +637,9 @@ At the unit's pins
 | Flush and a correct           | The flush alone acts, and the resolution   |
 | resolution in one cycle       | is ignored                                 |
 +-------------------------------+--------------------------------------------+
-| Mispredict or resolution      | Ignored                                    |
-| during a flush sequence       |                                            |
+| Mispredict or resolution      | Ignored in the ten cycles after            |
+| after a flush                 | ``cmt_flush``. A flush among them starts   |
+|                               | the ten again                              |
 +-------------------------------+--------------------------------------------+
 | Mispredict of an older        | The new mispredict is accepted and         |
 | checkpoint during a recovery  | restarts the recovery. Its latency counts  |

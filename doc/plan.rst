@@ -180,7 +180,7 @@ The rules below hold in every cycle, and the testbench checks them.
    the youngest active checkpoint (invalid when none is active) and moves
    ``succ`` and ``arch`` to the ``_old`` pair.
 4. Every branch or may-except slot marks NRE on every mapping live just before
-   it (what it reads or replaces) and on its own new destination. A mapping
+   it and on its own new destination. A mapping
    created after the last marking slot of a group, and not replaced by it, is
    not marked.
 5. A commit lane with previous mapping *p* writes ``committed_map[arch(p)] =
@@ -200,7 +200,7 @@ flight, and the late write would corrupt the new value. The cost is that a
 register never read is freed only at its redefiner's commit.
 
 Each slice takes the release enable from group beats only, squashed groups
-included, and keeps it until the next group beat. It is 1 after reset. A write
+and groups with no valid slot included, and keeps it until the next group beat. It is 1 after reset. A write
 to ``CONTROL`` therefore reaches the slices with the first group broadcast
 after it, and the top and the slices use the same value for a group.
 
@@ -250,7 +250,10 @@ free bits. Slots after the branch count as after the checkpoint.
 
 A checkpoint becomes resolved when ``bru_valid`` names it, with or without
 ``bru_mispredict``. Checkpoints retire in order once resolved, one per beat at
-most, and a retiring index invalidates every tag equal to it. A mispredicted
+most, and a retiring index invalidates every tag equal to it. A resolution at
+the pins in cycle *y* retires its checkpoint at the end of cycle *y* + 2, or at
+the end of the cycle after the next older checkpoint retires if that is later.
+No checkpoint retires while a recovery or flush sequence is under way. A mispredicted
 checkpoint counts as resolved and retires in its turn, and every checkpoint
 younger than it is discarded.
 
@@ -299,7 +302,7 @@ The top waits a fixed four cycles after the restore beat and sends no group
 beat in that time.
 
 The squashed group that shares the restore beat carries its new registers and
-nothing else, because its sources, redefinitions and marks would leave stale
+the release enable, and nothing else, because its sources, redefinitions and marks would leave stale
 state behind. The slice applies it before the restore, so the squashed
 allocations leave the offer queues and come back as free registers, and the
 queues are never flushed. In a restore beat ``bc_ckpt`` carries the restore
@@ -375,8 +378,8 @@ or no reset for datapath.
 A reset of the core domain alone resets the rename state, sets the register
 port's control registers to their reset values and clears the counters. In
 reset every register is free and not offered, every count is 0, every flag is
-clear, every tag is invalid, every slice holds 8 offer credits and every output
-is low. After the synchronized reset is released, the top runs the flush
+clear, every tag is invalid, every slice holds 8 offer credits, and
+``dec_ready`` and ``dsp_valid`` are low. After the synchronized reset is released, the top runs the flush
 sequence with the committed map at its reset value, where architectural
 register *a* maps to ``{slice a/4, index a%4}``. That places the initial
 mappings in the slice that checkpoints them. The 32 registers become allocated
