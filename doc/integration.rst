@@ -22,11 +22,15 @@ build of the release run of release 1.2, which laid out both levels again from t
 files. Each figure names its run and the report it comes from. Figures marked *estimate* rest on
 the checkpoint macro, whose only view in the kit is typical.
 
-The sign-off runs of route 29 (``signoff run --record``) give SIGNOFF PASS for the slice, with
-27 checks passed, and SIGNOFF OPEN for the top, reported as not signed off, with 27 checks passed
-and the static IR drop check open (see IR drop). The drop is a fault of the analysis, which draws
-each slice's whole current at one node. The sign-off therefore lists it as pending, with a reason
-that begins with "tool:", and the own check ``check-ir-share`` stands in for it. The top's DRC
+The latest sign-off of this layout, a clean clone of commit ``33ddaf9`` (``make signoff`` with
+``signoff run --record``), gives SIGNOFF PASS for the slice, with 27 checks passed, and SIGNOFF
+OPEN for the top, reported as not signed off, with 26 checks passed and two open. The first is
+the static IR drop (see IR drop). The drop is a fault of the analysis, which draws each slice's
+whole current at one node. The sign-off therefore lists it as pending, with a reason that begins
+with "tool:", and the own check ``check-ir-share`` stands in for it. The second is the rename
+latency. A decode group of five or six branches is renamed in as many parts, one a cycle, and
+its last part reaches ``dsp_`` 7 or 8 cycles after its handshake, against the target of 6. The
+run is recorded in *Rename latency over every group, and route 29 rebuilt at commit 33ddaf9*. The top's DRC
 deck ran on 208 of the die's 1,037 windows and found no violation. The block is not signed off,
 and you should treat the top's views as those of the best routed database, not of a signed-off
 one.

@@ -630,19 +630,24 @@ group that meets no stall, squash or low ``dsp_ready``, whatever its number of
 branches, and
 ``FIGURE recovery_latency``, the largest number of cycles from
 ``bru_mispredict`` to the first correct-path group on ``dsp_`` with decode
-presenting it from the next cycle. The sign-off's bench reads 6.000, 6 and 8
-(runs/signoff.csv).
+presenting it from the next cycle. In the sign-off's bench the workload reads
+6.000, 6 and 8, and the largest rename latency over every run is 8, from a
+group of six branches in ``+test=directed_b`` (run ``signoff33ddaf9``).
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``0843e6d``, which made the last change to
-``rtl/``: the release counts registered on arrival at the top and the
-allocation buffer's pops selected by the room (runs/top_route3.rst). At that
-commit the bench's twelve runs pass, and the sign-off reads 98.8% of lines and
-97.3% of branches covered in the slice. A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, named in its commit and in
-the run record that it answers.
+The RTL is frozen at commit ``0843e6d``: the release counts registered on
+arrival at the top and the allocation buffer's pops selected by the room
+(runs/top_route3.rst). At that commit the bench's twelve runs pass, and the
+sign-off reads 98.8% of lines and 97.3% of branches covered in the slice. A
+later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, named in its commit and in the run record that it answers. Two came
+later. Commit ``8f59cfd`` ignores transfers until ``dec_ready`` first rises
+after reset, for the failing bench run ``reset_ports``. Commit ``33ddaf9``
+corrects the comment on the register port's read data crossing and changes no
+logic (run record *Rename latency over every group, and route 29 rebuilt at
+commit 33ddaf9*).
 
 Reference model
 ===============

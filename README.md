@@ -9,34 +9,37 @@ two 64x64 checkpoint macros (16 in all).
 
 ![ren_top routed: eight slices, the allocation column between slices 3 and 4, and the band under them](doc/images/ren_top_route.png)
 
-**Not signed off.** The slice's whole sign-off gives SIGNOFF PASS. The top's passes every
-check of the layout, timing, function and DRC, and its static IR drop stays open: it reads
-2.072% on VSS against the top's 2.0% at the one node where the analysis draws each slice's whole
-current. That row stands in signoff/pending as a fault of the analysis ('tool:'), with the top's
-own cells at 0.896% and 0.877% by the own check `check-ir-share` standing in. Every own check
-passes, `check-layer-rc` among them: both levels are built on each layer's capacitance measured
+**Not signed off.** The slice's whole sign-off gives SIGNOFF PASS. The top's gives SIGNOFF OPEN
+with two rows open. The rename latency target is missed: a decode group of six branches leaves
+8 cycles after its handshake, against at most 6, because each renamed group holds one checkpoint
+and `dsp_` takes one group a cycle. The static IR drop reads 2.072% on VSS against the top's 2.0%
+at the one node where the analysis draws each slice's whole current. That row stands in
+signoff/pending as a fault of the analysis ('tool:'), with the top's own cells at 0.896% and
+0.877% by the own check `check-ir-share` standing in. The top passes every other check of the
+layout, timing, function and DRC. Every own check passes, `check-layer-rc` among them: both levels are built on each layer's capacitance measured
 from the extractor's own segments on an earlier route, and hold it within 5% (route 29). **Release
 1.2** is the layout of route 29, released from commit `3a1a739` as the best routed database and
 not signed off: `signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for
-the top on the IR drop alone, every own check passes, and the hand-off views were built and read
-back (runs/release.rst). Releases 1.0 and 1.1 were the layouts of routes 23 and 28.
+the top on the IR drop alone (its testbench measured the rename latency of groups of up to four
+branches only), every own check passes, and the hand-off views were built and read back
+(runs/release.rst). Releases 1.0 and 1.1 were the layouts of routes 23 and 28.
 
 The figures come from route 29, made from commit `dd6acdb` in a clean clone by
 `make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route29` and the top after its
 timing ECO, `top_eco29`, with their whole sign-off runs (`build/signoff_slice`,
 `build/signoff_top`) and own checks; the record is runs/route29.rst. Route 28's figures (release
 1.1) are in runs/route28.rst. The release run of 1.2 rebuilt route 29 and reproduced every
-recorded figure (runs/release.rst). A whole `make signoff` of a clean clone of `54c99d7`, the
-same layout with the bench's newest phase, gave the same verdicts and record, and the mutant and
-coverage figures of the table (runs/route29.rst, *Whole sign-off at commit 54c99d7*). The integration notes
-(doc/integration.rst) describe release 1.2.
+recorded figure (runs/release.rst). The latest whole `make signoff`, of a clean clone of
+`33ddaf9` (run `signoff33ddaf9`, runs/latency_rebuild.rst), rebuilt the same layout and gave
+route 29's figures again, the rename latency of every decode group, and the mutant and coverage
+figures of the table. The integration notes (doc/integration.rst) describe release 1.2.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Rename rate, sustained workload | >= 5.95 a cycle | 6.000 | top whole sign-off, bench `+test=workload`, route 29 |
-| Rename latency, decode group in to renamed group out | <= 6 cycles | **missed**: 8 for a group of six branches, 7 for five, 6 for up to four | top sign-off `bench` and `goals` on the testbench of the commit that counts every group (`+test=directed_b`, phase R7) |
+| Rename latency, decode group in to renamed group out | <= 6 cycles | **missed**: 8 for a group of six branches, 7 for five, 6 for up to four | top whole sign-off of `33ddaf9` (run `signoff33ddaf9`), `+test=directed_b`, phase R7 |
 | Mispredict to first correct-path group | <= 9 cycles | 8 | top whole sign-off, every bench run, route 29 |
 | Size, 8 slices and the top | about 275,000 cells | 249,751 synthesized cells at both levels | top whole sign-off, `levels`, route 29 |
 | Die area | slice <= 7,750 um2, top <= 96,800 um2 | 7,742.3 and 96,488.7 um2 | both whole sign-offs, `goals`, route 29 |
@@ -55,8 +58,8 @@ coverage figures of the table (runs/route29.rst, *Whole sign-off at commit 54c99
 | Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +2.00 ps (func, SS), hold +7.24 ps (FF) | own check `flat-timing`, route 29 |
 | R and C before routing against extraction, M2 to M7, each level | within 5% | pass: R within 0.1%; C measured by layer, slice within 1.1% on every layer, top within 3.8% (M2 -3.8%, M6 +3.2%) | own check `check-layer-rc`, route 29 |
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 43.2 ps (slice) against 44 ps, CTS 6.5 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 29 |
-| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 95.0%; top 93.3% and 100% | both whole sign-offs of `54c99d7` (route 29's layout, run `signoff54c99d7`) |
-| Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs of `54c99d7`, run `signoff54c99d7` |
+| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 95.0%; top 93.3% and 95.0% | both whole sign-offs of `33ddaf9` (route 29's layout, run `signoff33ddaf9`) |
+| Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs of `33ddaf9`, run `signoff33ddaf9` |
 | CI time on a clean clone | about 30 min, at most 60 | 21.0 min, passed (21.3 min at `f785480`) | runs/ci_time.rst, commit `15f2b27` |
 
 ## Status
@@ -68,12 +71,13 @@ Closed:
   (doc/technology.rst) and integration notes (doc/integration.rst), with a reference model
   (`make model`).
 - The RTL of both levels at full size, `REGS_PER_SLICE = 44`, frozen at commit `0843e6d`
-  (doc/plan.rst, *RTL freeze*), with one later change (`8f59cfd`) that the failing bench run
-  `reset_ports` called for: transfers are ignored until `dec_ready` first rises after reset.
+  (doc/plan.rst, *RTL freeze*), with one later change of logic (`8f59cfd`) that the failing
+  bench run `reset_ports` called for: transfers are ignored until `dec_ready` first rises after
+  reset. Commit `33ddaf9` changed a comment only.
 - The testbench: twelve runs and the extra run `reset_ports`, which pass the sign-off's bench,
   coverage and mutants groups.
 - The slice: SIGNOFF PASS, also under the release bars. The top: every check of its whole
-  sign-off passes but the IR drop row.
+  sign-off passes but the IR drop and rename latency rows.
 - Top DRC: the two-cut via arrays at the checkpoint macros' M4 rails cleared the 108 markers of
   M4.W.3 that route 19 read.
 - The layout flow with each level's own layer R and C, measured by layer on an earlier route
@@ -116,7 +120,8 @@ Open, with its row in signoff/pending:
 - Top IR drop (row `ren_top:ir`, 'tool:'): 2.072% on VSS at `u_slice0`'s terminal node, where
   the analysis draws the slice's whole 24.7 mW (VDD reads 1.957%, within the 2.0%); retried with
   the sign-off's version 1.6d on routes 23, 25, 28 (again on 2026-12-22: 2.082%) and 29 (again in
-  its rebuild from `f785480` and in the release run of 1.2: 2.0719%). See runs/top_ir.rst.
+  its rebuild from `f785480`, in the release run of 1.2 and in the run at `33ddaf9` on
+  2026-12-23: 2.0719%). See runs/top_ir.rst.
 
 Closed since route 25: the layer R and C. After three least-squares fits, whose M2 and M3 traded
 capacitance from route to route, the check measures each layer's C from the extractor's own
