@@ -186,3 +186,32 @@ equiv-ren_slice     7:09    9:58    2:49    slice
 
 The top's function lane again sets the wall time. The layout lane took 12:39 against 10:44 on
 ``f785480``, with the DRC runs beside it.
+
+Run of commit 6e51125
+---------------------
+
+``.ci/run`` on a clean clone of commit 6e51125, whose bench counts the rename latency of every
+decode group, with an empty build folder and no ``HOME``, passed in 1,200 s (20.0 minutes; wall
+time of the targets 19:59) on 2026-12-23, alone on the machine. Each target from
+``build/ci/times.txt``:
+
+==================  ======  ======  ======
+Target              Start   End     Took
+==================  ======  ======  ======
+place               0:00    3:09    3:09
+route               3:09    7:43    4:34
+ci-gate-ren_top     7:43    7:47    0:04
+equiv-ren_top       7:47    8:00    0:13
+early               8:00    11:21   3:21
+ci-fn-ren_top       0:00    19:59   19:59
+model               0:00    0:03    0:03
+xcheck              0:03    0:05    0:02
+ci-fn-ren_slice     0:05    5:46    5:41
+ci-gate-bad         5:47    5:48    0:01
+ci-gate-ren_slice   5:48    5:51    0:03
+check-floorplan     5:51    5:53    0:02
+equiv-ren_slice     5:53    8:40    2:47
+==================  ======  ======  ======
+
+The top's function lane sets the wall time. CI runs no ``goals`` group, so the listed miss of the
+rename latency does not show in it.

@@ -60,7 +60,7 @@ figures of the table. The integration notes (doc/integration.rst) describe relea
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 43.2 ps (slice) against 44 ps, CTS 6.5 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 29 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 95.0%; top 93.3% and 95.0% | both whole sign-offs of `33ddaf9` (route 29's layout, run `signoff33ddaf9`) |
 | Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs of `33ddaf9`, run `signoff33ddaf9` |
-| CI time on a clean clone | about 30 min, at most 60 | 21.0 min, passed (21.3 min at `f785480`) | runs/ci_time.rst, commit `15f2b27` |
+| CI time on a clean clone | about 30 min, at most 60 | 20.0 min, passed (21.0 min at `15f2b27`) | runs/ci_time.rst, commit `6e51125` |
 
 ## Status
 
@@ -105,8 +105,8 @@ Closed:
 - DRC of release 1.2 on further draws of windows: the sign-off's deck checks a draw of 10 um
   windows (36 of the slice's 78, 208 of the top's 1,037), and two more draws at each level found
   no judged marker (runs/release.rst, *Further DRC draws*).
-- CI in three lanes side by side (`.ci/run`): 21.0 minutes on a clean clone of `15f2b27`
-  (21.3 minutes at `f785480` on the same lanes; runs/ci_time.rst).
+- CI in three lanes side by side (`.ci/run`): 20.0 minutes on a clean clone of `6e51125`
+  (21.0 minutes at `15f2b27` on the same lanes; runs/ci_time.rst).
 
 Open, with its row in signoff/pending:
 
