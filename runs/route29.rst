@@ -318,3 +318,33 @@ Slice lines / branches                98.84% / 97.32%         98.84% / 97.32%
 
 The new phase raised the top's line and branch coverage by 0.10 and 0.32 points. The sign-off
 sets the top's control mutant 110 aside by its own rule, without proof, and draws another.
+
+The hold buffers on the flat path's input stem
+----------------------------------------------
+
+Flat timing's thinnest setup path runs from ``dec_group[146]`` to ``u_decode.parity_error``
+through four hold buffers (``hold22166`` to ``hold22168`` from the flow's repair, ``hold33011``
+from the top's ECO) ahead of the input buffer ``input281``. A scratch timing session on the
+build of commit ``33ddaf9`` (run ``signoff33ddaf9``), from the sign-off's own database, SPEF and
+SDC of each corner, one corner a session, read the two ends of that stem at the top. The flat
+column gives the own check ``flat-timing`` of that run for setup, and a scratch flat report on
+the build of ``54c99d7``, the same layout, for hold:
+
+=========================================================  ==========  ==========  ==========
+Path through ``dec_group[146]``                            Top SS      Top FF      Flat
+=========================================================  ==========  ==========  ==========
+Setup to ``u_decode.parity_error``                         +25.8 ps    +235.2 ps   +2.00 ps
+Hold to ``u_decode.skid_slots[146]``                       +75.4 ps    +28.5 ps    +41.7 ps (FF)
+The four buffers' delay                                    92.2 ps     41.6 ps
+=========================================================  ==========  ==========  ==========
+
+The top's SDC counts the input's setup budget from a register near the top registers' mean at
+SS (370.2 ps), and flat timing from the unit's (391.2 ps), which is why flat reads 24 ps less.
+At FF each buffer adds about 10.4 ps of hold, so one buffer could go with the top's hold at
+about +18 ps and flat hold at about +31 ps, above the 8 ps margin and the 4 to 6 ps by which
+flat hold can read worse than the top. That would give the parity path about 23 ps at SS. Flat
+timing's next setup paths, however, run from ``dsp_ready`` to ``u_dispatch.main_slot_body[3][11]``
+(+4.5 ps) and ``[3][34]`` (+9.4 ps), whose stem buffers serve ``dsp_ready``'s hold at
+``u_dispatch.main_valid`` (top FF +19.6 ps). Taking a buffer off ``dec_group[146]`` would raise
+flat setup from +2.00 to about +4.5 ps, which is not worth a new layout, and none was made. The
+session was a probe outside the repository and changed nothing.

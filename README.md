@@ -138,10 +138,10 @@ Known weaknesses, not rows of the sign-off:
   `u_decode.parity_error`, less than the +10.6 ps that the top's repair read with its own
   reference to the unit's mean; the difference was not traced further. That path carries four
   hold buffers (93 ps at SS) from the hold repair on the input's stem ahead of its input buffer.
-  Their hold end is `u_decode.skid_slots[146]`, which flat timing at FF reads at +41.7 ps with
-  them (a scratch report on the build of `54c99d7`), so flat timing would keep its hold with
-  fewer; the repair placed them against its own port reference, and which reference needs all
-  four was not traced. The top's layout moves
+  Their hold end is `u_decode.skid_slots[146]`, which reads +28.5 ps at FF in the top's timing
+  and +41.7 ps in flat timing. One buffer could go, but flat timing's next paths, from
+  `dsp_ready` at +4.5 and +9.4 ps, would then bind, for about 2.5 ps of gain
+  (runs/route29.rst, *The hold buffers on the flat path's input stem*). The top's layout moves
   by tens of picoseconds with small changes of the slice's views (an experiment's top routed at
   -48.1 ps before its ECO; runs/route29.rst).
 - The slice's placement stage reads 43.2 ps more setup than its sign-off (route 29), against the
