@@ -10,19 +10,20 @@ two 64x64 checkpoint macros (16 in all).
 ![ren_top routed: eight slices, the allocation column between slices 3 and 4, and the band under them](doc/images/ren_top_route.png)
 
 **Not signed off.** The slice's whole sign-off gives SIGNOFF PASS. The top's gives SIGNOFF OPEN
-with two rows open. The rename latency target is missed: a decode group of six branches leaves
-8 cycles after its handshake, against at most 6, because each renamed group holds one checkpoint
-and `dsp_` takes one group a cycle. The static IR drop reads 2.072% on VSS against the top's 2.0%
-at the one node where the analysis draws each slice's whole current. That row stands in
+with two rows open. The rename latency target is missed: a decode group of six branches leaves 8
+cycles after its handshake, against at most 6, because each renamed group holds one checkpoint
+and `dsp_` takes one group a cycle. The static IR drop reads 2.072% on VSS against the top's
+2.0% at the one node where the analysis draws each slice's whole current. That row stands in
 signoff/pending as a fault of the analysis ('tool:'), with the top's own cells at 0.896% and
 0.877% by the own check `check-ir-share` standing in. The top passes every other check of the
-layout, timing, function and DRC. Every own check passes, `check-layer-rc` among them: both levels are built on each layer's capacitance measured
-from the extractor's own segments on an earlier route, and hold it within 5% (route 29). **Release
-1.2** is the layout of route 29, released from commit `3a1a739` as the best routed database and
-not signed off: `signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for
-the top on the IR drop alone (its testbench measured the rename latency of groups of up to four
-branches only), every own check passes, and the hand-off views were built and read back
-(runs/release.rst). Releases 1.0 and 1.1 were the layouts of routes 23 and 28.
+layout, timing, function and DRC. Every own check passes, `check-layer-rc` among them: both
+levels are built on each layer's capacitance measured from the extractor's own segments on an
+earlier route, and hold it within 5% (route 29). **Release 1.2** is the layout of route 29,
+released from commit `3a1a739` as the best routed database and not signed off: `signoff run
+--release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for the top on the IR drop alone
+(its testbench measured the rename latency of groups of up to four branches only), every own
+check passes, and the hand-off views were built and read back (runs/release.rst). Releases 1.0
+and 1.1 were the layouts of routes 23 and 28.
 
 The figures come from route 29, made from commit `dd6acdb` in a clean clone by
 `make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route29` and the top after its
