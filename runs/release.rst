@@ -286,6 +286,21 @@ ren_top     2       208 of 1,037  0 (PASS)          254,765 in 14 rules         
 ==========  ======  ============  ================  ==============================  ========
 
 First runs of the top with seeds 2 and 3 were started beside seed 1 and stopped after about 25
-minutes, to leave the cores to CI, and gave no verdict; seed 2 then ran again on three threads. How far the draws overlap was not counted, so
-the share of each die checked in all is not given; each draw is a different sample of the same
-layout, and none found a judged marker.
+minutes, to leave the cores to CI, and gave no verdict; seed 2 then ran again on three threads.
+
+On 2026-12-23 four more draws ran the same way on the rebuild of route 29 in the clean clone of
+commit ``33ddaf9`` (run ``signoff33ddaf9``, whose figures equal route 29's; its GDS was not
+compared with the release's byte for byte), all four side by side:
+
+==========  ======  ============  ================  ==============================  ========
+Level       Seed    Windows       Judged markers    Markers in rules stock blocks   Time
+                                                    break too (not judged)
+==========  ======  ============  ================  ==============================  ========
+ren_slice   3       36 of 78      0 (PASS)          16,891 in 10 rules              843 s
+ren_slice   4       36 of 78      0 (PASS)          16,904 in 11 rules              841 s
+ren_top     3       208 of 1,037  0 (PASS)          252,180 in 14 rules             2,406 s
+ren_top     4       208 of 1,037  0 (PASS)          256,563 in 14 rules             2,464 s
+==========  ======  ============  ================  ==============================  ========
+
+How far the draws overlap was not counted, so the share of each die checked in all is not given.
+Each draw is a different sample of the same layout, and none found a judged marker.
