@@ -35,14 +35,17 @@ deck ran on 208 of the die's 1,037 windows and found no violation. The block is 
 and you should treat the top's views as those of the best routed database, not of a signed-off
 one.
 
-Release 1.2 is this layout. Its release run, a clean clone of commit ``3a1a739``, which has the
-same layout inputs as ``dd6acdb``, ran ``make -k -j 2 signoff SIGNOFF_FLAGS=--release
-FLOW_THREADS=8`` on 2026-12-22 and then ``make handoff``. The ``record`` check of each sign-off
-found every recorded figure of route 29 reproduced (18 at the slice, 19 at the top). The slice
-gave SIGNOFF PASS with 28 checks passed, and the top SIGNOFF FAIL with 28 checks passed and the
-IR drop failed. Every own check passed, and every hand-off view was read back. Release 1.1 was
-the layout of route 28, released from commit ``842522d``, and release 1.0 that of route 23
-(commit ``3213776``). *Releases 1.0, 1.1 and 1.2* records each release run.
+Release 1.3 is this layout, released from a clean clone of commit ``31501c1`` with ``make -k -j
+2 signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8`` on 2026-12-23 and then ``make handoff``. It
+carries the testbench that measures the rename latency of every decode group and the corrected
+interface specification. The ``record`` check of each sign-off found every recorded figure of
+route 29 reproduced (18 at the slice, 19 at the top). The slice gave SIGNOFF PASS with 28 checks
+passed, and the top SIGNOFF FAIL with 27 checks passed and the IR drop and the rename latency
+failed. Every own check passed, and every hand-off view was read back. Release 1.2, from commit
+``3a1a739``, was the same layout with the earlier testbench and text. Its release run gave the
+same figures, with the top failing on the IR drop alone, and the figures below are read from its
+build. Release 1.1 was the layout of route 28, released from commit ``842522d``, and release 1.0
+that of route 23 (commit ``3213776``). *Releases 1.0 to 1.3* records each release run.
 
 Hand-off views
 ==============

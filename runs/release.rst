@@ -1,5 +1,5 @@
-Releases 1.0, 1.1 and 1.2
-=========================
+Releases 1.0 to 1.3
+===================
 
 Release 1.0 is the layout of route 23 (commit 3213776). It is released as the best routed
 database, and it is not signed off: the top's static IR drop fails the release bars, and the own
@@ -304,3 +304,70 @@ ren_top     4       208 of 1,037  0 (PASS)          256,563 in 14 rules         
 
 How far the draws overlap was not counted, so the share of each die checked in all is not given.
 Each draw is a different sample of the same layout, and none found a judged marker.
+
+Release 1.3
+===========
+
+Release 1.3 is again the layout of route 29. It carries the testbench that measures the rename
+latency of every decode group, the corrected specification text and the corrected comment of
+the register port's read data crossing (run record *Rename latency over every group, and route
+29 rebuilt at commit 33ddaf9*). It is released as the best routed database and is not signed
+off: the top fails the release bars on the static IR drop and on the rename latency.
+
+Runs
+----
+
+1. The record: route 29 and its rebuilds, the latest from a clean clone of ``33ddaf9`` (run
+   ``signoff33ddaf9``), which left runs/signoff.csv unchanged.
+2. The release: a clean clone of commit ``31501c1`` ran ``make -k -j 2 signoff
+   SIGNOFF_FLAGS=--release FLOW_THREADS=8`` on 2026-12-23 (07:56 to 08:40, 44 minutes), then
+   ``make handoff`` (1.8 minutes), which read back every view. The ``record`` check of each
+   sign-off found every recorded figure reproduced (18 at the slice, 19 at the top). Both
+   synthesized netlists and both final DEFs are byte for byte those of run ``signoff33ddaf9``.
+   The GDS files differ in their bytes and were not compared shape by shape. The top's failed
+   sign-off then ran the own checks, and every one passed.
+
+Verdicts
+--------
+
+================  ==============================================  ==============================================
+Level             ``signoff run --release``                       Checks
+================  ==============================================  ==============================================
+``ren_slice``     SIGNOFF PASS                                    28 passed; not applicable: lock, frozen,
+                                                                  antenna, rebuilt, levels, faults
+``ren_top``       SIGNOFF FAIL (not signed off)                   27 passed; failed: ir, goals; not applicable:
+                                                                  lock, frozen, antenna, rebuilt, faults
+================  ==============================================  ==============================================
+
+::
+
+    fail drop/VSS: 2.0719 % (at most 2), 14.5 mV at u_slice0 (31.796, 93.008) [open: tool: ...]
+    fail bench_max_rename_latency: 8 (at most 6) [open: 8 cycles, against at most 6, ...]
+
+Both are rows of signoff/pending: the IR drop as a fault of the analysis, with ``check-ir-share``
+standing in, and the rename latency as a missed target. The release bars count the mutants and
+coverage of the design's own bench alone. The top's control mutants read 100% there, with
+survivor 110 set aside by the sign-off's rule and redrawn, and its lines and branches 99.37% and
+97.76%, as in release 1.2.
+
+Figures
+-------
+
+====================================  ======================  ======================
+Figure (release run)                  ``ren_slice``           ``ren_top``
+====================================  ======================  ======================
+Setup, worst of all                   +51.8 ps (SS)           +14.7 ps (SS)
+Hold, worst of all                    +11.2 ps (FF)           +11.9 ps (FF)
+Static IR drop                        0.828%                  2.072% VSS (fails)
+Power                                 24.68 mW                231.23 mW
+Wire                                  271,056 um              1,648,904 um
+Rename latency, largest                                       8 cycles (fails)
+Mutants, all / control                96.67% / 95.0%          93.33% / 100.0%
+====================================  ======================  ======================
+
+Own checks
+----------
+
+Every own check passed with release 1.2's figures: flat timing (func setup +2.00 ps at SS, hold
++7.24 ps at FF), scan shift, utilization 61.8%, channels 10.8 um, SLVT 3.34% and 21.68%,
+``check-layer-rc``, both stage-margin checks and ``check-ir-share`` (0.896% VDD, 0.877% VSS).

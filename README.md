@@ -18,12 +18,13 @@ signoff/pending as a fault of the analysis ('tool:'), with the top's own cells a
 0.877% by the own check `check-ir-share` standing in. The top passes every other check of the
 layout, timing, function and DRC. Every own check passes, `check-layer-rc` among them: both
 levels are built on each layer's capacitance measured from the extractor's own segments on an
-earlier route, and hold it within 5% (route 29). **Release 1.2** is the layout of route 29,
-released from commit `3a1a739` as the best routed database and not signed off: `signoff run
---release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for the top on the IR drop alone
-(its testbench measured the rename latency of groups of up to four branches only), every own
-check passes, and the hand-off views were built and read back (runs/release.rst). Releases 1.0
-and 1.1 were the layouts of routes 23 and 28.
+earlier route, and hold it within 5% (route 29). **Release 1.3** is the layout of route 29,
+released from commit `31501c1` as the best routed database and not signed off: `signoff run
+--release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for the top on the IR drop and the
+rename latency, every own check passes, and the hand-off views were built and read back
+(runs/release.rst). Release 1.2 was the same layout from commit `3a1a739`, whose testbench
+measured the rename latency of groups of up to four branches only. Releases 1.0 and 1.1 were the
+layouts of routes 23 and 28.
 
 The figures come from route 29, made from commit `dd6acdb` in a clean clone by
 `make -k -j 2 signoff SIGNOFF_FLAGS=--record`: the slice of run `route29` and the top after its
@@ -33,7 +34,9 @@ timing ECO, `top_eco29`, with their whole sign-off runs (`build/signoff_slice`,
 recorded figure (runs/release.rst). The latest whole `make signoff`, of a clean clone of
 `33ddaf9` (run `signoff33ddaf9`, runs/latency_rebuild.rst), rebuilt the same layout and gave
 route 29's figures again, the rename latency of every decode group, and the mutant and coverage
-figures of the table. The integration notes (doc/integration.rst) describe release 1.2.
+figures of the table. The release run of 1.3 gave the same layout figures again, its mutants and
+coverage counting the design's own bench alone. The integration notes (doc/integration.rst)
+describe release 1.3.
 
 ## Targets and results
 
@@ -100,7 +103,7 @@ Closed:
 - Flat timing, scan shift, utilization, channels, SLVT share, stage margins and the IR share of
   the top's cells.
 - Hand-off views of both levels (`make handoff`), each read back, built in the release clone.
-- Releases 1.0 (route 23), 1.1 (route 28) and 1.2 (route 29) from clean checkouts (`make -k
+- Releases 1.0 (route 23), 1.1 (route 28), 1.2 and 1.3 (route 29) from clean checkouts (`make -k
   signoff SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
   (runs/release.rst).
 - DRC of route 29 on further draws of windows: the sign-off's deck checks a draw of 10 um
