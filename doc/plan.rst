@@ -323,8 +323,8 @@ cycle 5 is offered from cycle 6 at the earliest.
 
 A mispredict of an older checkpoint may arrive while a recovery is under way.
 It is accepted and starts a new recovery, and its latency counts from its own
-cycle. A resolution that names a checkpoint already discarded, or one that is
-not active, is a protocol error.
+cycle. Outside the ten cycles after ``cmt_flush``, a resolution that names a
+checkpoint already discarded, or one that is not active, is a protocol error.
 
 Dispatch squash rule
 --------------------
