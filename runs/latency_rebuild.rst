@@ -1,5 +1,5 @@
-Rename latency over every group, and route 29 rebuilt at commit 33ddaf9
-=======================================================================
+Rename latency over every group, and route 29 rebuilt at commits 33ddaf9 and d8fe2d3
+====================================================================================
 
 The testbench's ``FIGURE rename_latency`` counted only decode groups of up to four branches, so
 the top's goal ``bench_max_rename_latency`` read 6 while a group of six branches leaves 8 cycles
@@ -87,3 +87,34 @@ are those of the run at 54c99d7.
 
 Not run here: the release bars (``--release``), the hand-off views and further DRC draws.
 Release 1.2 (commit 3a1a739) stays the released layout, whose figures this run repeats.
+
+Whole sign-off at commit d8fe2d3
+--------------------------------
+
+A clean clone of d8fe2d3 ran the same ``make -k -j 2 signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=8`` on 2026-12-23 (run ``signoffd8fe2d3``, 44 minutes, with an empty build folder).
+Since 33ddaf9 the commits changed text alone: the plan, the interface specification, the
+integration notes, the README, the records and one pending row's reason. The sign-off's version was 1.6d again.
+
+::
+
+    SIGNOFF PASS ren_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+        fail drop/VSS: 2.0719 % (at most 2), 14.5 mV at u_slice0 (31.796, 93.008) [open: tool: ...]
+        fail bench_max_rename_latency: 8 (at most 6) [open: 8 cycles, against at most 6, ...]
+    SIGNOFF OPEN ren_top (not signed off): 26 passed; open: ir, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every recorded figure came out as in the run at 33ddaf9: slice setup and hold +51.8 and
++11.2 ps, top +14.7 and +11.9 ps, top power 231.23 mW, flat timing +2.00 ps setup at SS and
++7.24 ps hold at FF, the rename latency of 8, and the slice's and top's coverage and mutant
+figures but one. runs/signoff.csv is unchanged. The one that differs is the top's control
+mutants, 100.0% here: the sign-off set survivor 110 aside by its own rule and drew another, as
+in the run at 54c99d7, where the run at 33ddaf9 had counted it (95.0%). The netlists and DEFs
+were not compared with the earlier runs' files, which this run's machine no longer held.
+
+The IR row was tried again and read 2.0719% on ``VSS`` at ``u_slice0``'s terminal node. It
+stays 'tool:'. The check ``corners`` passed 11 of 11 items; the slice's timing views are
+written one corner a session, from constraints without ``set_driving_cell``
+(``flow/scripts/abstract.tcl``). Every own check passed, ``check-ir-share`` at 0.896% on VDD
+and 0.877% on VSS among them.
+
+Not run here: the release bars, the hand-off views and further DRC draws.

@@ -31,10 +31,12 @@ The figures come from route 29, made from commit `dd6acdb` in a clean clone by
 timing ECO, `top_eco29`, with their whole sign-off runs (`build/signoff_slice`,
 `build/signoff_top`) and own checks; the record is runs/route29.rst. Route 28's figures (release
 1.1) are in runs/route28.rst. The release run of 1.2 rebuilt route 29 and reproduced every
-recorded figure (runs/release.rst). The latest whole `make signoff`, of a clean clone of
-`33ddaf9` (run `signoff33ddaf9`, runs/latency_rebuild.rst), rebuilt the same layout and gave
-route 29's figures again, the rename latency of every decode group, and the mutant and coverage
-figures of the table. The release run of 1.3 gave the same layout figures again, its mutants and
+recorded figure (runs/release.rst). A whole `make signoff` of a clean clone of `33ddaf9`
+(run `signoff33ddaf9`, runs/latency_rebuild.rst) rebuilt the same layout and gave route 29's
+figures again, the rename latency of every decode group, and the mutant and coverage figures of
+the table. The latest, of a clean clone of `d8fe2d3` (run `signoffd8fe2d3`, same record), gave
+those figures again but for the top's control mutants, 100.0%, where the sign-off set survivor
+110 aside by its own rule and drew another. The release run of 1.3 gave the same layout figures again, its mutants and
 coverage counting the design's own bench alone. The integration notes (doc/integration.rst)
 describe release 1.3.
 
@@ -125,8 +127,8 @@ Open, with its row in signoff/pending:
 - Top IR drop (row `ren_top:ir`, 'tool:'): 2.072% on VSS at `u_slice0`'s terminal node, where
   the analysis draws the slice's whole 24.7 mW (VDD reads 1.957%, within the 2.0%); retried with
   the sign-off's version 1.6d on routes 23, 25, 28 (again on 2026-12-22: 2.082%) and 29 (again in
-  its rebuild from `f785480`, in the release run of 1.2 and in the run at `33ddaf9` on
-  2026-12-23: 2.0719%). See runs/top_ir.rst.
+  its rebuild from `f785480`, in the release run of 1.2 and in the runs at `33ddaf9` and
+  `d8fe2d3` on 2026-12-23: 2.0719% both). See runs/top_ir.rst.
 
 Closed since route 25: the layer R and C. After three least-squares fits, whose M2 and M3 traded
 capacitance from route to route, the check measures each layer's C from the extractor's own
