@@ -302,8 +302,40 @@ ren_top     3       208 of 1,037  0 (PASS)          252,180 in 14 rules         
 ren_top     4       208 of 1,037  0 (PASS)          256,563 in 14 rules             2,464 s
 ==========  ======  ============  ================  ==============================  ========
 
-How far the draws overlap was not counted, so the share of each die checked in all is not given.
 Each draw is a different sample of the same layout, and none found a judged marker.
+
+On 2026-12-23 the slice's DRC ran again in the clean clone of commit ``d8fe2d3`` (run
+``signoffd8fe2d3``, whose figures equal route 29's) with seeds 1 to 7, side by side at ``-j 2``,
+then 9 and 11 at ``-j 4``. Seeds 1 to 4 gave the same marker counts as above, so each seed draws
+the same windows on this layout. All nine passed with no judged marker (seeds 5, 6, 7, 9 and 11:
+16,241, 16,905, 15,669, 15,766 and 16,433 markers in the rules that stock blocks break too).
+
+``flow/scripts/drc_window_cover.py`` places each clip that a draw writes (``drc/window<N>.gds``)
+in its window, by the centre of its via shapes, and counts the union of the draws. The windows
+divide the die's width and height equally: 9.936 by 9.990 um on the slice and 9.879 by 9.418 um
+on the top. Seeds 8 and 10 to 25 of the slice and 1 to 4 of the top were started only until
+their clips were written, to find which windows they draw, and then stopped. Seeds 9 and 11
+were the two of those that drew one of the slice's windows missing then, and ran in full.
+
+=======================  ===============  ====================================================
+Level, draws             Windows checked  Never drawn
+=======================  ===============  ====================================================
+ren_slice, default and   75 of 78         (0, 10), (0, 11) and (5, 11): x 0 to 9.94 um and
+seeds 1 to 7, 9 and 11                    49.68 to 59.62 um, y 99.90 to 119.88 um, over the
+                                          two checkpoint macros (x 1.08 to 9.44 um and 50.18
+                                          to 58.54 um, y 100.80 to 128.80 um), black boxes
+                                          that the deck takes as their LEF pins
+ren_top, default and     445 of 1,037     592 windows
+seeds 1 to 4
+=======================  ===============  ====================================================
+
+None of 26 seeds of the slice (the default and 1 to 25) drew those three windows. Seeds 8, 10
+and 12 to 25 were read by a first form of the count on a pitch of 10 um, whose window edges lie
+within 0.12 um of these. Each of the three holds a macro's black box but for strips of about 1 um at the die's edge and
+0.5 um beside the macro. On the top each further draw added fewer new windows (86, 56, 51 and
+44 for seeds 1 to 4), where 166 would be expected of a uniform draw after the first, so the
+draws favour some windows and further seeds would add little. The top's other 592 windows,
+57% of its die, have not been checked by the deck.
 
 Release 1.3
 ===========

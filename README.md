@@ -109,9 +109,11 @@ Closed:
   signoff SIGNOFF_FLAGS=--release`, then `make own-checks` and `make handoff`), not signed off
   (runs/release.rst).
 - DRC of route 29 on further draws of windows: the sign-off's deck checks a draw of 10 um
-  windows (36 of the slice's 78, 208 of the top's 1,037), and four more draws at each level, two
-  on release 1.2 and two on the rebuild at `33ddaf9`, found no judged marker (runs/release.rst,
-  *Further DRC draws*).
+  windows (36 of the slice's 78, 208 of the top's 1,037). Further draws found no judged marker:
+  four at each level on release 1.2 and the rebuild at `33ddaf9`, and nine of the slice on the
+  rebuild at `d8fe2d3`. Counted by `flow/scripts/drc_window_cover.py`, the slice's ten draws
+  checked 75 of its 78 windows and the top's five 445 of its 1,037 (runs/release.rst, *Further
+  DRC draws*).
 - CI in three lanes side by side (`.ci/run`): 20.0 minutes on a clean clone of `6e51125`
   (21.0 minutes at `15f2b27` on the same lanes; runs/ci_time.rst).
 
@@ -140,9 +142,10 @@ within 0.6% and the top within 4.6% (M2) of the values it was built with.
 
 Known weaknesses, not rows of the sign-off:
 
-- The sign-off's DRC runs its deck on a draw of windows, not on the whole die. Five draws of
-  each level (the default and seeds 1 to 4) found no judged marker, and how far they overlap was
-  not counted, so some windows may never have been checked.
+- The sign-off's DRC runs its deck on a draw of windows, not on the whole die. On route 29's
+  layout, 592 of the top's 1,037 windows (57% of the die) and three of the slice's 78, which
+  lie over its checkpoint macros, were drawn by none of the draws run, and have not been checked
+  by the deck.
 - The top's sign-off setup is +14.7 ps on route 29 (+21.7 ps on route 28, +40.6 ps on route 25),
   and flat timing's setup +2.00 ps (route 28: +12.83 ps), on the input `dec_group[146]` to
   `u_decode.parity_error`, less than the +10.6 ps that the top's repair read with its own
