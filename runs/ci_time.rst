@@ -215,3 +215,29 @@ equiv-ren_slice     5:53    8:40    2:47
 
 The top's function lane sets the wall time. CI runs no ``goals`` group, so the listed miss of the
 rename latency does not show in it.
+
+Run of commit 740ce44
+---------------------
+
+``.ci/run`` on a clean clone of commit 740ce44 (text changes since 6e51125), with an empty build
+folder and no ``HOME``, passed in 1,151 s (19.2 minutes; wall time of the targets 19:09) on
+2026-12-23, with four DRC clip draws of the top started beside it for about three minutes. Each
+target from ``build/ci/times.txt``:
+
+==================  ======  ======  ======
+Target              Start   End     Took
+==================  ======  ======  ======
+ci-fn-ren_top       0:00    19:09   19:09
+model               0:00    0:02    0:02
+place               0:00    3:03    3:03
+xcheck              0:03    0:04    0:01
+ci-fn-ren_slice     0:05    5:31    5:26
+route               3:03    7:03    4:00
+ci-gate-bad         5:31    5:32    0:01
+ci-gate-ren_slice   5:32    5:34    0:02
+check-floorplan     5:34    5:36    0:02
+equiv-ren_slice     5:36    8:03    2:27
+ci-gate-ren_top     7:03    7:07    0:04
+equiv-ren_top       7:07    7:19    0:12
+early               7:19    10:11   2:52
+==================  ======  ======  ======

@@ -110,3 +110,4 @@ drc_draws29,both,final,,,,,0,,,33ddaf9,"route 29 rebuilt at 33ddaf9, DRC on othe
 release13,both,final,14.7,,11.9,,0,96488.7,,31501c1,"release 1.3: clean clone of 31501c1 with --release (44 min), record reproduced (18 and 19 figures), DEFs and netlists byte for byte those of signoff33ddaf9, slice SIGNOFF PASS, top SIGNOFF FAIL on ir (tool:) and goals (rename latency 8 against 6), own checks PASS, hand-off built and read back in 1.8 min; see runs/release.rst"
 signoffd8fe2d3,both,final,14.7,,11.9,61,0,96488.7,,d8fe2d3,"clean clone, make -k -j 2 signoff --record (44 min) after text changes only: route 29's figures again, runs/signoff.csv unchanged, slice SIGNOFF PASS, top SIGNOFF OPEN on ir (VSS 2.0719%, tool:, retried) and goals (bench_max_rename_latency 8 against 6), own checks PASS; top mutants 93.3%/100.0% (110 set aside by rule); see runs/latency_rebuild.rst"
 drc_cover29,both,final,,,,,0,,,d8fe2d3,"route 29 rebuilt at d8fe2d3, slice DRC seeds 1 to 7, 9 and 11: no judged marker; flow/scripts/drc_window_cover.py counts the draws' windows: slice 75 of 78 in ten draws (three over the checkpoint macros never drawn), top 445 of 1037 in five; see runs/release.rst"
+ci_740ce44,both,ci,,,,,,,,740ce44,".ci/run on a clean clone with no HOME, four DRC clip draws beside it for about three minutes: passed in 1151 s; see runs/ci_time.rst"

@@ -66,7 +66,7 @@ describe release 1.3.
 | Stage WNS against sign-off WNS | within each stage's margin | pass: placement 43.2 ps (slice) against 44 ps, CTS 6.5 ps (top) against 21 ps; the other stages read worse than the sign-off | own check `check-stage-margins-<level>`, route 29 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 95.0%; top 93.3% and 95.0% | both whole sign-offs of `33ddaf9` (route 29's layout, run `signoff33ddaf9`) |
 | Lines and branches covered | 90% | slice 98.8% and 97.3%; top 99.5% and 98.1% | both whole sign-offs of `33ddaf9`, run `signoff33ddaf9` |
-| CI time on a clean clone | about 30 min, at most 60 | 20.0 min, passed (21.0 min at `15f2b27`) | runs/ci_time.rst, commit `6e51125` |
+| CI time on a clean clone | about 30 min, at most 60 | 19.2 min, passed (20.0 min at `6e51125`) | runs/ci_time.rst, commit `740ce44` |
 
 ## Status
 
@@ -114,8 +114,8 @@ Closed:
   rebuild at `d8fe2d3`. Counted by `flow/scripts/drc_window_cover.py`, the slice's ten draws
   checked 75 of its 78 windows and the top's five 445 of its 1,037 (runs/release.rst, *Further
   DRC draws*).
-- CI in three lanes side by side (`.ci/run`): 20.0 minutes on a clean clone of `6e51125`
-  (21.0 minutes at `15f2b27` on the same lanes; runs/ci_time.rst).
+- CI in three lanes side by side (`.ci/run`): 19.2 minutes on a clean clone of `740ce44`
+  (20.0 minutes at `6e51125` on the same lanes; runs/ci_time.rst).
 
 Open, with its row in signoff/pending:
 
